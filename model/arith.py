@@ -231,13 +231,14 @@ def compare(x, y):
     y = flush(y)
     if is_nan(x) or is_nan(y):
         return False, False, True
-    key_x = _order_key(x)
-    key_y = _order_key(y)
+    key_x = order_key(x)
+    key_y = order_key(y)
     return key_x < key_y, key_x == key_y, False
 
 
-def _order_key(bits):
+def order_key(bits):
     # Sign-magnitude to a monotonic integer; both zeros map to 0.
+    bits = flush(bits)
     magnitude = bits & 0x7FFFFFFF
     return -magnitude if bits & SIGN else magnitude
 
