@@ -4,7 +4,7 @@
 
 import math
 
-from .arith import from_float, negate, SIGN
+from .arith import from_float, to_float, negate, is_zero, SIGN
 from .queries import (
     BOX_REGISTERS, TRIANGLE_REGISTERS, BOX_ORIGIN, BOX_INVERSE_DIRECTION, BOX_T_MIN, BOX_T_MAX,
     BOX_CHILDREN, BOX_CHILD_STRIDE, TRIANGLE_ORIGIN, TRIANGLE_SHEAR, TRIANGLE_PERMUTATION,
@@ -105,24 +105,38 @@ def _hit_biased_box(rng):
     return words
 
 
+BOX_CORNER_WEIGHTS = [3, 3, 1, 2, 1, 1, 2, 3, 1]
+
+
 def _box_corner(rng, words):
     axis = rng.randrange(3)
     child = rng.randrange(4)
     plane = BOX_CHILDREN + BOX_CHILD_STRIDE * child + 2 * axis + rng.randrange(2)
-    choice = rng.randrange(9)
+    origin = words[BOX_ORIGIN + axis]
+    choice = rng.choices(range(len(BOX_CORNER_WEIGHTS)), BOX_CORNER_WEIGHTS)[0]
     if choice == 0:
         # any register to a corner value
         words[rng.randrange(BOX_REGISTERS)] = _corner_word(rng)
     elif choice == 1:
-        # infinite inverse direction, plane through the origin
+        # infinite inverse direction; most slabs hold the origin, some with a plane on it
         words[BOX_INVERSE_DIRECTION + axis] = rng.choice([0x7F800000, 0xFF800000])
-        words[plane] = words[BOX_ORIGIN + axis] ^ rng.choice([0, SIGN if words[BOX_ORIGIN + axis] & 0x7FFFFFFF == 0 else 0])
+        for index in range(4):
+            base = BOX_CHILDREN + BOX_CHILD_STRIDE * index + 2 * axis
+            if rng.random() < 0.7:
+                low = _float32(to_float(origin) - rng.uniform(0.0, 4.0))
+                high = _float32(to_float(origin) + rng.uniform(0.0, 4.0))
+                words[base:base + 2] = [low, high]
+            if rng.random() < 0.4:
+                on_plane = origin ^ (SIGN if is_zero(origin) and rng.random() < 0.5 else 0)
+                words[base + rng.randrange(2)] = on_plane
     elif choice == 2:
-        # zero inverse direction
+        # zero inverse direction, which leaves an exit of at most zero
         words[BOX_INVERSE_DIRECTION + axis] = rng.choice([0x00000000, 0x80000000, 0x00000001, 0x807FFFFF])
+        words[BOX_T_MIN] = rng.choice([0x00000000, 0x80000000, 0xFF800000])
     elif choice == 3:
         # NaN or infinite interval ends
-        words[rng.choice([BOX_T_MIN, BOX_T_MAX])] = rng.choice([0x7FC00000, 0xFF800001, 0x7F800000, 0xFF800000])
+        register = rng.choice([BOX_T_MIN, BOX_T_MAX])
+        words[register] = rng.choice([0x7FC00000, 0xFF800001, 0x7F800000, 0xFF800000, 0x80000000])
     elif choice == 4:
         # empty interval at a point
         words[BOX_T_MAX] = words[BOX_T_MIN]
@@ -152,7 +166,7 @@ def random_box(rng, kind="hit-biased"):
         return [_random_word(rng) for _ in range(BOX_REGISTERS)]
     words = _hit_biased_box(rng)
     if kind == "corner":
-        for _ in range(rng.randint(1, 3)):
+        for _ in range(rng.randint(1, 2)):
             words = _box_corner(rng, words)
     return words
 
