@@ -8,7 +8,7 @@ from .arith import (
     MIN_NORMAL, ONE, POSITIVE_ZERO, NEGATIVE_ZERO,
     fields, pack, flush, negate, is_nan, is_infinity, is_zero, is_subnormal,
     classify, to_float, from_float, round_exact, order_key,
-    dot, add, sub, compare, less, equal, greater, less_equal, greater_equal,
+    dot, add, sub, addcmp, compare, less, equal, greater, less_equal, greater_equal,
 )
 from .queries import (
     BOX_REGISTERS, TRIANGLE_REGISTERS,

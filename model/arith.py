@@ -225,6 +225,12 @@ def sub(x, y):
     return dot(x, ONE, negate(y), ONE, RNE)
 
 
+def addcmp(x, y, subtract=False):
+    # Outputs of the adder-comparator: (sum, invalid, overflow, lt, eq, unordered).
+    total, invalid, overflow = sub(x, y) if subtract else add(x, y)
+    return (total, invalid, overflow) + compare(x, y)
+
+
 def compare(x, y):
     # Returns (lt, eq, unordered) of x against y after the input flush.
     x = flush(x)

@@ -24,10 +24,6 @@ CORNER_WORDS = [
 ]
 
 
-def _float32(value):
-    return from_float(value)
-
-
 def _corner_word(rng):
     return rng.choice(CORNER_WORDS)
 
@@ -66,8 +62,8 @@ def _box_child(rng, origin, direction, t_low, t_high):
         half = [rng.uniform(0.1, 24.0) for _ in range(3)]
     planes = []
     for axis in range(3):
-        planes.append(_float32(center[axis] - half[axis]))
-        planes.append(_float32(center[axis] + half[axis]))
+        planes.append(from_float(center[axis] - half[axis]))
+        planes.append(from_float(center[axis] + half[axis]))
     return planes
 
 
@@ -81,17 +77,17 @@ def _hit_biased_box(rng):
         if component == 0.0:
             inverse.append(negate(0x7F800000) if math.copysign(1.0, component) < 0 else 0x7F800000)
         else:
-            inverse.append(_float32(1.0 / component))
+            inverse.append(from_float(1.0 / component))
 
     t_min = rng.choice([0.0, 0.0, rng.uniform(0.0, 4.0)])
     t_max = rng.choice([math.inf, rng.uniform(40.0, 200.0)])
     t_high = min(t_max, 150.0)
 
     words = [0] * BOX_REGISTERS
-    words[BOX_ORIGIN:BOX_ORIGIN + 3] = [_float32(value) for value in origin]
+    words[BOX_ORIGIN:BOX_ORIGIN + 3] = [from_float(value) for value in origin]
     words[BOX_INVERSE_DIRECTION:BOX_INVERSE_DIRECTION + 3] = inverse
-    words[BOX_T_MIN] = _float32(t_min)
-    words[BOX_T_MAX] = _float32(t_max)
+    words[BOX_T_MIN] = from_float(t_min)
+    words[BOX_T_MAX] = from_float(t_max)
     for child in range(4):
         base = BOX_CHILDREN + BOX_CHILD_STRIDE * child
         words[base:base + BOX_CHILD_STRIDE] = _box_child(rng, origin, direction, t_min, t_high)
@@ -123,8 +119,8 @@ def _box_corner(rng, words):
         for index in range(4):
             base = BOX_CHILDREN + BOX_CHILD_STRIDE * index + 2 * axis
             if rng.random() < 0.7:
-                low = _float32(to_float(origin) - rng.uniform(0.0, 4.0))
-                high = _float32(to_float(origin) + rng.uniform(0.0, 4.0))
+                low = from_float(to_float(origin) - rng.uniform(0.0, 4.0))
+                high = from_float(to_float(origin) + rng.uniform(0.0, 4.0))
                 words[base:base + 2] = [low, high]
             if rng.random() < 0.4:
                 on_plane = origin ^ (SIGN if is_zero(origin) and rng.random() < 0.5 else 0)
@@ -182,9 +178,9 @@ def _shear_constants(direction):
     if direction[kz] < 0.0:
         kx, ky = ky, kx
     shear = [
-        _float32(direction[kx] / direction[kz]),
-        _float32(direction[ky] / direction[kz]),
-        _float32(1.0 / direction[kz]),
+        from_float(direction[kx] / direction[kz]),
+        from_float(direction[ky] / direction[kz]),
+        from_float(1.0 / direction[kz]),
     ]
     return shear, (kx, ky, kz)
 
@@ -239,11 +235,11 @@ def _hit_biased_triangle(rng):
         limit = math.inf
 
     return _triangle_words(
-        [_float32(value) for value in origin],
+        [from_float(value) for value in origin],
         shear,
         _permutation_word(rng, axes),
-        _float32(limit),
-        [[_float32(value) for value in vertex] for vertex in vertices],
+        from_float(limit),
+        [[from_float(value) for value in vertex] for vertex in vertices],
     )
 
 
@@ -269,13 +265,13 @@ def _axis_ray_triangle(rng):
         vertex[kz] = depth
     vertices = [first, second, third]
     rng.shuffle(vertices)
-    shear = [_float32(0.0), _float32(0.0), _float32(sign)]
+    shear = [from_float(0.0), from_float(0.0), from_float(sign)]
     return _triangle_words(
-        [_float32(value) for value in origin],
+        [from_float(value) for value in origin],
         shear,
         _permutation_word(rng, (kx, ky, kz)),
-        _float32(rng.choice([64.0, math.inf, 1.0])),
-        [[_float32(value) for value in vertex] for vertex in vertices],
+        from_float(rng.choice([64.0, math.inf, 1.0])),
+        [[from_float(value) for value in vertex] for vertex in vertices],
     )
 
 

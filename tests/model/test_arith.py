@@ -9,7 +9,7 @@ from fractions import Fraction
 from model import (
     RNE, RD, RU, ONE, CANONICAL_NAN, MAX_FINITE, POSITIVE_INFINITY, NEGATIVE_INFINITY,
     POSITIVE_ZERO, NEGATIVE_ZERO, MIN_NORMAL, SIGN,
-    dot, add, sub, compare, flush, negate, pack,
+    dot, add, sub, addcmp, compare, flush, negate, pack,
 )
 
 TWO = 0x40000000
@@ -218,6 +218,12 @@ class CancellationTest(unittest.TestCase):
 
 
 class CompareTest(unittest.TestCase):
+
+    def test_adder_comparator_outputs(self):
+        # 1 - 2 = -1 and 1 < 2; inf - inf is invalid while inf == inf
+        self.assertEqual(addcmp(ONE, TWO, True), (0xBF800000, False, False, True, False, False))
+        self.assertEqual(addcmp(POSITIVE_INFINITY, POSITIVE_INFINITY, True),
+                         (CANONICAL_NAN, True, False, False, True, False))
 
     def test_ordering(self):
         self.assertEqual(compare(ONE, TWO), (True, False, False))
