@@ -75,7 +75,7 @@ module rtu_dot (
     assign operand_zero[index] = ~|exponent_field;
     assign operand_inf[index] = saturated & fraction_zero;
     assign operand_nan[index] = saturated & ~fraction_zero;
-    assign significand[index] = {~operand_zero[index], fraction & {23{~operand_zero[index]}}};
+    assign significand[index] = {1'b1, fraction};
 
     logic [23:0] reversed;
 
@@ -126,8 +126,9 @@ module rtu_dot (
   logic       swap;
   logic [8:0] distance;
   logic [5:0] shift;
-  logic [5:0] small_trailing;
-  logic       small_sticky;
+  logic       smaller_zero;
+  logic [5:0] first_trailing;
+  logic [5:0] second_trailing;
 
   assign exponent_first = zero_first ? 9'd0 : {1'b0, a[30:23]} + {1'b0, b[30:23]};
   assign exponent_second = zero_second ? 9'd0 : {1'b0, c[30:23]} + {1'b0, d[30:23]};
@@ -135,12 +136,13 @@ module rtu_dot (
   assign second_over_first = exponent_second - exponent_first;
   assign swap = exponent_second > exponent_first;
   assign distance = swap ? second_over_first : first_over_second;
-  assign shift = (|distance[8:6]) ? 6'd63 : distance[5:0];
+  assign shift = (|distance[8:6] || smaller_zero) ? 6'd63 : distance[5:0];
 
-  // The smaller product loses bits below the window exactly when its
-  // trailing zero count is under shift - 2, so the sticky bit is known here.
-  assign small_trailing = swap ? (6'(trailing[0]) + 6'(trailing[1])) : (6'(trailing[2]) + 6'(trailing[3]));
-  assign small_sticky = ~(swap ? zero_first : zero_second) & ((small_trailing + 6'd2) < shift);
+  // A zero product keeps its garbage significand and is shifted out of the
+  // window instead, which keeps the exponent decode off the multiplier inputs.
+  assign smaller_zero = swap ? zero_first : zero_second;
+  assign first_trailing = 6'(trailing[0]) + 6'(trailing[1]);
+  assign second_trailing = 6'(trailing[2]) + 6'(trailing[3]);
 
   // products
   logic [47:0] first_sum;
@@ -169,7 +171,9 @@ module rtu_dot (
   logic [47:0] s1_second_carry;
   logic        s1_swap;
   logic [5:0]  s1_shift;
-  logic        s1_sticky;
+  logic [5:0]  s1_first_trailing;
+  logic [5:0]  s1_second_trailing;
+  logic        s1_smaller_zero;
   logic        s1_subtract;
   logic        s1_sign_big;
   logic        s1_sign_small;
@@ -188,7 +192,9 @@ module rtu_dot (
     s1_second_carry <= second_carry;
     s1_swap <= swap;
     s1_shift <= shift;
-    s1_sticky <= small_sticky;
+    s1_first_trailing <= first_trailing;
+    s1_second_trailing <= second_trailing;
+    s1_smaller_zero <= smaller_zero;
     s1_subtract <= sign_first ^ sign_second;
     s1_sign_big <= swap ? sign_second : sign_first;
     s1_sign_small <= swap ? sign_first : sign_second;
@@ -210,12 +216,19 @@ module rtu_dot (
   logic [47:0] larger;
   logic [47:0] smaller;
   logic [49:0] aligned;
+  logic [5:0]  smaller_trailing;
+  logic        sticky;
 
   assign first_product = s1_first_sum + s1_first_carry;
   assign second_product = s1_second_sum + s1_second_carry;
   assign larger = s1_swap ? second_product : first_product;
   assign smaller = s1_swap ? first_product : second_product;
   assign aligned = {smaller, 2'b00} >> s1_shift;
+
+  // The smaller product loses bits below the window exactly when its
+  // trailing zero count is under shift - 2, so the sticky bit needs no wide OR.
+  assign smaller_trailing = s1_swap ? s1_first_trailing : s1_second_trailing;
+  assign sticky = ~s1_smaller_zero & ((smaller_trailing + 6'd2) < s1_shift);
 
   // stage 2 registers
   logic [47:0] s2_larger;
@@ -235,7 +248,7 @@ module rtu_dot (
   always_ff @(posedge clock_2) begin
     s2_larger <= larger;
     s2_aligned <= aligned;
-    s2_sticky <= s1_sticky;
+    s2_sticky <= sticky;
     s2_subtract <= s1_subtract;
     s2_sign_big <= s1_sign_big;
     s2_sign_small <= s1_sign_small;
