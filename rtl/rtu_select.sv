@@ -1,0 +1,150 @@
+// ----------------------------------------------------------------------------
+// rtu_select.sv : slab entry and exit update, child hit test
+// ----------------------------------------------------------------------------
+
+module rtu_select
+  import rtu_pkg::*;
+(
+  input  logic        clock,
+  input  logic        control_clock,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // plane at dot issue
+  input  logic        issue_plane,
+  input  logic        issue_near,
+  input  logic        issue_first,
+  input  logic        issue_last,
+  input  logic [1:0]  issue_child,
+  input  logic        issue_override,
+  input  logic        issue_negative,
+  input  logic        issue_nan,
+
+  // plane distance from the dot product
+  input  logic [31:0] distance,
+  input  logic [31:0] t_min,
+  input  logic [31:0] t_max,
+
+  // ignore the dot product flags of an overridden plane
+  output logic        flag_mask,
+
+  output logic        sort_valid,
+  output logic [31:0] entry_0,
+  output logic [31:0] entry_1,
+  output logic [31:0] entry_2,
+  output logic [31:0] entry_3,
+  output logic [3:0]  hit,
+  output logic        busy
+);
+
+  // ==========================================================================
+  // Control pipe along the dot product
+  // ==========================================================================
+
+  typedef struct packed {
+    logic       plane;
+    logic       near;
+    logic       first;
+    logic       last;
+    logic [1:0] child;
+    logic       override;
+    logic       negative;
+    logic       nan;
+  } plane_t;
+
+  plane_t pipe [DOT_LATENCY+1];
+  logic   hit_valid;
+  logic   [1:0] hit_child;
+
+  assign pipe[0] = '{issue_plane, issue_near, issue_first, issue_last, issue_child,
+                     issue_override, issue_negative, issue_nan};
+
+  always_ff @(posedge control_clock) begin
+    if (!reset_n) begin
+      for (int i = 1; i <= DOT_LATENCY; i++)
+        pipe[i] <= '0;
+      hit_valid  <= 1'b0;
+      hit_child  <= 2'd0;
+      sort_valid <= 1'b0;
+    end else begin
+      for (int i = 1; i <= DOT_LATENCY; i++)
+        pipe[i] <= pipe[i-1];
+      hit_valid  <= pipe[DOT_LATENCY].plane && pipe[DOT_LATENCY].last;
+      hit_child  <= pipe[DOT_LATENCY].child;
+      sort_valid <= hit_valid && hit_child == 2'd3;
+    end
+  end
+
+  plane_t current;
+  assign current   = pipe[DOT_LATENCY];
+  assign flag_mask = current.plane && current.override;
+
+  // ==========================================================================
+  // Compare-select
+  // ==========================================================================
+
+  logic [31:0] entry;
+  logic [31:0] exit_;
+  logic [31:0] entry_start;
+  logic [31:0] exit_start;
+  logic [31:0] plane_distance;
+  logic        plane_nan;
+  logic        later;
+  logic        earlier;
+  logic        update_clock;
+
+  assign plane_distance = current.override ? (current.negative ? FP_NEG_INF : FP_POS_INF) : distance;
+  assign plane_nan      = current.override ? current.nan : is_nan(distance);
+  assign entry_start    = current.first ? t_min : entry;
+  assign exit_start     = current.first ? t_max : exit_;
+
+  // a NaN on either side compares false and keeps the interval
+  assign later   = !plane_nan && !is_nan(entry_start) && order_key(plane_distance) > order_key(entry_start);
+  assign earlier = !plane_nan && !is_nan(exit_start)  && order_key(plane_distance) < order_key(exit_start);
+
+  rtu_clock_gate update_gate (
+    .clock       (clock),
+    .enable      (current.plane),
+    .test_enable (scan_en),
+    .gated_clock (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
+    entry <= (current.near && later)     ? plane_distance : entry_start;
+    exit_ <= (!current.near && earlier)  ? plane_distance : exit_start;
+  end
+
+  // ==========================================================================
+  // Child hit test
+  // ==========================================================================
+
+  logic       child_hit;
+  logic [2:0] hold_clock;
+
+  assign child_hit = !is_nan(entry) && !is_nan(exit_) && order_key(entry) <= order_key(exit_);
+
+  always_ff @(posedge control_clock) begin
+    if (hit_valid)
+      hit[hit_child] <= child_hit;
+  end
+
+  // the fourth entry is read in place, because the next box writes it no
+  // earlier than 7 cycles after the sort takes it
+  for (genvar c = 0; c < 3; c++) begin : hold
+    rtu_clock_gate gate (
+      .clock       (clock),
+      .enable      (hit_valid && hit_child == 2'(c)),
+      .test_enable (scan_en),
+      .gated_clock (hold_clock[c])
+    );
+  end
+
+  always_ff @(posedge hold_clock[0]) entry_0 <= entry;
+  always_ff @(posedge hold_clock[1]) entry_1 <= entry;
+  always_ff @(posedge hold_clock[2]) entry_2 <= entry;
+
+  assign entry_3 = entry;
+
+  assign busy = pipe[1].plane || pipe[2].plane || pipe[3].plane || pipe[4].plane || hit_valid || sort_valid;
+
+endmodule

@@ -1,0 +1,271 @@
+// ----------------------------------------------------------------------------
+// rtu_staging.sv : operand registers and unit operand select
+// ----------------------------------------------------------------------------
+
+module rtu_staging
+  import rtu_pkg::*;
+(
+  input  logic                clock,
+  input  logic                scan_en,
+
+  input  logic [31:0]         beat_data,
+  input  logic [7:0]          stage_load,
+  input  logic                box_plane,
+  input  logic [2:0]          box_axis,
+  input  logic [STEP_LAST:1]  tri_step,
+
+  input  logic [31:0]         dot_result,
+  input  logic [31:0]         add_result,
+
+  // dot product operands
+  output logic                dot_valid,
+  output logic [31:0]         dot_a,
+  output logic [31:0]         dot_b,
+  output logic [31:0]         dot_c,
+  output logic [31:0]         dot_d,
+
+  // adder operands
+  output logic                add_valid,
+  output logic                add_subtract,
+  output logic [31:0]         add_x,
+  output logic [31:0]         add_y,
+
+  // box query words
+  output logic [31:0]         origin_x,
+  output logic [31:0]         origin_y,
+  output logic [31:0]         origin_z,
+  output logic [31:0]         inverse_x,
+  output logic [31:0]         inverse_y,
+  output logic [31:0]         inverse_z,
+  output logic [31:0]         t_min,
+  output logic [31:0]         t_max,
+
+  // triangle results
+  output logic [31:0]         edge_u,
+  output logic [31:0]         edge_v,
+  output logic [31:0]         edge_w,
+  output logic [31:0]         determinant,
+  output logic [31:0]         distance
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  // Words 0..7 of a query land in STAGE by beat index, so the box ray and the
+  // triangle ray, shear, permutation and limit share them. Vertex differences
+  // go to two banks (A and C in bank 0, B in bank 1), already permuted into
+  // the kx, ky, kz slots, which keeps the permutation off the read side.
+  localparam int STAGE  = 0;
+  localparam int LIMIT  = 8;
+  localparam int BANK_0 = 9;
+  localparam int BANK_1 = 12;
+  localparam int AX     = 15;
+  localparam int AY     = 16;
+  localparam int AZ     = 17;
+  localparam int BX     = 18;
+  localparam int BY     = 19;
+  localparam int BZ     = 20;
+  localparam int CX     = 21;
+  localparam int CY     = 22;
+  localparam int CZ     = 23;
+  localparam int W      = 24;
+  localparam int U      = 25;
+  localparam int V      = 26;
+  localparam int T      = 27;
+  localparam int DET    = 28;
+  localparam int WORDS  = 29;
+
+  logic [WORDS-1:0][31:0] word;
+  logic [WORDS-1:0][31:0] word_next;
+  logic [WORDS-1:0]       word_load;
+  logic [WORDS-1:0]       word_clock;
+
+  logic [STEP_LAST:1] t;
+  assign t = tri_step;
+
+  // ==========================================================================
+  // Register loads
+  // ==========================================================================
+
+  // permutation fields, 3 reads as 2
+  logic [2:0][2:0] slot_axis;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      slot_axis[s][0] = word[STAGE+6][2*s+:2] == 2'd0;
+      slot_axis[s][1] = word[STAGE+6][2*s+:2] == 2'd1;
+      slot_axis[s][2] = word[STAGE+6][2*s+1];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      word_next[STAGE+i] = beat_data;
+      word_load[STAGE+i] = stage_load[i];
+    end
+
+    word_next[LIMIT] = word[STAGE+7];
+    word_load[LIMIT] = t[STEP_LIMIT_COPY];
+
+    for (int s = 0; s < 3; s++) begin
+      word_next[BANK_0+s] = add_result;
+      word_next[BANK_1+s] = add_result;
+      word_load[BANK_0+s] = 1'b0;
+      word_load[BANK_1+s] = 1'b0;
+      for (int j = 0; j < 3; j++) begin
+        word_load[BANK_0+s] = word_load[BANK_0+s] | (slot_axis[s][j] & (t[11+j] | t[17+j]));
+        word_load[BANK_1+s] = word_load[BANK_1+s] | (slot_axis[s][j] & t[14+j]);
+      end
+    end
+
+    for (int i = AX; i <= T; i++)
+      word_next[i] = dot_result;
+    word_load[AX] = t[STEP_AX + DOT_LATENCY];
+    word_load[AY] = t[STEP_AY + DOT_LATENCY];
+    word_load[AZ] = t[STEP_AZ + DOT_LATENCY];
+    word_load[BX] = t[STEP_BX + DOT_LATENCY];
+    word_load[BY] = t[STEP_BY + DOT_LATENCY];
+    word_load[BZ] = t[STEP_BZ + DOT_LATENCY];
+    word_load[CX] = t[STEP_CX + DOT_LATENCY];
+    word_load[CY] = t[STEP_CY + DOT_LATENCY];
+    word_load[CZ] = t[STEP_CZ + DOT_LATENCY];
+    word_load[W]  = t[STEP_W + DOT_LATENCY];
+    word_load[U]  = t[STEP_U + DOT_LATENCY];
+    word_load[V]  = t[STEP_V + DOT_LATENCY];
+    word_load[T]  = t[STEP_T + DOT_LATENCY];
+
+    word_next[DET] = add_result;
+    word_load[DET] = t[STEP_ADD_W + ADD_LATENCY];
+  end
+
+  for (genvar i = 0; i < WORDS; i++) begin : store
+    rtu_clock_gate gate (
+      .clock       (clock),
+      .enable      (word_load[i]),
+      .test_enable (scan_en),
+      .gated_clock (word_clock[i])
+    );
+
+    always_ff @(posedge word_clock[i])
+      word[i] <= word_next[i];
+  end
+
+  // ==========================================================================
+  // Dot product operands
+  // ==========================================================================
+
+  // One-hot AND-OR selects straight from step tokens keep these muxes two
+  // levels deep ahead of the multiplier.
+  logic shear_x;
+  logic shear_y;
+  logic shear_z;
+  logic shear;
+  logic bank_0_z;
+  logic bank_1_z;
+  logic negate_d;
+
+  assign shear_x  = t[STEP_AX] | t[STEP_BX] | t[STEP_CX];
+  assign shear_y  = t[STEP_AY] | t[STEP_BY] | t[STEP_CY];
+  assign shear_z  = t[STEP_AZ] | t[STEP_BZ] | t[STEP_CZ];
+  assign shear    = shear_x | shear_y | shear_z;
+  assign bank_0_z = t[STEP_AX] | t[STEP_AY] | t[STEP_AZ] | t[STEP_CX] | t[STEP_CY] | t[STEP_CZ];
+  assign bank_1_z = t[STEP_BX] | t[STEP_BY] | t[STEP_BZ];
+  assign negate_d = box_plane | shear_x | shear_y | t[STEP_U] | t[STEP_V] | t[STEP_W] | t[STEP_D];
+
+  assign dot_valid = box_plane | shear | t[STEP_W] | t[STEP_U] | t[STEP_V] | t[STEP_T1] | t[STEP_T] | t[STEP_D];
+
+  logic [31:0] d_select;
+
+  always_comb begin
+    dot_a = ({32{box_plane}}                & beat_data)
+          | ({32{t[STEP_AX] | t[STEP_CX]}}  & word[BANK_0+0])
+          | ({32{t[STEP_AY] | t[STEP_CY]}}  & word[BANK_0+1])
+          | ({32{t[STEP_BX]}}               & word[BANK_1+0])
+          | ({32{t[STEP_BY]}}               & word[BANK_1+1])
+          | ({32{t[STEP_U]}}                & word[CX])
+          | ({32{t[STEP_V]}}                & word[AX])
+          | ({32{t[STEP_W]}}                & word[BX])
+          | ({32{t[STEP_T1]}}               & word[U])
+          | ({32{t[STEP_T]}}                & word[W])
+          | ({32{t[STEP_D]}}                & word[LIMIT]);
+
+    dot_b = ({32{box_plane & box_axis[0]}}  & word[STAGE+3])
+          | ({32{box_plane & box_axis[1]}}  & word[STAGE+4])
+          | ({32{box_plane & box_axis[2]}}  & word[STAGE+5])
+          | ({32{shear}}                    & FP_ONE)
+          | ({32{t[STEP_U]}}                & word[BY])
+          | ({32{t[STEP_V]}}                & word[CY])
+          | ({32{t[STEP_W]}}                & word[AY])
+          | ({32{t[STEP_T1]}}               & word[AZ])
+          | ({32{t[STEP_T]}}                & word[CZ])
+          | ({32{t[STEP_D]}}                & word[DET]);
+
+    dot_c = ({32{(box_plane & box_axis[0]) | shear_x}} & word[STAGE+3])
+          | ({32{(box_plane & box_axis[1]) | shear_y}} & word[STAGE+4])
+          | ({32{(box_plane & box_axis[2]) | shear_z}} & word[STAGE+5])
+          | ({32{t[STEP_U]}}                & word[BX])
+          | ({32{t[STEP_V]}}                & word[CX])
+          | ({32{t[STEP_W]}}                & word[AX])
+          | ({32{t[STEP_T1] | t[STEP_T]}}   & dot_result)
+          | ({32{t[STEP_D]}}                & FP_ONE);
+
+    d_select = ({32{box_plane & box_axis[0]}} & word[STAGE+0])
+             | ({32{box_plane & box_axis[1]}} & word[STAGE+1])
+             | ({32{box_plane & box_axis[2]}} & word[STAGE+2])
+             | ({32{bank_0_z}}                & word[BANK_0+2])
+             | ({32{bank_1_z}}                & word[BANK_1+2])
+             | ({32{t[STEP_U]}}               & word[CY])
+             | ({32{t[STEP_V]}}               & word[AY])
+             | ({32{t[STEP_W]}}               & word[BY])
+             | ({32{t[STEP_T1]}}              & word[BZ])
+             | ({32{t[STEP_T]}}               & FP_ONE)
+             | ({32{t[STEP_D]}}               & word[T]);
+
+    dot_d = {d_select[31] ^ negate_d, d_select[30:0]};
+  end
+
+  // ==========================================================================
+  // Adder operands
+  // ==========================================================================
+
+  logic [2:0] translate;
+
+  assign translate[0] = t[9]  | t[12] | t[15];
+  assign translate[1] = t[10] | t[13] | t[16];
+  assign translate[2] = t[11] | t[14] | t[17];
+
+  assign add_subtract = |translate;
+  assign add_valid    = add_subtract | t[STEP_ADD_UV] | t[STEP_ADD_W];
+
+  always_comb begin
+    add_x = ({32{add_subtract}}     & beat_data)
+          | ({32{t[STEP_ADD_UV]}}   & word[U])
+          | ({32{t[STEP_ADD_W]}}    & add_result);
+
+    add_y = ({32{translate[0]}}     & word[STAGE+0])
+          | ({32{translate[1]}}     & word[STAGE+1])
+          | ({32{translate[2]}}     & word[STAGE+2])
+          | ({32{t[STEP_ADD_UV]}}   & word[V])
+          | ({32{t[STEP_ADD_W]}}    & word[W]);
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign origin_x    = word[STAGE+0];
+  assign origin_y    = word[STAGE+1];
+  assign origin_z    = word[STAGE+2];
+  assign inverse_x   = word[STAGE+3];
+  assign inverse_y   = word[STAGE+4];
+  assign inverse_z   = word[STAGE+5];
+  assign t_min       = word[STAGE+6];
+  assign t_max       = word[STAGE+7];
+  assign edge_u      = word[U];
+  assign edge_v      = word[V];
+  assign edge_w      = word[W];
+  assign determinant = word[DET];
+  assign distance    = word[T];
+
+endmodule

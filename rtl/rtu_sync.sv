@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// rtu_sync.sv : two-flop level synchronizer
+// ----------------------------------------------------------------------------
+
+module rtu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] second;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      first  <= '0;
+      second <= '0;
+    end else begin
+      first  <= data_in;
+      second <= first;
+    end
+  end
+
+  assign data_out = second;
+
+endmodule
