@@ -27,6 +27,10 @@ UNITS = {
         "bench": "addcmp_unit_tb",
         "sources": ["rtu_addcmp", "rtu_lzc", "rtu_clock_gate"],
     },
+    "clock_gate": {
+        "bench": "clock_gate_unit_tb",
+        "sources": ["rtu_clock_gate"],
+    },
 }
 
 QUIET_NAN = 0x7FC00000
@@ -102,7 +106,7 @@ def distance(rng, limit):
 # ----------------------------------------------------------------------------
 
 def dot_operands(rng):
-    scenario = rng.randrange(10)
+    scenario = rng.randrange(11)
 
     if scenario == 0:
         return [rng.getrandbits(32) for _ in range(4)]
@@ -188,6 +192,19 @@ def dot_operands(rng):
             d = b ^ rng.getrandbits(3)
         return [a, b, c, d]
 
+    if scenario == 10:
+        # a*1.5 of an odd significand is a tie, which a tiny second product breaks
+        a = model.pack(rng.getrandbits(1), rng.randrange(60, 190), rng.getrandbits(23) | 1)
+        b = model.pack(rng.getrandbits(1), rng.randrange(60, 190), 0x400000)
+        pick = rng.random()
+        if pick < 0.3:
+            return [a, b, rng.choice([0, 0x80000000]), number(rng)]
+        total = exponent_of(a) + exponent_of(b) - rng.randrange(22, 60)
+        split = split_exponent(rng, total)
+        if split is None:
+            return [a, b, 0, 0]
+        return [a, b, number(rng, split[0]), number(rng, split[1])]
+
     # zero and infinite products of both signs
     operands = [number(rng) for _ in range(4)]
     for index in rng.sample(range(4), rng.randrange(1, 4)):
@@ -195,11 +212,71 @@ def dot_operands(rng):
     return operands
 
 
-def dot_vectors(rng, count, modes):
+# ----------------------------------------------------------------------------
+# Coverage tally
+# ----------------------------------------------------------------------------
+
+def finite_product(x, y):
+    if model.classify(x) != 1 or model.classify(y) != 1:
+        return None
+    significand = ((x & 0x7FFFFF) | 0x800000) * ((y & 0x7FFFFF) | 0x800000)
+    value = -significand if (x ^ y) >> 31 else significand
+    return value, exponent_of(x) + exponent_of(y)
+
+
+def exact_sum(terms):
+    # terms: (signed significand, exponent); returns the sum and its exponent
+    if not terms:
+        return 0, 0
+    low = min(exponent for _, exponent in terms)
+    return sum(value << (exponent - low) for value, exponent in terms), low
+
+
+def tally_rounding(coverage, total):
+    magnitude = abs(total)
+    shift = magnitude.bit_length() - 24
+    if shift > 0:
+        remainder = magnitude & ((1 << shift) - 1)
+        if remainder == 1 << (shift - 1):
+            coverage["tie"] = coverage.get("tie", 0) + 1
+        elif remainder:
+            coverage["inexact"] = coverage.get("inexact", 0) + 1
+
+
+def tally(coverage, name, hit=True):
+    if hit:
+        coverage[name] = coverage.get(name, 0) + 1
+
+
+def tally_dot(coverage, operands, value, invalid, overflow):
+    tally(coverage, "subnormal input", any(model.is_subnormal(word) for word in operands))
+    tally(coverage, "nan input", any(model.is_nan(word) for word in operands))
+    tally(coverage, "invalid", invalid)
+    tally(coverage, "overflow", overflow)
+    tally(coverage, "infinite result", model.is_infinity(value) and not overflow)
+    tally(coverage, "negative zero result", value == model.NEGATIVE_ZERO)
+    first = finite_product(operands[0], operands[1])
+    second = finite_product(operands[2], operands[3])
+    terms = [term for term in (first, second) if term is not None]
+    if len(terms) == 2 and not any(model.classify(word) >= 2 for word in operands):
+        gap = abs(first[1] - second[1])
+        tally(coverage, "distance 0..3", gap <= 3)
+        tally(coverage, "distance 46..54", 46 <= gap <= 54)
+        tally(coverage, "smaller below window", gap > 50)
+        total, _ = exact_sum(terms)
+        tally(coverage, "exact cancellation", total == 0)
+        larger = max(abs(first[0]) << max(0, first[1] - second[1]), abs(second[0]) << max(0, second[1] - first[1]))
+        tally(coverage, "loss of 24+ bits", total != 0 and abs(total).bit_length() + 24 <= larger.bit_length())
+        tally(coverage, "flushed to zero", total != 0 and value & 0x7FFFFFFF == 0)
+        tally_rounding(coverage, total)
+
+
+def dot_vectors(rng, count, modes, coverage):
     for mode in modes:
         for _ in range(count):
             a, b, c, d = dot_operands(rng)
             value, invalid, overflow = model.dot(a, b, c, d, mode)
+            tally_dot(coverage, (a, b, c, d), value, invalid, overflow)
             gap = rng.choice([1, 2, 3]) if rng.random() < 0.1 else 0
             stimulus = (gap << 132) | (mode << 128) | (a << 96) | (b << 64) | (c << 32) | d
             expected = (int(invalid) << 33) | (int(overflow) << 32) | value
@@ -266,13 +343,19 @@ def add_operands(rng):
     return x, y
 
 
-def addcmp_vectors(rng, count, modes):
+def addcmp_vectors(rng, count, modes, coverage):
     del modes
     for _ in range(count):
         x, y = add_operands(rng)
         subtract = rng.getrandbits(1)
         value, invalid, overflow = (model.sub if subtract else model.add)(x, y)
         lt, eq, unordered = model.compare(x, y)
+        addend = model.negate(y) if subtract else y
+        tally_dot(coverage, (x, model.ONE, addend, model.ONE), value, invalid, overflow)
+        tally(coverage, "compare lt", lt)
+        tally(coverage, "compare eq", eq)
+        tally(coverage, "compare unordered", unordered)
+        tally(coverage, "compare of zeros", model.is_zero(x) and model.is_zero(y))
         gap = rng.choice([1, 2, 3]) if rng.random() < 0.1 else 0
         stimulus = (gap << 68) | (subtract << 64) | (x << 32) | y
         flags = (int(invalid) << 4) | (int(overflow) << 3) | (int(lt) << 2) | (int(eq) << 1) | int(unordered)
@@ -337,11 +420,20 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     rng = random.Random(arguments.seed)
     binary = build(arguments.unit, arguments.work)
+    if arguments.unit == "clock_gate":
+        run = subprocess.run([binary], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        sys.stdout.write(run.stdout)
+        passed = run.returncode == 0 and re.search(r"^PASS checked=\d+$", run.stdout, re.MULTILINE)
+        print("clock_gate %s" % ("passed" if passed else "FAILED"))
+        return 0 if passed else 1
+    coverage = {}
     if arguments.unit == "dot":
-        vectors = dot_vectors(rng, arguments.count, [model.RNE, model.RD, model.RU])
+        vectors = dot_vectors(rng, arguments.count, [model.RNE, model.RD, model.RU], coverage)
     else:
-        vectors = addcmp_vectors(rng, arguments.count, None)
+        vectors = addcmp_vectors(rng, arguments.count, None, coverage)
     passed, total = simulate(arguments.unit, arguments.work, binary, vectors)
+    for name in sorted(coverage):
+        print("  %-24s %8d" % (name, coverage[name]))
     print("%s %s seed=%d vectors=%d" % (arguments.unit, "passed" if passed else "FAILED", arguments.seed, total))
     return 0 if passed else 1
 
