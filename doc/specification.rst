@@ -1,0 +1,732 @@
+.. ===========================================================================
+.. specification.rst  Peccary-RTU plan, floorplan and clocking
+.. ===========================================================================
+
+=========================
+Peccary-RTU Specification
+=========================
+
+Peccary-RTU is the ray-query intersection unit of one shader core of a mobile
+GPU. It takes box and triangle queries from 32-thread waves, computes them in
+sixteen identical lane tiles and writes the results back to the register file
+in thread order. The block is an ASAP7 hard macro clocked at 937.5 MHz
+(1066.6 ps). It holds about 436,000 placed cells and no memory macros. What is
+seen at the ports is specified in Peccary-RTU Interface, and the findings of
+Peccary-RTU Design Review are cited here by their numbers (R1 to R12).
+
+
+1. Design
+=========
+
+1.1 Levels and names
+--------------------
+
+The block has two levels. The lane tile ``rtu_lane`` is hardened once and
+placed sixteen times. The top ``rtu_top`` holds the issue sequencer, the
+compaction and expansion networks, the port registers, its own ring segment
+and the clock and reset distribution. The names below are used by the
+sign-off limits, the constraints and the testbench.
+
+==================  ==========================================================
+Item                Name
+==================  ==========================================================
+Levels              ``rtu_lane`` (lane tile), ``rtu_top`` (block)
+Clocks              ``core_clk``, ``ring_clk``
+Resets              ``core_rst_n``, ``ring_rst_n``, both active low
+Modes               ``func``, ``shift``
+Port prefixes       ``iss_`` issue, ``opd_`` operand, ``res_`` result,
+                    ``ring_`` ring, ``scan_`` scan
+Size parameter      ``LANES`` of ``rtu_top``, 16 planned, 14 or 12 allowed,
+                    in two rows of LANES/2
+Lane constants      package ``rtu_pkg`` (Peccary-RTU Interface, section 12)
+Wrappers            ``rtu_clock_gate``, ``rtu_sync``, ``rtu_reset_sync``
+==================  ==========================================================
+
+1.2 Targets
+-----------
+
+The specification's limits are listed below. Timing targets hold at SS,
+0.63 V, 100 C with 5% on-chip variation, and hold is met at FF as well.
+
+=======================  =====================================================
+Target                   Limit
+=======================  =====================================================
+Core clock               937.5 MHz (1066.6 ps), setup uncertainty 32 ps,
+                         hold uncertainty 8 ps
+Port budgets             operand 480 ps, issue 585 ps, result 427 ps,
+                         ring 4.5 ns (section 7)
+Clock insertion          595 ps at most, from the ``core_clk`` pin to any flop
+Clock skew               100 ps at most, across all tiles and the top
+Box latency              19 cycles at most after the last operand beat,
+                         for 16 or fewer active threads
+Throughput, 16 lanes     a box node every 2 cycles, a triangle every 1.25
+Tile utilization         58%, plain channels between tiles 10 um at most
+Vt mix                   SLVT at most 32% and RVT at least 30% of the cells
+                         after recovery, in every tile and at the top
+Routing layers           tiles M1 to M5, top up to M7, M8 and M9 for power
+Static IR drop           2% per rail, 0.5% in a tile and 1.5% at the top
+Cells                    about 26,000 per tile and 20,000 for the top
+Scan chains              one clock each, 2,500 flops at most
+=======================  =====================================================
+
+
+2. Clocks, Modes and Resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+Two modes are timed. The table gives the clock frequencies and the value of
+``scan_en`` in each.
+
+=======  =========  ==========  ==========  =================================
+Mode     scan_en    core_clk    ring_clk    Use
+=======  =========  ==========  ==========  =================================
+func     0          937.5 MHz   100 MHz     operation
+shift    1          100 MHz     100 MHz     scan shift through every chain
+=======  =========  ==========  ==========  =================================
+
+``ring_clk`` is asynchronous to ``core_clk`` in both modes. ``scan_en`` also
+drives the test enable of every clock gate, so every flop is clocked in shift
+mode.
+
+2.2 Resets
+----------
+
+``core_rst_n`` is asynchronous to the block. At the top it passes the
+two-flop synchronizer ``rtu_reset_sync`` and then a register pipeline that
+reaches every tile. ``ring_rst_n`` is a synchronous input of the ring domain
+and has no synchronizer, because a synchronizer would lose the first two ring
+commands after reset with no handshake to tell the ring master (R9). At the
+tile both resets arrive as synchronous inputs.
+
+Control registers (valids, counters, state and sticky flags) have a
+synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+Datapath registers have no reset and load only when their stage is valid.
+
+2.3 Reset of one domain
+-----------------------
+
+A core reset drops every query in flight, clears the sticky flags and keeps
+``iss_ready`` and ``opd_ready`` low until every pipeline stage has left
+reset. Before the ready outputs rise, the top captures the held lane disable
+vector once, as after a ring update. The ring keeps shifting during a core
+reset.
+
+A ring reset clears the ring segments, the held disable and clear bits and the
+update toggles. It leaves the core state, the queries in flight and the sticky
+flags alone. When a toggle was 1, the core side sees one more update, which
+applies the all-enabled vector between queries and clears nothing. The
+cycle-level behaviour of both resets is given in Peccary-RTU Interface,
+section 10.
+
+2.4 Clock gating
+----------------
+
+Clock gates are instances of ``rtu_clock_gate``, which wraps the kit's
+``ICGx1_ASAP7_75t_R``. Its enable comes from unit activity, and its test
+enable from ``scan_en``. Synthesis may also infer gates from register
+enables. A tile stops its whole core clock only when ``lane_enable`` is low
+and its last pass has left, and never while the core domain is in reset.
+
+2.5 Clock-domain crossings
+--------------------------
+
+Every signal between ``core_clk`` and ``ring_clk`` crosses in one of the
+ways below. The bound of 1,000 ps is shorter than one core period, so a held
+bit has settled before the first edge that can sample it.
+
+======================  ================  ========================  ==========
+Signal                  Direction         Structure                 Bound
+======================  ================  ========================  ==========
+sticky flag levels      core to ring      ``rtu_sync``, two flops   1,000 ps
+update toggle           ring to core      ``rtu_sync``, two flops   1,000 ps
+held bits               ring to core      sampled only after the    1,000 ps
+                                          synchronized toggle
+                                          changes
+``core_rst_n``          pin to core       ``rtu_reset_sync``        1,000 ps
+======================  ================  ========================  ==========
+
+Hold is not checked between the two clocks, because they have no phase
+relation.
+
+
+3. Structure
+============
+
+3.1 Top
+-------
+
+The top registers every operand, issue and result pin and drives the tiles
+from registers. Its units are listed below.
+
+=========================  ===================================================
+Unit                       Function
+=========================  ===================================================
+Port registers             operand, issue and result ports, registered at the
+                           pins, ready outputs registered
+Issue sequencer            holds up to two issued queries whose streams have
+                           not finished, counts beats and passes, drives
+                           ``opd_ready`` and ``opd_replay``
+Pass planner               maps the k-th active thread not yet served to the
+                           k-th enabled lane by prefix counts, from the mask
+                           of the query's first beat
+Compaction network         two register stages from 32 thread words to the
+                           lane buses, the second driving the tiles
+Pass descriptor queue      thread map, write mask, tag and destination of each
+                           pass, popped when its results arrive (R5)
+Expansion network          two register stages from the lane results to the
+                           32 thread positions of the write port
+Write-port reservation     delays a pass start so that result beats of
+                           different queries never meet on the write port
+Lane vector                captures the sixteen held disable bits as one word
+                           and applies it between queries
+Sticky flags               four protocol flags on ``core_clk``
+Ring segment               four bits on ``ring_clk``
+Reset                      ``rtu_reset_sync`` and the reset pipeline
+=========================  ===================================================
+
+3.2 Lane tile
+-------------
+
+Each tile holds one lane. It receives one operand word per cycle on a 32-bit
+lane bus, with the query type, the beat index and the active bit that the top
+sends to every tile. All enabled lanes run in lockstep, so their results leave
+in the same cycle. The units and their register stages are listed below.
+
+======================  ==============================================  ======
+Unit                    Function                                        Stages
+======================  ==============================================  ======
+Input register          every core input registered at the tile edge    1
+Operand staging         two query contexts and the triangle's
+                        intermediate values
+``rtu_dot``             a·b + c·d with one rounding (RNE, RD or RU)     4
+Compare-select          running entry maximum and exit minimum of       1
+                        each child
+``rtu_addcmp``          addition, subtraction and compare               2
+``rtu_sort4``           four (entry, child) pairs, ties by child        2
+                        index
+Sequencer               static schedule, period 32 for a box and 20
+                        for a triangle
+Result register         drives ``out_valid`` and ``out_data``           1
+Ring segment            disable, invalid and overflow bits on
+                        ``ring_clk``
+======================  ==============================================  ======
+
+A box uses one dot product for each of its 24 slab planes, issued as the plane
+word arrives. The sign of the axis's inverse direction tells which plane is
+near, so each plane distance updates either the child's entry or its exit in
+the compare-select stage. The adder-comparator then does only the four hit
+compares, which keeps the box within its latency (R1).
+
+A triangle uses the adder-comparator for the nine translations and the two
+determinant sums. It uses the dot-product unit for the nine shear and scale
+terms, the three edge functions, the two distance terms and the t-limit check,
+15 dot products in all. Each unit is used at distinct steps modulo the
+20-cycle period, so a new triangle can start every 20 cycles while earlier
+ones finish.
+
+3.3 Lane disable
+----------------
+
+Each tile's ring segment holds a disable bit, 0 (enabled) after a ring reset.
+On a ring update the top's core side captures all sixteen held bits together
+as one word, behind the synchronized update toggle. One capture for all lanes
+avoids the transient all-disabled vector that sixteen separate synchronizers
+can show while the one enabled lane is moved (R7). A word with no enabled lane
+is refused. The previous vector then stays in force and ``no_lane`` is set.
+
+A captured vector is applied only between queries, so every pass of a query
+uses the same lanes, and ``opd_ready`` is low while the vector changes. Each
+tile receives its applied enable on ``lane_enable``. Because a tile stops its
+clock only after its last pass has left, a pass already in a lane that is
+being disabled finishes and its results are written (R6).
+
+3.4 Error reporting
+-------------------
+
+The top and every tile keep their error flags as sticky bits on ``core_clk``,
+with set priority over clear. An error event lasts one core cycle, which a
+synchronizer on the 10 ns ring clock would catch only about one time in nine,
+so the events are never sampled by the ring directly (R8). The flag levels
+reach the ring through ``rtu_sync`` and are loaded into the ring segment by a
+capture command. A clear travels the other way as the segment's update toggle
+with the clear bits written by the ring. The flags and their set conditions
+are listed in Peccary-RTU Interface, section 8.
+
+
+4. Pipeline and Throughput
+==========================
+
+4.1 Box latency
+---------------
+
+The box latency is counted in core cycles from the cycle that accepts the last
+operand beat of a pass (cycle 0) to the cycle in which ``res_valid`` carries
+its result. The budget below gives the planned stages.
+
+================================================  ======  ====================
+Stage                                             Cycles  Result in cycle
+================================================  ======  ====================
+Operand pin register                              1       1
+Compaction, two stages                            2       3
+Tile input register                               1       4
+Dot product of the last plane                     4       8
+Entry or exit update, compare-select              1       9
+Hit compare, adder-comparator                     2       11
+Sorting network                                   2       13
+Tile result register                              1       14
+Expansion, two stages                             2       16
+Result pin register                               1       17
+================================================  ======  ====================
+
+The tile's part, from beat 31 at its pins in cycle 3 to ``out_valid`` at its
+pins, is the package constant ``LANE_BOX_LATENCY``, planned at 11. The top
+adds exactly 3 cycles ahead of the tile and 3 behind it, so the box latency is
+``LANE_BOX_LATENCY`` + 6. The limit of 19 cycles therefore holds while
+``LANE_BOX_LATENCY`` is 13 or less, and the plan keeps 2 cycles of margin.
+A pass start delayed by the write-port reservation does not change this
+latency, because it is counted from the last beat.
+
+4.2 Triangle schedule
+---------------------
+
+A triangle pass is 17 beats followed by 3 idle cycles (``TRI_IDLE``), so
+triangle passes start every 20 cycles. The first of its four result beats
+leaves ``LANE_TRI_LATENCY`` + 6 cycles after its last operand beat is
+accepted. A box pass and a triangle pass are kept apart in the lanes and on
+the write port by the idle cycles ``GAP_BOX_TO_TRI`` and ``GAP_TRI_TO_BOX``.
+The values of these constants come from the lane's schedule and are given in
+Peccary-RTU Interface, section 12.
+
+4.3 Throughput
+--------------
+
+A box pass is 32 beats and box passes follow each other with no idle cycle. A
+pass serves one thread in every enabled lane. Sixteen lanes therefore complete
+16 box nodes in 32 cycles, one every 2 cycles, and 16 triangles in 20 cycles,
+one every 1.25 cycles.
+
+A 32-thread wave takes ceil(32/E) passes with E enabled lanes. With fewer than
+sixteen lanes a full wave takes three passes, so its rate falls below the
+proportional one. The table gives both rates for each allowed lane count,
+in cycles per node or per triangle.
+
+=====  ==================  ===========  ==================  ===========
+Lanes  Box, lane-filling   Box, full    Triangle,           Triangle,
+       waves               waves        lane-filling waves  full waves
+=====  ==================  ===========  ==================  ===========
+16     2.00                2.00         1.25                1.25
+14     2.29                3.00         1.43                1.88
+12     2.67                3.00         1.67                1.88
+=====  ==================  ===========  ==================  ===========
+
+Lane-filling waves have exactly as many active threads as enabled lanes. The
+throughput goals are judged on them, scaled to sixteen lanes (for example
+2.67 × 12/16 = 2.00 at 12 lanes). A mix of box and triangle passes also pays
+the gaps of section 4.2 at every change of type.
+
+
+5. Arithmetic
+=============
+
+5.1 Number format
+-----------------
+
+All values are IEEE binary32. A subnormal input reads as a zero of the same
+sign, and subnormal results are flushed to zero. Every NaN result is the
+canonical NaN 0x7FC00000. Rounding is to nearest even (RNE) unless stated.
+Negation is a sign flip and is exact.
+
+5.2 Dot product
+---------------
+
+dot(a, b, c, d, mode) is a·b + c·d with one rounding.
+
+- The exact value is computed and then rounded once to 24 significant bits
+  with an unbounded exponent, in mode RNE, RD (toward −∞) or RU (toward +∞).
+  If the rounded magnitude is below 2^-126, the result is zero with the sign
+  of the exact value.
+- On overflow the result is ±∞ in RNE. In RD it is +max finite (0x7F7FFFFF)
+  for a positive value and −∞ for a negative one. In RU it is +∞ for a
+  positive value and −max finite (0xFF7FFFFF) for a negative one. The
+  overflow flag is raised.
+- When the exact value is zero and both products are zeros of the same sign,
+  the result is that zero. Any other exact zero is +0 in RNE and RU and −0
+  in RD.
+- The result is the canonical NaN if any input is NaN, if a product is ∞·0,
+  or if the products are infinities of opposite sign. The invalid flag is
+  raised when the result is NaN and no input was NaN.
+- Otherwise, when a product is infinite, the result is that infinity and no
+  flag is raised.
+
+The adder is add(x, y) = dot(x, 1.0, y, 1.0, RNE) in value, flags and the sign
+of zero, and sub(x, y) = add(x, −y). Compares follow IEEE: −0 equals +0, and
+every comparison with a NaN is false.
+
+5.3 Box query
+-------------
+
+The box operands (origin o, inverse direction r, t_min, t_max and four child
+boxes) and the result word are laid out in Peccary-RTU Interface, section
+5.
+
+- The distance of a plane with value p on axis k is
+  t = dot(p, r_k, o_k, −r_k, mode). The near plane is the min plane when the
+  sign bit of r_k is 0, and the max plane otherwise. Near planes round with
+  RD and far planes with RU.
+- If r_k is ±∞, t is ±∞ by sign(p − o_k) xor sign(r_k), where p and o_k are
+  compared exactly (R2). If p equals o_k (−0 equals +0), t is −∞ for a near
+  plane and +∞ for a far plane. A NaN p or o_k gives a NaN t. No flag is
+  raised in these cases.
+- A child's entry starts at t_min and its exit at t_max. Each near plane sets
+  entry = (t > entry) ? t : entry, and each far plane sets
+  exit = (t < exit) ? t : exit, so a NaN t changes nothing.
+- The child is hit when entry ≤ exit.
+- The hit children are listed in ascending entry, ties broken by ascending
+  child index.
+
+5.4 Triangle query
+------------------
+
+The triangle operands (origin O, shear Sx, Sy, Sz, permutation kx, ky, kz,
+t limit and vertices A, B, C) and the result registers are laid out in
+Peccary-RTU Interface, section 5. All operations round with RNE.
+
+- A' = A − O, B' = B − O and C' = C − O (9 subtractions).
+- Ax = dot(A'[kx], 1.0, −Sx, A'[kz]), Ay = dot(A'[ky], 1.0, −Sy, A'[kz]) and
+  Az = dot(Sz, A'[kz], +0, +0). B and C are sheared in the same way (9 dot
+  products).
+- U = dot(Cx, By, −Cy, Bx), V = dot(Ax, Cy, −Ay, Cx) and
+  W = dot(Bx, Ay, −By, Ax) (3 dot products).
+- det = add(add(U, V), W) (2 additions).
+- T1 = dot(U, Az, V, Bz) and T = dot(W, Cz, T1, 1.0) (2 dot products).
+- D = dot(tlim, det, −T, 1.0) (1 dot product), of which only the sign is
+  used.
+- The triangle is hit when none of U, V, W, det, T and D is NaN, det is not
+  zero, U, V and W do not include both a negative and a positive value, and
+  either det > 0, T ≥ 0 and D ≥ 0, or det < 0, T ≤ 0 and D ≤ 0.
+- On a hit the result registers hold T, det, U and V as computed. On a miss
+  all four are +0.
+
+A triangle takes 15 dot products and 11 additions. The t-limit check D is the
+fifteenth dot product. It is done in the lane so that the result already
+tells a hit beyond the t limit from a miss.
+
+
+6. Floorplan
+============
+
+6.1 Tile size
+-------------
+
+The tile is sized from its estimated cell count at the target utilization.
+The derivation below uses the average cell of 0.13 um², and its figures are
+estimates until the trial synthesis gives the real cell area. The outline is
+fixed at RTL freeze.
+
+======================================  ======================================
+Step                                    Estimate
+======================================  ======================================
+Cells                                   26,000
+Cell area, at 0.13 um² per cell         3,380 um²
+Well taps, five per row                 about 55 um²
+Core area at 58% utilization            5,920 um²
+Core at an aspect of 100 : 58           58.16 × 102.06 um
+Outline, 1.08 um margin on every side   60.32 × 104.22 um
+======================================  ======================================
+
+The margin keeps the pins and the via stacks that land on the tile clear of
+the tile's rows.
+
+6.2 Block outline
+-----------------
+
+The tiles stand in two rows of eight with 10 um channels between them, and
+the top's strip runs along the full south edge. Tile column c holds lane c in
+the south row and lane c + 8 in the north row. Cells of the top are placed only
+in the strip and the channels.
+
+=============================  ===============================================
+Item                           Estimate
+=============================  ===============================================
+Array width                    8 × 60.32 + 7 × 10 = 552.6 um
+Strip height                   50.2 um (186 rows)
+South row                      from 50.2 to 154.4 um
+Row channel                    9.99 um (37 rows)
+North row                      from 164.4 to 268.7 um
+Die                            552.6 × 268.7 um, 2.06 : 1, 0.148 mm²
+=============================  ===============================================
+
+The strip's height is set by its horizontal routes, not by its cells. The top's
+cells, about 2,600 um² at 0.13 um² each, would fill a tenth of the strip. The
+compaction network moves an operand word sideways whenever a thread's lane
+lies in another column, and the expansion network moves the results back.
+At the middle of the die at most eight lane words cross in each direction,
+because each half holds eight lanes. A network that carries each word across
+a vertical cut at most once therefore needs about 512 wires there for the
+operands and 512 for the results, 1,024 in all.
+
+A 50.2 um strip has 1,046 M4 and 785 M6 tracks. At 60% use that is about
+1,100 wires. The top may also route M6 over the south row of tiles, which
+adds about 980 wires at the same use. The strip holds networks built as
+one-hot selections gathered first within each column and then across
+columns. A log shifter laid out in thread order would need about 1,570
+crossing wires per network and does not fit.
+
+6.3 Pins
+--------
+
+The operand and result ports face the register-file banks on the south edge.
+The issue port and the ring face the scheduler on the west edge, with
+``core_clk`` at the south-west corner. The scan ports use the north and east
+edges. The pin counts and pitches per edge are given below.
+
+=====  =====  =========================================  =====  ==============
+Edge   Pins   Ports                                      Layer  Pitch
+=====  =====  =========================================  =====  ==============
+South  2,133  ``opd_data``, ``opd_mask``, ``res_data``,  M5     0.26 um mean,
+              ``res_mask`` (2,112), stream and write            0.22 um under
+              port control (21)                                 a column
+West   27     ``core_clk``, ``core_rst_n``, issue        M6     about 1 um
+              (19), ring (6)
+North  48     tile chains, six above each column         M7     middle 24 um
+                                                                of a column
+East   13     ``scan_en``, the top's chains 24 to 29     M6     within the
+                                                                strip
+=====  =====  =========================================  =====  ==============
+
+The operand and result bits of threads c, c + 8, c + 16 and c + 24 are pinned
+below column c, each data bit beside its result bit. A full wave then moves
+data only north and south, and only sparse masks move data sideways. The 264
+pins of a column stand within its 59 um at about 0.22 um each, so that every
+pin has more than four M5 tracks after the strip's power straps are kept
+clear. The stream control pins stand in the channel between columns 0 and 1,
+and the write-port control pins in the channel between columns 1 and 2.
+
+6.4 Tile pins and orientation
+-----------------------------
+
+The lane bus, the result bus, ``lane_enable``, ``core_rst_n`` and the scan
+inputs sit on the tile's south edge on M5, each data bit beside its result
+bit, at about 0.65 um per pin. The scan outputs and ``scan_en`` sit on the
+north edge. ``core_clk`` sits on the east side at mid-height on M4. The ring
+and ``ring_clk`` enter on the west side, and the ring leaves on the east side
+with ``ring_disable``. Tiles in odd columns are mirrored about the vertical axis, so the clock
+pins of columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face a shared clock
+channel. The mirroring puts the ring pins of odd columns on the far side, so
+the top's ring hop to them crosses the tile on M6 or M7, which costs nothing
+at 100 MHz. A north-row tile is reached by M6 and M7 over the south-row tile
+of its column.
+
+
+7. Timing Budgets
+=================
+
+7.1 Top ports
+-------------
+
+Port budgets are external delays measured from the mean clock arrival, so the
+clock tree's insertion does not enter them. The ready outputs carry the budget
+of the inputs beside them, because their wires are as long. The table gives
+the time left inside the block after the 32 ps setup uncertainty.
+
+===========================  ==========  ==========  =========================
+Ports                        Input       Output      Left inside the block
+===========================  ==========  ==========  =========================
+``opd_*``                    480 ps      480 ps      554.6 ps
+``iss_*``                    585 ps      585 ps      449.6 ps
+``res_*``                                427 ps      607.6 ps
+``ring_*``                   4.5 ns      4.5 ns      5,468 ps
+===========================  ==========  ==========  =========================
+
+7.2 Tile ports
+--------------
+
+Every core input of a tile comes from a register of the top (the compaction
+output register or the reset pipeline), and every core output goes to the
+expansion's first register. Each crossing of the tile edge is therefore one
+register-to-register path of 1066.6 ps less 32 ps of uncertainty. The top
+gets a third of the period, 355 ps, for its clock-to-output and the wire to a
+north-row tile, and for the wire back and the first expansion level. The tile
+keeps the other 680 ps behind its input register and ahead of its result
+register, which both sit beside the pins.
+
+The ring is registered in every segment, so each tile edge keeps the block's
+4.5 ns ring budget. Scan chain 2 shifts on ``ring_clk`` and takes a third of
+the 10 ns period. The tile's budgets are listed below.
+
+===============================================  ========  ========  =====
+Tile ports                                       Input     Output    Clock
+===============================================  ========  ========  =====
+``in_*``, ``lane_enable``, ``core_rst_n``        355 ps              core
+``out_valid``, ``out_data``                                355 ps    core
+``scan_in[1:0]``, ``scan_out[1:0]``              355 ps    355 ps    core
+``ring_in``, ``ring_shift``, ``ring_update``     4.5 ns              ring
+``ring_rst_n``                                   4.5 ns              ring
+``ring_out``, ``ring_disable``                             4.5 ns    ring
+``scan_in[2]``, ``scan_out[2]``                  3,333 ps  3,333 ps  ring
+===============================================  ========  ========  =====
+
+
+8. Clock Distribution
+=====================
+
+8.1 Structure
+-------------
+
+``core_clk`` enters at the south-west corner. A trunk on M6 and M7 with
+double-width wires runs to the centre of the array. From there a balanced
+H-tree feeds the four clock channels (between columns 0 and 1, 2 and 3, 4 and
+5, 6 and 7). Each channel node feeds four tile clock pins at equal length.
+Buffers stand only in the channels and the strip. The top's own registers are
+fed from the channel nodes, so they share the trunk and most of the H-tree
+with the tiles, and on-chip variation adds little skew between them.
+``ring_clk`` is a plain tree.
+
+Clock buffers and clock gates are SLVT or LVT cells and are left out of Vt
+recovery, because a recovered clock cell adds delay and variation to the
+insertion.
+
+8.2 Insertion and skew budget
+-----------------------------
+
+The limits are 595 ps of insertion and 100 ps of skew, both with the 5%
+derate. The late derate scales the whole insertion, so the nominal insertion
+must stay below 595 / 1.05 = 566 ps. For skew the late branch is derated up
+and the early branch down, and only the delay below the last shared node
+counts. With a nominal skew S and a shortest branch delay D below that node,
+the derated skew is 1.05 × S + 0.10 × D.
+
+The budget below meets both limits.
+
+=======================================  ==============  =====================
+Part                                     Nominal delay   Nominal skew share
+=======================================  ==============  =====================
+Trunk, pin to the H-tree root            230 ps at most
+H-tree, root to a tile clock pin         60 to 70 ps     10 ps
+Tile tree, tile pin to a flop            200 to 230 ps   30 ps
+Top's own tree, from a channel node      within the      30 ps
+                                         same window
+Pin to any flop                          530 ps at most  70 ps in all
+=======================================  ==============  =====================
+
+The derated insertion is 1.05 × 530 = 557 ps, 38 ps below the limit. The
+shortest branch below the root is 60 + 200 = 260 ps, so the derated skew is
+1.05 × 70 + 0.10 × 260 = 99.5 ps. The skew shares are therefore at the limit
+and no share may grow. The H-tree below its root runs about 260 um, so its
+70 ps needs strong buffers on double-width M7. A tile tree shorter than
+200 ps leaves room in the skew budget.
+
+
+9. Power Grid and IR Drop
+=========================
+
+9.1 Grid
+--------
+
+Tiles route signals on M1 to M5 and the top up to M7. M8 and M9 carry only
+power. The grid is listed below, per level.
+
+=====  ======  ================================  ==============================
+Level  Layer   Use                               Width and pitch
+=====  ======  ================================  ==============================
+tile   M1, M2  rails along the cell rows         0.018 um, 0.54 um per net
+tile   M5      straps, also the supply pins      0.216 um, a pair every 5.4 um
+top    M1, M2  rails in the strip and channels   0.018 um, 0.54 um per net
+top    M5      straps in the strip and           0.216 um, one pair centred in
+               channels                          each column channel
+top    M8      horizontal mesh, via stacks       1.6 um, 10.8 um
+               down to the M5 straps
+top    M9      vertical mesh, supply pins        1.6 um, 21.6 um
+=====  ======  ================================  ==============================
+
+The tile's M5 straps connect to its M2 rails directly. The tile has no M4
+straps, because the grid builder cannot reach the M2 rails beneath an M4
+strap.
+
+9.2 IR drop
+-----------
+
+The static drop limit of 2% (14 mV of 0.7 V) is shared between the levels
+because their drops add. A tile holds 0.5% (3.5 mV) and the top 1.5%
+(10.5 mV). The top reaches a tile only through its via stacks from M8 onto
+the tile's M5 straps, so the tile's own sign-off is fed at those stack points
+and not along its full M5 pins. The drop along a strap between stacks then
+falls in the tile's share. The top's sign-off is fed at source areas on its
+M9 straps at a pitch that stands for the chip's upper grid.
+
+The stack pitch is the M8 pitch of 10.8 um. The estimate below uses a current
+density of 2.2 uA/um² (about 13 mA and 9 mW per tile) and the kit's M5
+resistance of 0.46 ohm per square. The sign-off run replaces it with the
+workload's power.
+
+======================================================  ======================
+Quantity                                                Estimate
+======================================================  ======================
+Current into one strap, 2.2 uA/um² × 5.4 um             11.9 uA per um
+Strap resistance, 0.46 ohm / 0.216 um                   2.14 ohm per um
+Drop between two stacks 10.8 um apart, i·r·L²/8         0.37 mV
+Drop on a strap end beyond the last stack, i·r·L²/2     1.49 mV
+Drop along the M1 and M2 rails between straps           0.12 mV
+Worst tile drop, vias not counted                       1.6 mV of 3.5 mV
+======================================================  ======================
+
+A strap end of up to one stack pitch can hang beyond the last stack, because
+the stack rows fall at different heights in the two tile rows. The tile's
+configuration therefore takes the stack points of the row whose ends are
+longer. At a stack pitch of 21.6 um the strap end alone would drop 6 mV, and
+a strap pair every 10.8 um instead of 5.4 um would double the strap figures.
+
+
+10. Implementation Rules
+========================
+
+10.1 Size and lane count
+------------------------
+
+The planned size is sixteen tiles of about 26,000 cells and a top of about
+20,000. ``LANES`` stays 16 unless the trial synthesis puts another allowed
+count nearer the planned 436,000 cells, and the tile is first made as small as
+its function allows. The specification's cell ceilings of 52,000 per tile and
+40,000 for the top guard against a broken netlist, and the project's own cell
+count in the run records holds the planned size (R12). With fewer lanes the
+array has LANES/2 columns and the die narrows by 70.3 um per column removed.
+The south-edge pins then stand closer. At 12 lanes a column carries the pins
+of up to six threads, 396 pins in 59 um, about 0.15 um or three M5 tracks
+apiece, which is placeable but tight.
+
+10.2 Vt mix
+-----------
+
+Synthesis maps to SLVT, LVT and RVT cells and timing is closed first. A
+recovery stage then swaps cells toward RVT until each level has at most 32%
+SLVT and at least 30% RVT cells, with no new setup or hold violation at SS or
+FF. The mix is counted per level, a tile's cells in the tile and the top's own
+cells at the top. Clock buffers and clock gates count toward the mix but are
+not swapped. The run records give the mix and the slow-corner WNS and TNS
+before and after recovery.
+
+10.3 Scan
+---------
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement. No chain mixes clocks, so no lockup latch is
+needed, and no chain holds more than 2,500 flops. The chains are listed below.
+
+=====================  =============  =======================================
+Chains                 Clock          Path
+=====================  =============  =======================================
+3c, 3c + 1 (c = 0..7)  ``core_clk``   south tile of column c, then north tile
+3c + 2                 ``ring_clk``   south tile of column c, then north tile
+24 to 28               ``core_clk``   the top's own flops
+29                     ``ring_clk``   the top's own flops
+=====================  =============  =======================================
+
+A column chain passes two tiles, so a tile's core chain may hold at most 1,250
+flops and a tile at most 2,500 core flops. That is about a tenth of its
+estimated 26,000 cells. A tile with more core flops needs a third core chain,
+which changes the scan ports. The top's five core chains hold up to 12,500
+flops. In RTL the tiles' and the top's own scan outputs are tied low, and the
+flow stitches the chains. A scan shift simulation through every chain is one
+of the project's own checks.
