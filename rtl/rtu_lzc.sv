@@ -13,36 +13,35 @@ module rtu_lzc #(
   localparam int LEVELS = $clog2(WIDTH);
   localparam int SIZE = 1 << LEVELS;
 
-  logic [SIZE-1:0]   padded;
-  logic              empty [LEVELS+1][SIZE];
-  logic [LEVELS-1:0] depth [LEVELS+1][SIZE];
+  logic [SIZE-1:0] padded;
 
   assign padded = SIZE'(value) << (SIZE - WIDTH);
-
-  // ---------------------------------------------------------------------------
-  // Leaves
-  // ---------------------------------------------------------------------------
-
-  for (genvar bit_index = 0; bit_index < SIZE; bit_index++) begin : leaf
-    assign empty[0][bit_index] = ~padded[bit_index];
-    assign depth[0][bit_index] = '0;
-  end
 
   // ---------------------------------------------------------------------------
   // Pairwise merge, upper half first
   // ---------------------------------------------------------------------------
 
-  for (genvar level = 1; level <= LEVELS; level++) begin : merge
-    for (genvar node = 0; node < (SIZE >> level); node++) begin : pair
-      logic upper_empty;
+  for (genvar level = 0; level <= LEVELS; level++) begin : tree
+    localparam int NODES = SIZE >> level;
 
-      assign upper_empty = empty[level-1][2*node+1];
-      assign empty[level][node] = upper_empty & empty[level-1][2*node];
-      assign depth[level][node] = upper_empty ? (LEVELS'(1 << (level - 1)) | depth[level-1][2*node]) : depth[level-1][2*node+1];
+    logic [NODES-1:0]  empty;
+    logic [LEVELS-1:0] depth [NODES];
+
+    for (genvar node = 0; node < NODES; node++) begin : node_logic
+      if (level == 0) begin : leaf
+        assign empty[node] = ~padded[node];
+        assign depth[node] = '0;
+      end else begin : pair
+        logic upper_empty;
+
+        assign upper_empty = tree[level-1].empty[2*node+1];
+        assign empty[node] = upper_empty & tree[level-1].empty[2*node];
+        assign depth[node] = upper_empty ? (LEVELS'(1 << (level - 1)) | tree[level-1].depth[2*node]) : tree[level-1].depth[2*node+1];
+      end
     end
   end
 
-  assign count = depth[LEVELS][0];
-  assign zero = empty[LEVELS][0];
+  assign count = tree[LEVELS].depth[0];
+  assign zero = tree[LEVELS].empty[0];
 
 endmodule

@@ -33,42 +33,49 @@ module rtu_multiplier #(
 
   localparam int LEVELS = levels_needed();
 
-  logic [PRODUCT-1:0] tree [LEVELS+1][WIDTH];
-
   // ---------------------------------------------------------------------------
   // Partial products
   // ---------------------------------------------------------------------------
 
-  for (genvar row = 0; row < WIDTH; row++) begin : partial
-    assign tree[0][row] = PRODUCT'(multiplicand & {WIDTH{multiplier[row]}}) << row;
+  logic [PRODUCT-1:0] partial [WIDTH];
+
+  for (genvar row = 0; row < WIDTH; row++) begin : partial_row
+    assign partial[row] = PRODUCT'(multiplicand & {WIDTH{multiplier[row]}}) << row;
   end
 
   // ---------------------------------------------------------------------------
   // Carry-save reduction
   // ---------------------------------------------------------------------------
 
-  for (genvar level = 0; level < LEVELS; level++) begin : reduce
+  for (genvar level = 0; level <= LEVELS; level++) begin : reduce
     localparam int ROWS = rows_at(level);
-    localparam int GROUPS = ROWS / 3;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : adder
-      logic [PRODUCT-1:0] first;
-      logic [PRODUCT-1:0] second;
-      logic [PRODUCT-1:0] third;
+    logic [PRODUCT-1:0] rows [ROWS];
 
-      assign first = tree[level][3*group];
-      assign second = tree[level][3*group+1];
-      assign third = tree[level][3*group+2];
-      assign tree[level+1][2*group] = first ^ second ^ third;
-      assign tree[level+1][2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
-    end
+    if (level == 0) begin : start
+      assign rows = partial;
+    end else begin : step
+      localparam int GROUPS = rows_at(level - 1) / 3;
 
-    for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : pass
-      assign tree[level+1][row-GROUPS] = tree[level][row];
+      for (genvar group = 0; group < GROUPS; group++) begin : adder
+        logic [PRODUCT-1:0] first;
+        logic [PRODUCT-1:0] second;
+        logic [PRODUCT-1:0] third;
+
+        assign first = reduce[level-1].rows[3*group];
+        assign second = reduce[level-1].rows[3*group+1];
+        assign third = reduce[level-1].rows[3*group+2];
+        assign rows[2*group] = first ^ second ^ third;
+        assign rows[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+
+      for (genvar row = 3 * GROUPS; row < rows_at(level - 1); row++) begin : pass
+        assign rows[row-GROUPS] = reduce[level-1].rows[row];
+      end
     end
   end
 
-  assign sum = tree[LEVELS][0];
-  assign carry = tree[LEVELS][1];
+  assign sum = reduce[LEVELS].rows[0];
+  assign carry = reduce[LEVELS].rows[1];
 
 endmodule
