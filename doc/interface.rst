@@ -424,6 +424,11 @@ A plane distance of a box with an infinite inverse direction raises no flag.
 An enabled lane that serves no thread in a pass may still set its flags from
 that pass. A lane that is not enabled sets none.
 
+To clear flags, the ring master shifts a frame with 1 at the positions of the
+flags to clear and then updates. A 0 leaves its flag alone. Every update also
+writes all sixteen disable bits, so a frame that clears flags carries the
+disable vector that is meant to stay in force.
+
 
 9. Requests That Meet
 =====================
