@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# synth.tcl : gatesyn synthesis of one level
+# ----------------------------------------------------------------------------
+# Run as $(SYNTH_RUN) tools/synth.tcl with DESIGN, BUILD_DIR, RTL_FILES,
+# SDC_FUNC, LIB_FILES and THREADS in the environment, and BLACKBOXES for a
+# level that holds hardened blocks.
+
+set design    $env(DESIGN)
+set build_dir $env(BUILD_DIR)
+set blackboxes [expr {[info exists env(BLACKBOXES)] ? $env(BLACKBOXES) : ""}]
+
+set_thread_count $env(THREADS)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+# The scan swap after the floorplan needs a scan twin with the same output pin
+# for every flop, so DFFHQx4 (Q only, its twin has QN), the flops with
+# asynchronous set and reset, and latches are barred. Scan flops are left to
+# the swap, falling-edge flops are never wanted, and the only clock gate is the
+# one that the RTL wrapper names.
+
+set dont_use {
+  DFFHQx4_*
+  DFFASRHQNx1_*
+  DFFL*
+  DHL*
+  DLL*
+  SDF*
+  ICGx[2-9]*
+  ICGx1_ASAP7_75t_L
+  ICGx1_ASAP7_75t_SL
+}
+
+read_liberty -dont_use $dont_use {*}$env(LIB_FILES)
+
+# ============================================================================
+# Register rules
+# ============================================================================
+# Registers keep their RTL names and polarity, and equal or constant ones are
+# not joined, so the sign-off check against the RTL can pair them by name.
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set read_options [list -top $design]
+foreach module $blackboxes {
+  lappend read_options -blackbox $module
+}
+read_rtl {*}$read_options {*}$env(RTL_FILES)
+
+read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+# Off unless CLOCK_GATING is 1. Gates that synthesis adds get their test pin
+# tied low, so the flops behind them would not shift until the scan step
+# connects those pins to scan_en.
+
+if {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING)} {
+  unset_dont_use ICGx1_ASAP7_75t_R
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
+# ============================================================================
+# Build
+# ============================================================================
+
+# Build with the rewrites that eqcheck can prove. Without -provable the
+# carry-save rows of the dot product's multipliers left the proof of rtu_dot
+# undecided after 6 minutes; with it the proof took 20 s.
+file delete -force $build_dir/synth_stages
+synthesize -provable -stages $build_dir/synth_stages
+
+report_results
+report_cell_usage
+report_checks -path_count 5 -format full
+report_wns
+report_tns
+
+write_netlist $build_dir/1_synth.v
+if {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING)} {
+  write_hints $build_dir/synth_hints
+}
+write_register_record $build_dir/1_synth.registers

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands for the make flow
+# ----------------------------------------------------------------------------
+#
+# Interface between the top-level Makefile and flow/flow.mk
+#
+#   SYNTH_RUN  script.tcl     synthesis Tcl script
+#   PNR_RUN    script.tcl     OpenROAD Tcl script in batch, $(THREADS) threads
+#   SIM_RUN    files..        simulator, compile and run
+#   EQUIV_RUN  netlist        equivalence of a netlist against the level's RTL
+#
+#   Environment of every stage, passed by make:
+#     DESIGN      rtu_lane or rtu_top
+#     BUILD_DIR   build/$(DESIGN)
+#     NETLIST     build/$(DESIGN)/1_synth.v
+#     SDC_FUNC    constraints/$(DESIGN).func.sdc
+#     SDC_SHIFT   constraints/$(DESIGN).shift.sdc
+#     LIB_SLOW, LIB_FAST, LEF_TECH, LEF_CELLS   kit views (Makefile)
+#
+#   Stage files in build/<level>/:
+#     1_synth.v                        synthesized netlist
+#     2_floorplan.odb  2_floorplan.def
+#     3_place.odb      3_place.def      3_place.v (netlist after scan stitch)
+#     4_cts.*  5_route.*  6_final.odb  6_final.def  6_final.gds  6_final.v
+#     rtu_lane.lef  rtu_lane_ss.lib  rtu_lane_ff.lib   (tile views)
+#
+#   Make targets of flow.mk: floorplan-<level>, place-<level>, ...,
+#   check-floorplan-<level> (placed design against the floorplan and scan
+#   targets).
+
+THREADS   ?= 4
+
+SYNTH_RUN  = gatesyn
+PNR_RUN    = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM_RUN    = poppy sim
+EQUIV_RUN  = python3 tools/equiv.py
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
