@@ -324,14 +324,14 @@ register ``sh[W-1:0]`` whose bit 0 is nearest the ring input. The positions of
 the frame, counted from ``ring_in``, are given below for 16 lanes. The ring is
 52 bits long, 4 + 3 × LANES in general.
 
-=========  =================  ===========================================
-Position   Segment            Bits
-=========  =================  ===========================================
-0 to 3     top (W = 4)        0 ``orphan_beat``, 1 ``mask_change``,
-                              2 ``length_error``, 3 ``no_lane``
-4 + 3j     tile j in ring     0 disable, 1 invalid, 2 overflow
-to 6 + 3j  order (W = 3)
-=========  =================  ===========================================
+=================  ===================  ======================================
+Positions          Segment              Bits
+=================  ===================  ======================================
+0 to 3             top, W = 4           0 ``orphan_beat``, 1 ``mask_change``,
+                                        2 ``length_error``, 3 ``no_lane``
+4 + 3j to 6 + 3j   tile j in ring       0 disable, 1 invalid, 2 overflow
+                   order, W = 3
+=================  ===================  ======================================
 
 Ring order j = 0 to 7 is lane j, and j = 8 to 15 is lane 23 − j. Lane 0 thus
 holds positions 4 to 6, lane 7 positions 25 to 27, lane 15 positions 28 to 30
@@ -351,9 +351,9 @@ ring_shift  ring_update  Command    Action in every segment
 1           0            shift      ``sh <= {sh[W-2:0], in}``, the segment's
                                     ``sh[W-1]`` feeding the next segment
 0           1            update     ``clear_held <=`` the segment's error
-                                    bits of ``sh``, and the update toggle
-                                    flips, and in a tile
-                                    ``disable_held <= sh[0]``
+                                    bits of ``sh`` and the update toggle
+                                    flips. A tile also sets
+                                    ``disable_held <= sh[0]``.
 1           1            capture    ``sh <=`` the synchronized sticky flags at
                                     their bit positions, and in a tile
                                     ``sh[0] <= disable_held``
