@@ -294,10 +294,11 @@ latency, because it is counted from the last beat.
 A triangle pass is 17 beats followed by 3 idle cycles (``TRI_IDLE``), so
 triangle passes start every 20 cycles. The first of its four result beats
 leaves ``LANE_TRI_LATENCY`` + 6 cycles after its last operand beat is
-accepted. A box pass and a triangle pass are kept apart in the lanes and on
-the write port by the idle cycles ``GAP_BOX_TO_TRI`` and ``GAP_TRI_TO_BOX``.
-The values of these constants come from the lane's schedule and are given in
-Peccary-RTU Interface, section 12.
+accepted. A triangle pass that misses this 20-cycle grid must leave at least
+``GAP_TRI_TO_TRI`` idle cycles. A box pass and a triangle pass are kept apart
+in the lanes and on the write port by the idle cycles ``GAP_BOX_TO_TRI`` and
+``GAP_TRI_TO_BOX``. The values of these constants come from the lane's
+schedule and are given in Peccary-RTU Interface, section 12.
 
 4.3 Throughput
 --------------
