@@ -1,0 +1,153 @@
+// ----------------------------------------------------------------------------
+// rtu_compaction.sv : thread words onto the lane buses
+// ----------------------------------------------------------------------------
+
+module rtu_compaction #(
+  parameter int LANES   = 16,
+  parameter int THREADS = 32
+) (
+  input  logic                            clock,
+  input  logic                            reset_n,
+  input  logic                            scan_en,
+
+  // beat from the pin register
+  input  logic                            forward,
+  input  logic [4:0]                      forward_beat,
+  input  logic                            forward_tri,
+  input  logic [32*THREADS-1:0]           beat_data,
+
+  // map of a new pass
+  input  logic                            map_load,
+  input  logic [LANES-1:0][THREADS-1:0]   map_select,
+  input  logic [LANES-1:0]                map_member,
+  output logic [LANES-1:0][THREADS-1:0]   select,
+
+  // lane buses
+  output logic [LANES-1:0]                lane_valid,
+  output logic [LANES-1:0]                lane_tri,
+  output logic [LANES-1:0][4:0]           lane_beat,
+  output logic [LANES-1:0]                lane_active,
+  output logic [LANES-1:0][31:0]          lane_data
+);
+
+  // ==========================================================================
+  // Stage 1: thread words held while the map is formed
+  // ==========================================================================
+
+  logic                  column_valid;
+  logic [4:0]            column_beat;
+  logic                  column_tri;
+  logic [32*THREADS-1:0] column_data;
+  logic                  column_clock;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      column_valid <= 1'b0;
+    end else begin
+      column_valid <= forward;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    column_beat <= forward_beat;
+    column_tri  <= forward_tri;
+  end
+
+  rtu_clock_gate column_gate (
+    .clock       (clock),
+    .enable      (forward),
+    .test_enable (scan_en),
+    .gated_clock (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    column_data <= beat_data;
+  end
+
+  // ==========================================================================
+  // Pass map
+  // ==========================================================================
+
+  logic [LANES-1:0] member;
+  logic [LANES-1:0] used;
+  logic             select_clock;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      member <= '0;
+      used   <= '0;
+    end else if (map_load) begin
+      member <= map_member;
+      for (int lane = 0; lane < LANES; lane++) begin
+        used[lane] <= |map_select[lane];
+      end
+    end
+  end
+
+  rtu_clock_gate select_gate (
+    .clock       (clock),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    select <= map_select;
+  end
+
+  // ==========================================================================
+  // Stage 2: one-hot AND-OR per lane, registers drive the lane buses
+  // ==========================================================================
+
+  logic [31:0][THREADS-1:0]      bit_column;
+  logic [LANES-1:0][31:0]        picked;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      for (int t = 0; t < THREADS; t++) begin
+        bit_column[b][t] = column_data[32*t+b];
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int b = 0; b < 32; b++) begin
+        picked[lane][b] = |(select[lane] & bit_column[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lane_valid  <= '0;
+      lane_active <= '0;
+    end else begin
+      lane_valid  <= {LANES{column_valid}} & member;
+      lane_active <= {LANES{column_valid}} & used;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_clock;
+
+    always_ff @(posedge clock) begin
+      lane_beat[lane] <= column_beat;
+      lane_tri[lane]  <= column_tri;
+    end
+
+    rtu_clock_gate data_gate (
+      .clock       (clock),
+      .enable      (column_valid && used[lane]),
+      .test_enable (scan_en),
+      .gated_clock (lane_clock)
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge lane_clock) begin
+      word <= picked[lane];
+    end
+
+    assign lane_data[lane] = word;
+  end
+
+endmodule

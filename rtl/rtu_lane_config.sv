@@ -1,0 +1,104 @@
+// ----------------------------------------------------------------------------
+// rtu_lane_config.sv : lane disable capture and applied enable vector
+// ----------------------------------------------------------------------------
+
+module rtu_lane_config #(
+  parameter int LANES      = 16,
+  parameter int RANK_WIDTH = $clog2(LANES + 1)
+) (
+  input  logic                             clock,
+  input  logic                             reset_n,
+
+  // ring side
+  input  logic                             update,
+  input  logic [LANES-1:0]                 ring_disable,
+
+  // sequencer
+  input  logic                             apply,
+  output logic [LANES-1:0]                 lane_enable,
+  output logic [LANES-1:0][RANK_WIDTH-1:0] lane_rank,
+  output logic [RANK_WIDTH-1:0]            lane_count,
+  output logic                             vector_pending,
+  output logic                             config_ready,
+
+  // refused vector
+  output logic                             no_lane
+);
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+
+  // The disable bits are ring-domain levels that hold still from the update
+  // command until well after its toggle has passed the synchronizer, so the
+  // whole word is sampled directly on the toggle change.
+  logic                             capture_pending;
+  logic                             capture;
+  logic [LANES-1:0]                 captured;
+  logic [LANES-1:0][RANK_WIDTH-1:0] captured_rank;
+  logic [RANK_WIDTH-1:0]            captured_count;
+
+  assign capture  = update || capture_pending;
+  assign captured = ~ring_disable;
+  assign no_lane  = capture && captured == '0;
+
+  rtu_prefix_count #(
+    .WIDTH (LANES)
+  ) lane_order (
+    .bits   (captured),
+    .prefix (captured_rank),
+    .total  (captured_count)
+  );
+
+  // one capture after every core reset
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      capture_pending <= 1'b1;
+    end else begin
+      capture_pending <= 1'b0;
+    end
+  end
+
+  assign config_ready = !capture_pending;
+
+  logic [LANES-1:0]                 next_enable;
+  logic [LANES-1:0][RANK_WIDTH-1:0] next_rank;
+  logic [RANK_WIDTH-1:0]            next_count;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      vector_pending <= 1'b0;
+    end else if (capture && !no_lane) begin
+      vector_pending <= 1'b1;
+    end else if (apply) begin
+      vector_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (capture && !no_lane) begin
+      next_enable <= captured;
+      next_rank   <= captured_rank;
+      next_count  <= captured_count;
+    end
+  end
+
+  // ==========================================================================
+  // Applied vector
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lane_enable <= '1;
+      lane_count  <= RANK_WIDTH'(LANES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_rank[lane] <= RANK_WIDTH'(lane);
+      end
+    end else if (apply) begin
+      lane_enable <= next_enable;
+      lane_rank   <= next_rank;
+      lane_count  <= next_count;
+    end
+  end
+
+endmodule
