@@ -443,15 +443,15 @@ the tile's rows.
 6.2 Block outline
 -----------------
 
-The tiles stand in two rows of eight with 10 um channels between them, and
-the top's strip runs along the full south edge. Tile column c holds lane c in
+The tiles stand in two rows of eight with channels of at most 10 um between
+them, and the top's strip runs along the full south edge. Tile column c holds lane c in
 the south row and lane c + 8 in the north row. Cells of the top are placed only
 in the strip and the channels.
 
 =============================  ===============================================
 Item                           Estimate
 =============================  ===============================================
-Array width                    8 × 60.32 + 7 × 10 = 552.6 um
+Array width                    8 × 60.32 + 7 × 9.99 = 552.5 um
 Strip height                   50.2 um (186 rows)
 South row                      from 50.2 to 154.4 um
 Row channel                    9.99 um (37 rows)
@@ -513,12 +513,12 @@ inputs sit on the tile's south edge on M5, each data bit beside its result
 bit, at about 0.65 um per pin. The scan outputs and ``scan_en`` sit on the
 north edge. ``core_clk`` sits on the east side at mid-height on M4. The ring
 and ``ring_clk`` enter on the west side, and the ring leaves on the east side
-with ``ring_disable``. Tiles in odd columns are mirrored about the vertical axis, so the clock
-pins of columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face a shared clock
-channel. The mirroring puts the ring pins of odd columns on the far side, so
-the top's ring hop to them crosses the tile on M6 or M7, which costs nothing
-at 100 MHz. A north-row tile is reached by M6 and M7 over the south-row tile
-of its column.
+with ``ring_disable``. Tiles in odd columns are mirrored about the vertical
+axis, so the clock pins of columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face
+a shared clock channel. The mirroring puts the ring pins of odd columns on the
+far side, so the top's ring hop to them crosses the tile on M6 or M7, which
+costs nothing at 100 MHz. A north-row tile is reached by M6 and M7 over the
+south-row tile of its column.
 
 
 7. Timing Budgets
