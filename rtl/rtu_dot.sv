@@ -119,22 +119,24 @@ module rtu_dot (
   assign special_sign = special_inf ? (inf_first ? sign_first : sign_second) : ((sign_first == sign_second) ? sign_first : mode_rd);
 
   // exponent difference
+  // The difference is taken from the four exponent fields in one sum, and
+  // zero products enter only at the final select to keep this path short.
   logic [8:0] exponent_first;
   logic [8:0] exponent_second;
-  logic [8:0] first_over_second;
-  logic [8:0] second_over_first;
+  logic [9:0] first_over_second;
+  logic [9:0] second_over_first;
   logic       swap;
-  logic [8:0] distance;
+  logic [9:0] distance;
   logic [5:0] shift;
   logic       smaller_zero;
   logic [5:0] first_trailing;
   logic [5:0] second_trailing;
 
-  assign exponent_first = zero_first ? 9'd0 : {1'b0, a[30:23]} + {1'b0, b[30:23]};
-  assign exponent_second = zero_second ? 9'd0 : {1'b0, c[30:23]} + {1'b0, d[30:23]};
-  assign first_over_second = exponent_first - exponent_second;
-  assign second_over_first = exponent_second - exponent_first;
-  assign swap = exponent_second > exponent_first;
+  assign exponent_first = {1'b0, a[30:23]} + {1'b0, b[30:23]};
+  assign exponent_second = {1'b0, c[30:23]} + {1'b0, d[30:23]};
+  assign first_over_second = {2'b00, a[30:23]} + {2'b00, b[30:23]} - {2'b00, c[30:23]} - {2'b00, d[30:23]};
+  assign second_over_first = {2'b00, c[30:23]} + {2'b00, d[30:23]} - {2'b00, a[30:23]} - {2'b00, b[30:23]};
+  assign swap = zero_first | (~zero_second & first_over_second[9]);
   assign distance = swap ? second_over_first : first_over_second;
   assign shift = (|distance[8:6] || smaller_zero) ? 6'd63 : distance[5:0];
 
