@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# rtu_lane.toml : sign-off of the lane tile
+# ----------------------------------------------------------------------------
+
+include = "signoff/rtu_lane.limits.toml"
+design  = "designs/rtu_lane.json"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[files]
+synth = "build/rtu_lane/1_synth.v"
+def   = "build/rtu_lane/6_final.def"
+gds   = "build/rtu_lane/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rtu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rtu_lane.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.toggle"]
+reason = "the ring's update toggle reaches the core through rtu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.sticky"]
+reason = "sticky flag levels reach the ring through rtu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.clear_held"]
+reason = "the held clear bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"

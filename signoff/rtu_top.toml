@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# rtu_top.toml : sign-off of the block top
+# ----------------------------------------------------------------------------
+
+include = "signoff/rtu_top.limits.toml"
+design  = "designs/rtu_top.json"
+
+# ============================================================================
+# Views
+# ============================================================================
+
+[files]
+synth = "build/rtu_top/1_synth.v"
+def   = "build/rtu_top/6_final.def"
+gds   = "build/rtu_top/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rtu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rtu_top.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Lane tile
+# ============================================================================
+
+[[macro]]
+name = "rtu_lane"
+lef  = "build/rtu_lane/rtu_lane.lef"
+gds  = "build/rtu_lane/6_final.gds"
+lib  = { slow = "build/rtu_lane/rtu_lane_ss.lib", typical = "build/rtu_lane/rtu_lane_tt.lib", fast = "build/rtu_lane/rtu_lane_ff.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the core reset is asynchronous to the block and enters the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizer flops are scan flops on chains of core_clk"
