@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# floorplan.py : outline, tile slots and grid pitches of a level
+# ==============================================================================
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+
+# ------------------------------------------------------------------------------
+# Tile plan
+# ------------------------------------------------------------------------------
+TILE_UTILIZATION = 0.58
+TILE_ASPECT = 100.0 / 58.0          # height over width
+TILE_MARGIN = 1.08                  # die edge to core, both axes
+TAP_PITCH = 25.0
+
+# ------------------------------------------------------------------------------
+# Top plan
+# ------------------------------------------------------------------------------
+CHANNEL = 10.0
+STRIP_HEIGHT = 50.0
+EDGE_MARGIN = 0.0
+STRIP_STRAP_PITCH = 10.8
+TRACK_GRID = 0.048
+COLUMN_GRID = 0.432                  # common multiple of the site width and the M5 pitch
+TILE_HALO = 1.08
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# The top's M8 pitch sets the spacing of the via stacks on the tile's M5 straps.
+GRID = {
+    "rail_pitch": 0.54,
+    "m5_width": 0.216, "m5_spacing": 0.216, "m5_pitch": 5.4, "m5_offset": 1.35,
+    "m8_width": 1.6, "m8_spacing": 1.0, "m8_pitch": 10.8, "m8_offset": 3.0,
+    "m9_width": 1.6, "m9_spacing": 1.0, "m9_pitch": 21.6, "m9_offset": 5.0,
+}
+
+
+def snap(value, step, up=True):
+    count = value / step
+    return round((math.ceil(count - 1e-9) if up else math.floor(count + 1e-9)) * step, 4)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def netlist_masters(netlist, top):
+    text = Path(netlist).read_text()
+    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
+    if not start:
+        raise SystemExit(f"floorplan: module {top} not found in {netlist}")
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+    counts = {}
+    for master in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def scan_master(master):
+    """Master that the scan swap will give a plain flop, and any added inverter."""
+    match = re.match(r"DFFHQN(x[123])_ASAP7_75t_(R|L|SL)$", master)
+    if match:
+        return [f"SDFH{match[1]}_ASAP7_75t_{match[2]}"]
+    match = re.match(r"DFFHQ(x4)_ASAP7_75t_(R|L|SL)$", master)
+    if match:
+        return [f"SDFHx4_ASAP7_75t_{match[2]}", f"INVx2_ASAP7_75t_{match[2]}"]
+    return [master]
+
+
+def cell_area(counts, sizes):
+    area = 0.0
+    missing = sorted(m for m in counts if m not in sizes)
+    for master, count in counts.items():
+        for cell in scan_master(master):
+            if cell in sizes:
+                width, height = sizes[cell]
+                area += width * height * count
+    return area, missing
+
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+# A mirrored tile keeps its M5 pins on the top's tracks only if its width W is
+# 0.024 um off the 0.048 um track grid, which W = 0.054 k gives for k = 4 mod 8.
+def tile_core_width(width):
+    sites = math.ceil(width / SITE_WIDTH - 1e-9)
+    margin_sites = round(2 * TILE_MARGIN / SITE_WIDTH)
+    while (sites + margin_sites) % 8 != 4:
+        sites += 1
+    return round(sites * SITE_WIDTH, 4)
+
+
+def plan_tile(args, sizes):
+    counts = netlist_masters(args.netlist, args.design)
+    area, missing = cell_area(counts, sizes)
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {', '.join(missing)}")
+
+    core_area = area / TILE_UTILIZATION
+    width = tile_core_width(math.sqrt(core_area / TILE_ASPECT))
+    height = snap(core_area / width, 2 * ROW_HEIGHT)
+
+    # Taps take room too: grow the height until the cells fit at the target.
+    tap_width, tap_height = sizes["TAPCELL_ASAP7_75t_R"]
+    while True:
+        rows = round(height / ROW_HEIGHT)
+        taps = rows * (math.ceil(width / TAP_PITCH) + 2)
+        if area + taps * tap_width * tap_height <= TILE_UTILIZATION * width * height:
+            break
+        height = round(height + 2 * ROW_HEIGHT, 4)
+
+    return {
+        "level": "tile",
+        "cell_area": round(area, 2),
+        "cells": sum(counts.values()),
+        "taps_estimate": taps,
+        "core": [TILE_MARGIN, TILE_MARGIN, round(TILE_MARGIN + width, 4), round(TILE_MARGIN + height, 4)],
+        "die": [0.0, 0.0, round(2 * TILE_MARGIN + width, 4), round(2 * TILE_MARGIN + height, 4)],
+        "utilization_target": TILE_UTILIZATION,
+    }
+
+
+def plan_top(args, sizes):
+    counts = netlist_masters(args.netlist, args.design)
+    tile_count = counts.get(args.tile, 0)
+    if tile_count == 0 or tile_count % 2:
+        raise SystemExit(f"floorplan: {tile_count} instances of {args.tile}, expected two full rows")
+    tile_width, tile_height = sizes[args.tile]
+    columns = tile_count // 2
+
+    # Tile origins on both the site grid and the M5 track grid in x, and on the M4
+    # track grid in y. Steps round down, so no channel is wider than planned.
+    column_step = snap(tile_width + CHANNEL, COLUMN_GRID, up=False)
+    strip_top = snap(STRIP_HEIGHT, TRACK_GRID)
+    north_y = snap(strip_top + tile_height + CHANNEL, TRACK_GRID, up=False)
+    array_left = EDGE_MARGIN
+    die_width = snap(array_left + (columns - 1) * column_step + tile_width + EDGE_MARGIN, SITE_WIDTH)
+    die_height = snap(north_y + tile_height + EDGE_MARGIN, ROW_HEIGHT)
+
+    slots = []
+    for column in range(columns):
+        x = round(array_left + column * column_step, 4)
+        # Even columns face east, odd columns west: clock pins meet in channels 0|1, 2|3, ...
+        orient = "R0" if column % 2 == 0 else "MY"
+        slots.append({"lane": column, "column": column, "row": "south", "x": x, "y": strip_top, "orient": orient})
+        slots.append({"lane": column + columns, "column": column, "row": "north", "x": x, "y": north_y, "orient": orient})
+
+    own = {m: c for m, c in counts.items() if m != args.tile}
+    area, missing = cell_area(own, sizes)
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {', '.join(missing)}")
+
+    # Straps of the strip and channels: one pair centred in each column channel
+    pitch = round(column_step / round(column_step / STRIP_STRAP_PITCH), 3)
+    pair = 2 * GRID["m5_width"] + GRID["m5_spacing"]
+    first_channel = array_left + tile_width + CHANNEL / 2
+    offset = round((first_channel - pair / 2) % pitch, 3)
+
+    return {
+        "level": "top",
+        "strip_grid": {"strip_m5_pitch": pitch, "strip_m5_offset": offset},
+        "cell_area": round(area, 2),
+        "cells": sum(own.values()),
+        "tile": args.tile,
+        "tile_size": [tile_width, tile_height],
+        "columns": columns,
+        "channel": CHANNEL,
+        "strip_top": strip_top,
+        "tile_halo": TILE_HALO,
+        "core": [0.0, 0.0, die_width, die_height],
+        "die": [0.0, 0.0, die_width, die_height],
+        "slots": slots,
+    }
+
+
+def write_tcl(plan, path):
+    lines = [f"set die_area  {{{' '.join(str(v) for v in plan['die'])}}}",
+             f"set core_area {{{' '.join(str(v) for v in plan['core'])}}}"]
+    for key, value in plan["grid"].items():
+        lines.append(f"set grid_{key} {value}")
+    if plan["level"] == "top":
+        lines.append(f"set tile_master {plan['tile']}")
+        lines.append(f"set tile_halo {plan['tile_halo']}")
+        lines.append("set tile_slots {")
+        for slot in plan["slots"]:
+            lines.append(f"  {{{slot['lane']} {slot['x']} {slot['y']} {slot['orient']}}}")
+        lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan the outline of a level.")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tile", help="master name of the hardened tile (top only)")
+    parser.add_argument("--out", required=True, help="folder for floorplan.json and floorplan.tcl")
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    plan = plan_top(args, sizes) if args.tile else plan_tile(args, sizes)
+    plan["grid"] = dict(GRID, **plan.pop("strip_grid", {}))
+
+    die = plan["die"]
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"floorplan: {args.design} die {die[2]:.3f} x {die[3]:.3f} um, "
+          f"{plan['cells']} cells of {plan['cell_area']:.1f} um2 "
+          f"({100 * plan['cell_area'] / core_area:.1f}% of the core)")
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
+    write_tcl(plan, out / "floorplan.tcl")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,79 @@
+# ==============================================================================
+# floorplan.tcl : outline, tiles, taps, grid, pins and scan flops
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings.tcl
+source $build_dir/floorplan.tcl
+
+read_kit_lefs
+set top_level [info exists ::env(TILE_VIEWS)]
+if {$top_level} {
+  read_tile_lefs
+}
+read_corner_libraries SS
+if {$top_level} {
+  foreach tile $::env(TILE_VIEWS) { read_liberty ${tile}_ss.lib }
+}
+read_verilog $::env(NETLIST)
+link_design $design
+
+# ------------------------------------------------------------------------------
+# Outline and tracks
+# ------------------------------------------------------------------------------
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Tiles
+# ------------------------------------------------------------------------------
+# Lane c takes column c of the south row, lane c+8 the same column of the north row.
+if {$top_level} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      if {![regexp {\[(\d+)} [$inst getName] -> lane]} {
+        error "floorplan: no lane index in the name of [$inst getName]"
+      }
+      dict set tiles $lane [$inst getName]
+    }
+  }
+  if {[dict size $tiles] != [llength $tile_slots]} {
+    error "floorplan: [dict size $tiles] tiles for [llength $tile_slots] slots"
+  }
+  foreach slot $tile_slots {
+    lassign $slot lane x y orient
+    place_macro -macro_name [dict get $tiles $lane] -location [list $x $y] -orientation $orient
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set halo [expr {$top_level ? $tile_halo : 0}]
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+if {$top_level} {
+  source $flow_dir/pdn_top.tcl
+} else {
+  source $flow_dir/pdn_tile.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+source $build_dir/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+source $flow_dir/scan_swap.tcl
+
+report_design_area
+write_stage 2_floorplan

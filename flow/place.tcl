@@ -1,0 +1,71 @@
+# ==============================================================================
+# place.tcl : global placement, scan chains, detailed placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings.tcl
+
+read_kit_lefs
+set top_level [info exists ::env(TILE_VIEWS)]
+if {$top_level} {
+  read_tile_lefs
+}
+read_corner_libraries SS
+if {$top_level} {
+  foreach tile $::env(TILE_VIEWS) { read_liberty ${tile}_ss.lib }
+}
+read_db $build_dir/2_floorplan.odb
+setup_timing
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+
+# ------------------------------------------------------------------------------
+# First placement, for the chain order
+# ------------------------------------------------------------------------------
+global_placement -density $place_density($design)
+
+# ------------------------------------------------------------------------------
+# Scan chains and scan enable
+# ------------------------------------------------------------------------------
+source $flow_dir/scan_stitch.tcl
+
+# One root buffer on scan_en; design repair then builds the tree below it.
+set block       [ord::get_db_block]
+set port_net    [[$block findBTerm scan_en] getNet]
+set tree_net    [odb::dbNet_create $block scan_enable_tree]
+foreach iterm [$port_net getITerms] {
+  set pin [$iterm getMTerm]
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_enable_root]
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $tree_net
+lassign [[$block findBTerm scan_en] getFirstPinLocation] pin_found pin_x pin_y
+$root setLocation $pin_x $pin_y
+$root setPlacementStatus PLACED
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ------------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $place_density($design)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Placed timing at SS
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $build_dir/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 1
+
+write_stage 3_place
+write_verilog $build_dir/3_place.v

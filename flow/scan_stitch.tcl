@@ -1,0 +1,209 @@
+# ==============================================================================
+# scan_stitch.tcl : chains by clock and location after placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock root of a flop, traced through clock gates and buffers
+# ------------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list cell $iterm] }
+  }
+  return {}
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { break }
+    lassign $driver kind item
+    if {$kind eq "port"} { return $item }
+    set cell   [$item getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------------------
+# Flops whose data comes from another clock: synchronizer first stages
+# ------------------------------------------------------------------------------
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc crossing_sources {inst} {
+  set sources {}
+  set frontier [list [[$inst findITerm D] getNet]]
+  set seen {}
+  for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      set driver [net_driver $net]
+      if {[lindex $driver 0] ne "cell"} { continue }
+      set cell [[lindex $driver 1] getInst]
+      if {[is_flop $cell] || [string match DFF* [[$cell getMaster] getName]]} {
+        lappend sources $cell
+        continue
+      }
+      # A hardened tile registers its outputs on its own clocks.
+      if {[[$cell getMaster] isBlock]} { continue }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+      }
+    }
+    set frontier $next
+  }
+  return $sources
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+set flops_by_clock {}
+set root_of {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} { continue }
+  set root [clock_root $inst]
+  if {$root eq ""} { error "scan stitch: no clock root for [$inst getName]" }
+  dict lappend flops_by_clock $root $inst
+  dict set root_of $inst $root
+}
+
+set receivers {}
+dict for {inst root} $root_of {
+  foreach source [crossing_sources $inst] {
+    if {[dict exists $root_of $source] && [dict get $root_of $source] ne $root} {
+      dict set receivers $inst 1
+    } elseif {![dict exists $root_of $source] && [clock_root $source] ne $root} {
+      dict set receivers $inst 1
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Location order: bands from south to north, alternating east and west
+# ------------------------------------------------------------------------------
+proc serpentine {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${name}_net]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_qn]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Port takes the last flop's output; a tie cell left with no load goes.
+proc drive_output_port {block name net} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set band [expr {int(8 * 0.27 * $dbu)}]
+
+foreach spec $scan_chains($design) {
+  lassign $spec clock first count
+  if {![dict exists $flops_by_clock $clock]} { error "scan stitch: no flops on $clock" }
+  set flops [dict get $flops_by_clock $clock]
+
+  # Equal shares from west to east
+  set by_x {}
+  foreach inst $flops { lappend by_x [list [lindex [$inst getLocation] 0] $inst] }
+  set by_x [lsort -integer -index 0 $by_x]
+  set total [llength $by_x]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set low  [expr {$chain * $total / $count}]
+    set high [expr {($chain + 1) * $total / $count - 1}]
+    set members {}
+    foreach item [lrange $by_x $low $high] { lappend members [lindex $item 1] }
+    set order [serpentine $members $band]
+    if {[llength $order] > $chain_limit($design)} {
+      error "scan stitch: chain [expr {$first + $chain}] has [llength $order] flops, over $chain_limit($design)"
+    }
+
+    # A synchronizer's first stage never ends a chain.
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [dict exists $receivers [lindex $order $last]]} { incr last -1 }
+    if {$last < 0} { error "scan stitch: chain [expr {$first + $chain}] holds only synchronizer stages" }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set index [expr {$first + $chain}]
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $block $inst]
+    }
+    drive_output_port $block "scan_out\[$index\]" $previous
+    puts "scan stitch: chain $index on $clock, [llength $order] flops"
+  }
+  dict unset flops_by_clock $clock
+}
+
+dict for {clock flops} $flops_by_clock {
+  error "scan stitch: [llength $flops] flops on $clock fit no chain"
+}
+puts "scan stitch: [dict size $receivers] synchronizer first stages kept off chain ends"
