@@ -118,33 +118,14 @@ module rtu_dot (
   assign special_zero = zero_first & zero_second;
   assign special_sign = special_inf ? (inf_first ? sign_first : sign_second) : ((sign_first == sign_second) ? sign_first : mode_rd);
 
-  // exponent difference
-  // The difference is taken from the four exponent fields in one sum, and
-  // zero products enter only at the final select to keep this path short.
+  // exponent sums
   logic [8:0] exponent_first;
   logic [8:0] exponent_second;
   logic [9:0] first_over_second;
-  logic [9:0] second_over_first;
-  logic       swap;
-  logic [9:0] distance;
-  logic [5:0] shift;
-  logic       smaller_zero;
-  logic [5:0] first_trailing;
-  logic [5:0] second_trailing;
 
   assign exponent_first = {1'b0, a[30:23]} + {1'b0, b[30:23]};
   assign exponent_second = {1'b0, c[30:23]} + {1'b0, d[30:23]};
   assign first_over_second = {2'b00, a[30:23]} + {2'b00, b[30:23]} - {2'b00, c[30:23]} - {2'b00, d[30:23]};
-  assign second_over_first = {2'b00, c[30:23]} + {2'b00, d[30:23]} - {2'b00, a[30:23]} - {2'b00, b[30:23]};
-  assign swap = zero_first | (~zero_second & first_over_second[9]);
-  assign distance = swap ? second_over_first : first_over_second;
-  assign shift = (|distance[8:6] || smaller_zero) ? 6'd63 : distance[5:0];
-
-  // A zero product keeps its garbage significand and is shifted out of the
-  // window instead, which keeps the exponent decode off the multiplier inputs.
-  assign smaller_zero = swap ? zero_first : zero_second;
-  assign first_trailing = 6'(trailing[0]) + 6'(trailing[1]);
-  assign second_trailing = 6'(trailing[2]) + 6'(trailing[3]);
 
   // products
   logic [47:0] first_sum;
@@ -171,15 +152,14 @@ module rtu_dot (
   logic [47:0] s1_first_carry;
   logic [47:0] s1_second_sum;
   logic [47:0] s1_second_carry;
-  logic        s1_swap;
-  logic [5:0]  s1_shift;
-  logic [5:0]  s1_first_trailing;
-  logic [5:0]  s1_second_trailing;
-  logic        s1_smaller_zero;
-  logic        s1_subtract;
-  logic        s1_sign_big;
-  logic        s1_sign_small;
-  logic [8:0]  s1_exponent;
+  logic [8:0]  s1_exponent_first;
+  logic [8:0]  s1_exponent_second;
+  logic [9:0]  s1_first_over_second;
+  logic [3:0][4:0] s1_trailing;
+  logic        s1_zero_first;
+  logic        s1_zero_second;
+  logic        s1_sign_first;
+  logic        s1_sign_second;
   logic [1:0]  s1_mode;
   logic        s1_nan;
   logic        s1_inf;
@@ -192,15 +172,14 @@ module rtu_dot (
     s1_first_carry <= first_carry;
     s1_second_sum <= second_sum;
     s1_second_carry <= second_carry;
-    s1_swap <= swap;
-    s1_shift <= shift;
-    s1_first_trailing <= first_trailing;
-    s1_second_trailing <= second_trailing;
-    s1_smaller_zero <= smaller_zero;
-    s1_subtract <= sign_first ^ sign_second;
-    s1_sign_big <= swap ? sign_second : sign_first;
-    s1_sign_small <= swap ? sign_first : sign_second;
-    s1_exponent <= swap ? exponent_second : exponent_first;
+    s1_exponent_first <= exponent_first;
+    s1_exponent_second <= exponent_second;
+    s1_first_over_second <= first_over_second;
+    s1_trailing <= trailing;
+    s1_zero_first <= zero_first;
+    s1_zero_second <= zero_second;
+    s1_sign_first <= sign_first;
+    s1_sign_second <= sign_second;
     s1_mode <= mode;
     s1_nan <= special_nan;
     s1_inf <= special_inf;
@@ -213,6 +192,20 @@ module rtu_dot (
   // Stage 2: product carry-propagate adds, alignment
   // ===========================================================================
 
+  // order and distance, beside the adds
+  // A zero product keeps its garbage significand and is shifted out of the
+  // window instead, which keeps the exponent decode off the multiplier inputs.
+  logic       swap;
+  logic [9:0] distance;
+  logic       smaller_zero;
+  logic [5:0] shift;
+
+  assign swap = s1_zero_first | (~s1_zero_second & s1_first_over_second[9]);
+  assign distance = swap ? (10'd0 - s1_first_over_second) : s1_first_over_second;
+  assign smaller_zero = swap ? s1_zero_first : s1_zero_second;
+  assign shift = (|distance[8:6] || smaller_zero) ? 6'd63 : distance[5:0];
+
+  // products and alignment
   logic [47:0] first_product;
   logic [47:0] second_product;
   logic [47:0] larger;
@@ -223,14 +216,14 @@ module rtu_dot (
 
   assign first_product = s1_first_sum + s1_first_carry;
   assign second_product = s1_second_sum + s1_second_carry;
-  assign larger = s1_swap ? second_product : first_product;
-  assign smaller = s1_swap ? first_product : second_product;
-  assign aligned = {smaller, 2'b00} >> s1_shift;
+  assign larger = swap ? second_product : first_product;
+  assign smaller = swap ? first_product : second_product;
+  assign aligned = {smaller, 2'b00} >> shift;
 
   // The smaller product loses bits below the window exactly when its
   // trailing zero count is under shift - 2, so the sticky bit needs no wide OR.
-  assign smaller_trailing = s1_swap ? s1_first_trailing : s1_second_trailing;
-  assign sticky = ~s1_smaller_zero & ((smaller_trailing + 6'd2) < s1_shift);
+  assign smaller_trailing = swap ? (6'(s1_trailing[0]) + 6'(s1_trailing[1])) : (6'(s1_trailing[2]) + 6'(s1_trailing[3]));
+  assign sticky = ~smaller_zero & ((smaller_trailing + 6'd2) < shift);
 
   // stage 2 registers
   logic [47:0] s2_larger;
@@ -251,10 +244,10 @@ module rtu_dot (
     s2_larger <= larger;
     s2_aligned <= aligned;
     s2_sticky <= sticky;
-    s2_subtract <= s1_subtract;
-    s2_sign_big <= s1_sign_big;
-    s2_sign_small <= s1_sign_small;
-    s2_exponent <= {1'b0, s1_exponent} - 10'd125;
+    s2_subtract <= s1_sign_first ^ s1_sign_second;
+    s2_sign_big <= swap ? s1_sign_second : s1_sign_first;
+    s2_sign_small <= swap ? s1_sign_first : s1_sign_second;
+    s2_exponent <= {1'b0, swap ? s1_exponent_second : s1_exponent_first} - 10'd125;
     s2_mode <= s1_mode;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
