@@ -67,6 +67,7 @@ module rtu_dot (
     logic [22:0] fraction;
     logic        saturated;
     logic        fraction_zero;
+    logic [23:0] reversed;
 
     assign exponent_field = operand[index][30:23];
     assign fraction = operand[index][22:0];
@@ -76,9 +77,6 @@ module rtu_dot (
     assign operand_inf[index] = saturated & fraction_zero;
     assign operand_nan[index] = saturated & ~fraction_zero;
     assign significand[index] = {1'b1, fraction};
-
-    logic [23:0] reversed;
-
     assign reversed = {<<{significand[index]}};
 
     rtu_lzc #(.WIDTH(24)) trailing_zeros (
@@ -148,24 +146,24 @@ module rtu_dot (
   );
 
   // stage 1 registers
-  logic [47:0] s1_first_sum;
-  logic [47:0] s1_first_carry;
-  logic [47:0] s1_second_sum;
-  logic [47:0] s1_second_carry;
-  logic [8:0]  s1_exponent_first;
-  logic [8:0]  s1_exponent_second;
-  logic [9:0]  s1_first_over_second;
+  logic [47:0]     s1_first_sum;
+  logic [47:0]     s1_first_carry;
+  logic [47:0]     s1_second_sum;
+  logic [47:0]     s1_second_carry;
+  logic [8:0]      s1_exponent_first;
+  logic [8:0]      s1_exponent_second;
+  logic [9:0]      s1_first_over_second;
   logic [3:0][4:0] s1_trailing;
-  logic        s1_zero_first;
-  logic        s1_zero_second;
-  logic        s1_sign_first;
-  logic        s1_sign_second;
-  logic [1:0]  s1_mode;
-  logic        s1_nan;
-  logic        s1_inf;
-  logic        s1_zero;
-  logic        s1_special_sign;
-  logic        s1_invalid;
+  logic            s1_zero_first;
+  logic            s1_zero_second;
+  logic            s1_sign_first;
+  logic            s1_sign_second;
+  logic [1:0]      s1_mode;
+  logic            s1_nan;
+  logic            s1_inf;
+  logic            s1_zero;
+  logic            s1_special_sign;
+  logic            s1_invalid;
 
   always_ff @(posedge clock_1) begin
     s1_first_sum <= first_sum;
@@ -230,8 +228,8 @@ module rtu_dot (
   logic [49:0] s2_aligned;
   logic        s2_sticky;
   logic        s2_subtract;
-  logic        s2_sign_big;
-  logic        s2_sign_small;
+  logic        s2_sign_larger;
+  logic        s2_sign_smaller;
   logic [9:0]  s2_exponent;
   logic [1:0]  s2_mode;
   logic        s2_nan;
@@ -245,8 +243,8 @@ module rtu_dot (
     s2_aligned <= aligned;
     s2_sticky <= sticky;
     s2_subtract <= s1_sign_first ^ s1_sign_second;
-    s2_sign_big <= swap ? s1_sign_second : s1_sign_first;
-    s2_sign_small <= swap ? s1_sign_first : s1_sign_second;
+    s2_sign_larger <= swap ? s1_sign_second : s1_sign_first;
+    s2_sign_smaller <= swap ? s1_sign_first : s1_sign_second;
     s2_exponent <= {1'b0, swap ? s1_exponent_second : s1_exponent_first} - 10'd125;
     s2_mode <= s1_mode;
     s2_nan <= s1_nan;
@@ -261,6 +259,8 @@ module rtu_dot (
   // ===========================================================================
 
   // Window bit 0 is the sticky position and bits 2:1 guard the larger product.
+  // Deep cancellation needs a shift of 2 or less, where no bit is lost, and a
+  // lost bit implies a result of at least 2^47, far above the sticky position.
   logic [51:0] larger_window;
   logic [51:0] smaller_window;
   logic [51:0] total;
@@ -302,7 +302,7 @@ module rtu_dot (
     s3_magnitude <= magnitude;
     s3_leading <= leading;
     s3_cancelled <= cancelled;
-    s3_sign <= negative ? s2_sign_small : s2_sign_big;
+    s3_sign <= negative ? s2_sign_smaller : s2_sign_larger;
     s3_exponent <= s2_exponent;
     s3_mode <= s2_mode;
     s3_nan <= s2_nan;
