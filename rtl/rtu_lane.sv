@@ -119,31 +119,8 @@ module rtu_lane
   );
 
   // ==========================================================================
-  // Operand staging
+  // Slab plane rule
   // ==========================================================================
-
-  logic        dot_valid;
-  logic [31:0] dot_a;
-  logic [31:0] dot_b;
-  logic [31:0] dot_c;
-  logic [31:0] dot_d;
-  logic [1:0]  dot_mode;
-  logic        dot_out_valid;
-  logic [31:0] dot_result;
-  logic        dot_invalid;
-  logic        dot_overflow;
-
-  logic        add_valid;
-  logic        add_subtract;
-  logic [31:0] add_x;
-  logic [31:0] add_y;
-  logic        add_out_valid;
-  logic [31:0] add_result;
-  logic        add_invalid;
-  logic        add_overflow;
-  logic        add_less;
-  logic        add_equal;
-  logic        add_unordered;
 
   logic [31:0] origin_x;
   logic [31:0] origin_y;
@@ -153,49 +130,6 @@ module rtu_lane
   logic [31:0] inverse_z;
   logic [31:0] t_min;
   logic [31:0] t_max;
-  logic [31:0] edge_u;
-  logic [31:0] edge_v;
-  logic [31:0] edge_w;
-  logic [31:0] determinant;
-  logic [31:0] distance;
-
-  rtu_staging staging (
-    .clock        (core_clk),
-    .scan_en      (scan_en),
-    .beat_data    (beat_data),
-    .stage_load   (stage_load),
-    .box_plane    (box_plane),
-    .box_axis     (box_axis),
-    .tri_step     (tri_step),
-    .dot_result   (dot_result),
-    .add_result   (add_result),
-    .dot_valid    (dot_valid),
-    .dot_a        (dot_a),
-    .dot_b        (dot_b),
-    .dot_c        (dot_c),
-    .dot_d        (dot_d),
-    .add_valid    (add_valid),
-    .add_subtract (add_subtract),
-    .add_x        (add_x),
-    .add_y        (add_y),
-    .origin_x     (origin_x),
-    .origin_y     (origin_y),
-    .origin_z     (origin_z),
-    .inverse_x    (inverse_x),
-    .inverse_y    (inverse_y),
-    .inverse_z    (inverse_z),
-    .t_min        (t_min),
-    .t_max        (t_max),
-    .edge_u       (edge_u),
-    .edge_v       (edge_v),
-    .edge_w       (edge_w),
-    .determinant  (determinant),
-    .distance     (distance)
-  );
-
-  // ==========================================================================
-  // Slab plane rule
-  // ==========================================================================
 
   logic       plane_near;
   logic [1:0] plane_mode;
@@ -220,7 +154,78 @@ module rtu_lane
     .override_nan      (plane_nan)
   );
 
-  assign dot_mode = box_plane ? plane_mode : MODE_RNE;
+  // ==========================================================================
+  // Operand staging
+  // ==========================================================================
+
+  logic        dot_valid;
+  logic [31:0] dot_a;
+  logic [31:0] dot_b;
+  logic [31:0] dot_c;
+  logic [31:0] dot_d;
+  logic [1:0]  dot_mode;
+  logic [31:0] dot_result;
+  logic        dot_invalid;
+  logic        dot_overflow;
+
+  logic        tri_dot_return;
+  logic        tri_add_return;
+  logic        add_valid;
+  logic        add_subtract;
+  logic [31:0] add_x;
+  logic [31:0] add_y;
+  logic [31:0] add_result;
+  logic        add_invalid;
+  logic        add_overflow;
+  logic        add_less;
+  logic        add_equal;
+  logic        add_unordered;
+
+  logic [31:0] edge_u;
+  logic [31:0] edge_v;
+  logic [31:0] edge_w;
+  logic [31:0] determinant;
+  logic [31:0] distance;
+
+  rtu_staging staging (
+    .clock        (core_clk),
+    .control_clock (control_clock),
+    .reset_n      (core_rst_n),
+    .scan_en      (scan_en),
+    .beat_data    (beat_data),
+    .stage_load   (stage_load),
+    .box_plane    (box_plane),
+    .box_axis     (box_axis),
+    .box_mode     (plane_mode),
+    .tri_step     (tri_step),
+    .dot_result   (dot_result),
+    .add_result   (add_result),
+    .dot_valid    (dot_valid),
+    .dot_mode     (dot_mode),
+    .dot_a        (dot_a),
+    .dot_b        (dot_b),
+    .dot_c        (dot_c),
+    .dot_d        (dot_d),
+    .add_valid    (add_valid),
+    .add_subtract (add_subtract),
+    .add_x        (add_x),
+    .add_y        (add_y),
+    .dot_return   (tri_dot_return),
+    .add_return   (tri_add_return),
+    .origin_x     (origin_x),
+    .origin_y     (origin_y),
+    .origin_z     (origin_z),
+    .inverse_x    (inverse_x),
+    .inverse_y    (inverse_y),
+    .inverse_z    (inverse_z),
+    .t_min        (t_min),
+    .t_max        (t_max),
+    .edge_u       (edge_u),
+    .edge_v       (edge_v),
+    .edge_w       (edge_w),
+    .determinant  (determinant),
+    .distance     (distance)
+  );
 
   // ==========================================================================
   // Arithmetic units
@@ -235,7 +240,7 @@ module rtu_lane
     .d         (dot_d),
     .mode      (dot_mode),
     .scan_en   (scan_en),
-    .out_valid (dot_out_valid),
+    .out_valid (),
     .result    (dot_result),
     .invalid   (dot_invalid),
     .overflow  (dot_overflow)
@@ -250,7 +255,7 @@ module rtu_lane
     .y         (add_y),
     .subtract  (add_subtract),
     .scan_en   (scan_en),
-    .out_valid (add_out_valid),
+    .out_valid (),
     .sum       (add_result),
     .invalid   (add_invalid),
     .overflow  (add_overflow),
@@ -263,12 +268,12 @@ module rtu_lane
   // Compare-select and sort
   // ==========================================================================
 
-  logic        flag_mask;
+  logic        plane_return;
   logic        sort_valid;
-  logic [31:0] entry_0;
-  logic [31:0] entry_1;
-  logic [31:0] entry_2;
-  logic [31:0] entry_3;
+  logic [31:0] entry_key_0;
+  logic [31:0] entry_key_1;
+  logic [31:0] entry_key_2;
+  logic [31:0] entry_key_3;
   logic [3:0]  child_hit;
   logic        select_busy;
   logic        box_valid;
@@ -291,12 +296,12 @@ module rtu_lane
     .distance       (dot_result),
     .t_min          (t_min),
     .t_max          (t_max),
-    .flag_mask      (flag_mask),
+    .plane_return   (plane_return),
     .sort_valid     (sort_valid),
-    .entry_0        (entry_0),
-    .entry_1        (entry_1),
-    .entry_2        (entry_2),
-    .entry_3        (entry_3),
+    .key_0          (entry_key_0),
+    .key_1          (entry_key_1),
+    .key_2          (entry_key_2),
+    .key_3          (entry_key_3),
     .hit            (child_hit),
     .busy           (select_busy)
   );
@@ -307,10 +312,10 @@ module rtu_lane
     .reset_n       (core_rst_n),
     .scan_en       (scan_en),
     .in_valid      (sort_valid),
-    .entry_0       (entry_0),
-    .entry_1       (entry_1),
-    .entry_2       (entry_2),
-    .entry_3       (entry_3),
+    .key_0         (entry_key_0),
+    .key_1         (entry_key_1),
+    .key_2         (entry_key_2),
+    .key_3         (entry_key_3),
     .hit           (child_hit),
     .out_valid     (box_valid),
     .result        (box_result),
@@ -351,8 +356,13 @@ module rtu_lane
   logic set_invalid;
   logic set_overflow;
 
-  assign set_invalid  = (dot_out_valid && dot_invalid && !flag_mask) || (add_out_valid && add_invalid);
-  assign set_overflow = (dot_out_valid && dot_overflow && !flag_mask) || (add_out_valid && add_overflow);
+  // flags count where the schedule expects a result, because the valid pipes
+  // inside the units have no reset
+  logic dot_counted;
+
+  assign dot_counted  = plane_return || tri_dot_return;
+  assign set_invalid  = (dot_counted && dot_invalid) || (tri_add_return && add_invalid);
+  assign set_overflow = (dot_counted && dot_overflow) || (tri_add_return && add_overflow);
 
   rtu_lane_ring ring (
     .core_clk     (core_clk),

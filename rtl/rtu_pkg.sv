@@ -9,13 +9,13 @@ package rtu_pkg;
   // ==========================================================================
 
   // Cycles from the last operand beat at the tile pins to the first out_valid.
-  localparam int LANE_BOX_LATENCY = 10;
-  localparam int LANE_TRI_LATENCY = 33;
+  localparam int LANE_BOX_LATENCY = 11;
+  localparam int LANE_TRI_LATENCY = 32;
 
   // Least idle cycles between the last beat of one pass and the first beat of
   // a pass of the other type.
   localparam int GAP_BOX_TO_TRI   = 0;
-  localparam int GAP_TRI_TO_BOX   = 19;
+  localparam int GAP_TRI_TO_BOX   = 17;
 
   // A triangle pass may follow a triangle pass after exactly TRI_IDLE idle
   // cycles, which keeps the two on the 20-cycle schedule grid. Any later start
@@ -47,52 +47,54 @@ package rtu_pkg;
   // ==========================================================================
 
   // Steps count cycles from beat 0 at the tile pins, so beat b sits in the
-  // input register at step b + 1. Dot products return 4 steps after issue and
-  // the adder 2 steps after. Every unit sees distinct step values modulo
-  // TRI_PERIOD, which lets a second triangle start TRI_PERIOD steps later.
+  // input register at step b + 1. A dot product is selected into the operand
+  // register at its step and returns 5 steps later; the adder takes its
+  // operands directly and returns 2 steps later. No two steps of one unit are
+  // equal modulo TRI_PERIOD, which lets the next triangle start TRI_PERIOD
+  // steps later. Values marked with an arrow are taken from the unit output
+  // in the cycle they appear instead of from a staging register.
   //
-  //   unit    operation        step   result
-  //   adder   A - O            9-11   11-13
-  //   adder   B - O            12-14  14-16
-  //   adder   C - O            15-17  17-19
-  //   dot     Ax, Ay           14, 15 18, 19
-  //   dot     Az               17     21
-  //   dot     Bx, By, Bz       18-20  22-24
-  //   dot     Cx, Cy, Cz       21-23  25-27
-  //   dot     W                25     29
-  //   dot     U                27     31
-  //   dot     V                28     32
-  //   dot     T1 = U*Az+V*Bz   32     36
-  //   dot     T                36     40
-  //   adder   U + V            38     40
-  //   adder   + W              40     42
-  //   dot     D                44     48
-  //   result  T, det, U, V     48-51  out_valid at 49-52
+  //   unit    operation                 step    result
+  //   adder   A - O, B - O, C - O       9-17    11-19
+  //   dot     Ax, Ay, Az                14-16   19-21
+  //   dot     Bx, By                    18, 19  23, 24
+  //   dot     Cx, Cy                    20, 21  25, 26
+  //   dot     Bz, Cz                    23, 24  28, 29
+  //   dot     W                         25      30
+  //   dot     U (-> Cy)                 26      31
+  //   dot     V                         27      32
+  //   dot     T1 = U*Az + V*Bz (-> V)   32      37
+  //   dot     T (-> T1)                 37      42
+  //   adder   U + V                     38      40
+  //   adder   + W (-> U + V)            40      42
+  //   dot     D (-> det, -> T)          42      47
+  //   result  T, det, U, V              47-50   out_valid at 48-51
 
   localparam int STEP_SUB_FIRST  = 9;
   localparam int STEP_SUB_LAST   = 17;
   localparam int STEP_AX         = 14;
   localparam int STEP_AY         = 15;
-  localparam int STEP_AZ         = 17;
+  localparam int STEP_AZ         = 16;
   localparam int STEP_BX         = 18;
   localparam int STEP_BY         = 19;
-  localparam int STEP_BZ         = 20;
-  localparam int STEP_CX         = 21;
-  localparam int STEP_CY         = 22;
-  localparam int STEP_CZ         = 23;
-  localparam int STEP_LIMIT_COPY = 25;
+  localparam int STEP_CX         = 20;
+  localparam int STEP_CY         = 21;
+  localparam int STEP_BZ         = 23;
+  localparam int STEP_CZ         = 24;
   localparam int STEP_W          = 25;
-  localparam int STEP_U          = 27;
-  localparam int STEP_V          = 28;
+  localparam int STEP_U          = 26;
+  localparam int STEP_V          = 27;
+  localparam int STEP_LIMIT_COPY = 25;
   localparam int STEP_T1         = 32;
-  localparam int STEP_T          = 36;
+  localparam int STEP_T          = 37;
   localparam int STEP_ADD_UV     = 38;
   localparam int STEP_ADD_W      = 40;
-  localparam int STEP_D          = 44;
-  localparam int STEP_RESULT     = 48;
+  localparam int STEP_D          = 42;
+  localparam int STEP_RESULT     = 47;
   localparam int STEP_LAST       = STEP_RESULT + 3;
 
   localparam int DOT_LATENCY     = 4;
+  localparam int DOT_RETURN      = DOT_LATENCY + 1;
   localparam int ADD_LATENCY     = 2;
 
   // ==========================================================================

@@ -25,14 +25,14 @@ module rtu_select
   input  logic [31:0] t_min,
   input  logic [31:0] t_max,
 
-  // ignore the dot product flags of an overridden plane
-  output logic        flag_mask,
+  // a dot product result that counts for the flags
+  output logic        plane_return,
 
   output logic        sort_valid,
-  output logic [31:0] entry_0,
-  output logic [31:0] entry_1,
-  output logic [31:0] entry_2,
-  output logic [31:0] entry_3,
+  output logic [31:0] key_0,
+  output logic [31:0] key_1,
+  output logic [31:0] key_2,
+  output logic [31:0] key_3,
   output logic [3:0]  hit,
   output logic        busy
 );
@@ -52,7 +52,7 @@ module rtu_select
     logic       nan;
   } plane_t;
 
-  plane_t pipe [DOT_LATENCY+1];
+  plane_t pipe [DOT_RETURN+1];
   logic   hit_valid;
   logic   [1:0] hit_child;
 
@@ -61,23 +61,23 @@ module rtu_select
 
   always_ff @(posedge control_clock) begin
     if (!reset_n) begin
-      for (int i = 1; i <= DOT_LATENCY; i++)
+      for (int i = 1; i <= DOT_RETURN; i++)
         pipe[i] <= '0;
       hit_valid  <= 1'b0;
       hit_child  <= 2'd0;
       sort_valid <= 1'b0;
     end else begin
-      for (int i = 1; i <= DOT_LATENCY; i++)
+      for (int i = 1; i <= DOT_RETURN; i++)
         pipe[i] <= pipe[i-1];
-      hit_valid  <= pipe[DOT_LATENCY].plane && pipe[DOT_LATENCY].last;
-      hit_child  <= pipe[DOT_LATENCY].child;
+      hit_valid  <= pipe[DOT_RETURN].plane && pipe[DOT_RETURN].last;
+      hit_child  <= pipe[DOT_RETURN].child;
       sort_valid <= hit_valid && hit_child == 2'd3;
     end
   end
 
   plane_t current;
-  assign current   = pipe[DOT_LATENCY];
-  assign flag_mask = current.plane && current.override;
+  assign current   = pipe[DOT_RETURN];
+  assign plane_return = current.plane && !current.override;
 
   // ==========================================================================
   // Compare-select
@@ -118,18 +118,21 @@ module rtu_select
   // Child hit test
   // ==========================================================================
 
-  logic       child_hit;
-  logic [2:0] hold_clock;
+  logic        child_hit;
+  logic [31:0] entry_key;
+  logic [2:0]  hold_clock;
 
-  assign child_hit = !is_nan(entry) && !is_nan(exit_) && order_key(entry) <= order_key(exit_);
+  assign entry_key = order_key(entry);
+  assign child_hit = !is_nan(entry) && !is_nan(exit_) && entry_key <= order_key(exit_);
 
   always_ff @(posedge control_clock) begin
     if (hit_valid)
       hit[hit_child] <= child_hit;
   end
 
-  // the fourth entry is read in place, because the next box writes it no
-  // earlier than 7 cycles after the sort takes it
+  // Entries are held as ordering keys for the sort. The fourth is read in
+  // place, because the next box writes it no earlier than 7 cycles after the
+  // sort takes it.
   for (genvar c = 0; c < 3; c++) begin : hold
     rtu_clock_gate gate (
       .clock       (clock),
@@ -139,12 +142,16 @@ module rtu_select
     );
   end
 
-  always_ff @(posedge hold_clock[0]) entry_0 <= entry;
-  always_ff @(posedge hold_clock[1]) entry_1 <= entry;
-  always_ff @(posedge hold_clock[2]) entry_2 <= entry;
+  always_ff @(posedge hold_clock[0]) key_0 <= entry_key;
+  always_ff @(posedge hold_clock[1]) key_1 <= entry_key;
+  always_ff @(posedge hold_clock[2]) key_2 <= entry_key;
 
-  assign entry_3 = entry;
+  assign key_3 = entry_key;
 
-  assign busy = pipe[1].plane || pipe[2].plane || pipe[3].plane || pipe[4].plane || hit_valid || sort_valid;
+  always_comb begin
+    busy = hit_valid || sort_valid;
+    for (int i = 1; i <= DOT_RETURN; i++)
+      busy = busy || pipe[i].plane;
+  end
 
 endmodule

@@ -3,7 +3,6 @@
 // ----------------------------------------------------------------------------
 
 module rtu_sort4
-  import rtu_pkg::*;
 (
   input  logic        clock,
   input  logic        control_clock,
@@ -11,10 +10,10 @@ module rtu_sort4
   input  logic        scan_en,
 
   input  logic        in_valid,
-  input  logic [31:0] entry_0,
-  input  logic [31:0] entry_1,
-  input  logic [31:0] entry_2,
-  input  logic [31:0] entry_3,
+  input  logic [31:0] key_0,
+  input  logic [31:0] key_1,
+  input  logic [31:0] key_2,
+  input  logic [31:0] key_3,
   input  logic [3:0]  hit,
 
   output logic        out_valid,
@@ -30,10 +29,11 @@ module rtu_sort4
   logic [3:0][3:0]  ahead;
   logic [3:0][1:0]  rank;
 
-  assign key[0] = order_key(entry_0);
-  assign key[1] = order_key(entry_1);
-  assign key[2] = order_key(entry_2);
-  assign key[3] = order_key(entry_3);
+  // keys order like the entry distances
+  assign key[0] = key_0;
+  assign key[1] = key_1;
+  assign key[2] = key_2;
+  assign key[3] = key_3;
 
   // ahead[i][j]: hit child j takes a slot before child i, ties by index
   always_comb begin

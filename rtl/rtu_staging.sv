@@ -6,12 +6,15 @@ module rtu_staging
   import rtu_pkg::*;
 (
   input  logic                clock,
+  input  logic                control_clock,
+  input  logic                reset_n,
   input  logic                scan_en,
 
   input  logic [31:0]         beat_data,
   input  logic [7:0]          stage_load,
   input  logic                box_plane,
   input  logic [2:0]          box_axis,
+  input  logic [1:0]          box_mode,
   input  logic [STEP_LAST:1]  tri_step,
 
   input  logic [31:0]         dot_result,
@@ -19,6 +22,7 @@ module rtu_staging
 
   // dot product operands
   output logic                dot_valid,
+  output logic [1:0]          dot_mode,
   output logic [31:0]         dot_a,
   output logic [31:0]         dot_b,
   output logic [31:0]         dot_c,
@@ -29,6 +33,10 @@ module rtu_staging
   output logic                add_subtract,
   output logic [31:0]         add_x,
   output logic [31:0]         add_y,
+
+  // triangle results leaving the units this cycle
+  output logic                dot_return,
+  output logic                add_return,
 
   // box query words
   output logic [31:0]         origin_x,
@@ -121,19 +129,19 @@ module rtu_staging
 
     for (int i = AX; i <= T; i++)
       word_next[i] = dot_result;
-    word_load[AX] = t[STEP_AX + DOT_LATENCY];
-    word_load[AY] = t[STEP_AY + DOT_LATENCY];
-    word_load[AZ] = t[STEP_AZ + DOT_LATENCY];
-    word_load[BX] = t[STEP_BX + DOT_LATENCY];
-    word_load[BY] = t[STEP_BY + DOT_LATENCY];
-    word_load[BZ] = t[STEP_BZ + DOT_LATENCY];
-    word_load[CX] = t[STEP_CX + DOT_LATENCY];
-    word_load[CY] = t[STEP_CY + DOT_LATENCY];
-    word_load[CZ] = t[STEP_CZ + DOT_LATENCY];
-    word_load[W]  = t[STEP_W + DOT_LATENCY];
-    word_load[U]  = t[STEP_U + DOT_LATENCY];
-    word_load[V]  = t[STEP_V + DOT_LATENCY];
-    word_load[T]  = t[STEP_T + DOT_LATENCY];
+    word_load[AX] = t[STEP_AX + DOT_RETURN];
+    word_load[AY] = t[STEP_AY + DOT_RETURN];
+    word_load[AZ] = t[STEP_AZ + DOT_RETURN];
+    word_load[BX] = t[STEP_BX + DOT_RETURN];
+    word_load[BY] = t[STEP_BY + DOT_RETURN];
+    word_load[BZ] = t[STEP_BZ + DOT_RETURN];
+    word_load[CX] = t[STEP_CX + DOT_RETURN];
+    word_load[CY] = t[STEP_CY + DOT_RETURN];
+    word_load[CZ] = t[STEP_CZ + DOT_RETURN];
+    word_load[W]  = t[STEP_W + DOT_RETURN];
+    word_load[U]  = t[STEP_U + DOT_RETURN];
+    word_load[V]  = t[STEP_V + DOT_RETURN];
+    word_load[T]  = t[STEP_T + DOT_RETURN];
 
     word_next[DET] = add_result;
     word_load[DET] = t[STEP_ADD_W + ADD_LATENCY];
@@ -147,16 +155,20 @@ module rtu_staging
       .gated_clock (word_clock[i])
     );
 
+    logic [31:0] value;
+
     always_ff @(posedge word_clock[i])
-      word[i] <= word_next[i];
+      value <= word_next[i];
+
+    assign word[i] = value;
   end
 
   // ==========================================================================
   // Dot product operands
   // ==========================================================================
 
-  // One-hot AND-OR selects straight from step tokens keep these muxes two
-  // levels deep ahead of the multiplier.
+  // Operands are selected by one-hot AND-OR terms from the step tokens into
+  // an operand register, so the multiplier starts from flops.
   logic shear_x;
   logic shear_y;
   logic shear_z;
@@ -164,6 +176,7 @@ module rtu_staging
   logic bank_0_z;
   logic bank_1_z;
   logic negate_d;
+  logic select;
 
   assign shear_x  = t[STEP_AX] | t[STEP_BX] | t[STEP_CX];
   assign shear_y  = t[STEP_AY] | t[STEP_BY] | t[STEP_CY];
@@ -172,57 +185,80 @@ module rtu_staging
   assign bank_0_z = t[STEP_AX] | t[STEP_AY] | t[STEP_AZ] | t[STEP_CX] | t[STEP_CY] | t[STEP_CZ];
   assign bank_1_z = t[STEP_BX] | t[STEP_BY] | t[STEP_BZ];
   assign negate_d = box_plane | shear_x | shear_y | t[STEP_U] | t[STEP_V] | t[STEP_W] | t[STEP_D];
+  assign select   = box_plane | shear | t[STEP_W] | t[STEP_U] | t[STEP_V] | t[STEP_T1] | t[STEP_T] | t[STEP_D];
 
-  assign dot_valid = box_plane | shear | t[STEP_W] | t[STEP_U] | t[STEP_V] | t[STEP_T1] | t[STEP_T] | t[STEP_D];
-
+  logic [31:0] a_select;
+  logic [31:0] b_select;
+  logic [31:0] c_select;
   logic [31:0] d_select;
 
   always_comb begin
-    dot_a = ({32{box_plane}}                & beat_data)
-          | ({32{t[STEP_AX] | t[STEP_CX]}}  & word[BANK_0+0])
-          | ({32{t[STEP_AY] | t[STEP_CY]}}  & word[BANK_0+1])
-          | ({32{t[STEP_BX]}}               & word[BANK_1+0])
-          | ({32{t[STEP_BY]}}               & word[BANK_1+1])
-          | ({32{t[STEP_U]}}                & word[CX])
-          | ({32{t[STEP_V]}}                & word[AX])
-          | ({32{t[STEP_W]}}                & word[BX])
-          | ({32{t[STEP_T1]}}               & word[U])
-          | ({32{t[STEP_T]}}                & word[W])
-          | ({32{t[STEP_D]}}                & word[LIMIT]);
+    a_select = ({32{box_plane}}                & beat_data)
+             | ({32{t[STEP_AX] | t[STEP_CX]}}  & word[BANK_0+0])
+             | ({32{t[STEP_AY] | t[STEP_CY]}}  & word[BANK_0+1])
+             | ({32{t[STEP_BX]}}               & word[BANK_1+0])
+             | ({32{t[STEP_BY]}}               & word[BANK_1+1])
+             | ({32{t[STEP_U]}}                & word[CX])
+             | ({32{t[STEP_V]}}                & word[AX])
+             | ({32{t[STEP_W]}}                & word[BX])
+             | ({32{t[STEP_T1]}}               & word[U])
+             | ({32{t[STEP_T]}}                & word[W])
+             | ({32{t[STEP_D]}}                & word[LIMIT]);
 
-    dot_b = ({32{box_plane & box_axis[0]}}  & word[STAGE+3])
-          | ({32{box_plane & box_axis[1]}}  & word[STAGE+4])
-          | ({32{box_plane & box_axis[2]}}  & word[STAGE+5])
-          | ({32{shear}}                    & FP_ONE)
-          | ({32{t[STEP_U]}}                & word[BY])
-          | ({32{t[STEP_V]}}                & word[CY])
-          | ({32{t[STEP_W]}}                & word[AY])
-          | ({32{t[STEP_T1]}}               & word[AZ])
-          | ({32{t[STEP_T]}}                & word[CZ])
-          | ({32{t[STEP_D]}}                & word[DET]);
+    b_select = ({32{box_plane & box_axis[0]}}  & word[STAGE+3])
+             | ({32{box_plane & box_axis[1]}}  & word[STAGE+4])
+             | ({32{box_plane & box_axis[2]}}  & word[STAGE+5])
+             | ({32{shear}}                    & FP_ONE)
+             | ({32{t[STEP_U]}}                & word[BY])
+             | ({32{t[STEP_V]}}                & word[CY])
+             | ({32{t[STEP_W]}}                & word[AY])
+             | ({32{t[STEP_T1]}}               & word[AZ])
+             | ({32{t[STEP_T]}}                & word[CZ])
+             | ({32{t[STEP_D]}}                & add_result);
 
-    dot_c = ({32{(box_plane & box_axis[0]) | shear_x}} & word[STAGE+3])
-          | ({32{(box_plane & box_axis[1]) | shear_y}} & word[STAGE+4])
-          | ({32{(box_plane & box_axis[2]) | shear_z}} & word[STAGE+5])
-          | ({32{t[STEP_U]}}                & word[BX])
-          | ({32{t[STEP_V]}}                & word[CX])
-          | ({32{t[STEP_W]}}                & word[AX])
-          | ({32{t[STEP_T1] | t[STEP_T]}}   & dot_result)
-          | ({32{t[STEP_D]}}                & FP_ONE);
+    c_select = ({32{(box_plane & box_axis[0]) | shear_x}} & word[STAGE+3])
+             | ({32{(box_plane & box_axis[1]) | shear_y}} & word[STAGE+4])
+             | ({32{(box_plane & box_axis[2]) | shear_z}} & word[STAGE+5])
+             | ({32{t[STEP_U]}}                & word[BX])
+             | ({32{t[STEP_V]}}                & word[CX])
+             | ({32{t[STEP_W]}}                & word[AX])
+             | ({32{t[STEP_T1] | t[STEP_T]}}   & dot_result)
+             | ({32{t[STEP_D]}}                & FP_ONE);
 
-    d_select = ({32{box_plane & box_axis[0]}} & word[STAGE+0])
-             | ({32{box_plane & box_axis[1]}} & word[STAGE+1])
-             | ({32{box_plane & box_axis[2]}} & word[STAGE+2])
-             | ({32{bank_0_z}}                & word[BANK_0+2])
-             | ({32{bank_1_z}}                & word[BANK_1+2])
-             | ({32{t[STEP_U]}}               & word[CY])
-             | ({32{t[STEP_V]}}               & word[AY])
-             | ({32{t[STEP_W]}}               & word[BY])
-             | ({32{t[STEP_T1]}}              & word[BZ])
-             | ({32{t[STEP_T]}}               & FP_ONE)
-             | ({32{t[STEP_D]}}               & word[T]);
+    d_select = ({32{box_plane & box_axis[0]}}  & word[STAGE+0])
+             | ({32{box_plane & box_axis[1]}}  & word[STAGE+1])
+             | ({32{box_plane & box_axis[2]}}  & word[STAGE+2])
+             | ({32{bank_0_z}}                 & word[BANK_0+2])
+             | ({32{bank_1_z}}                 & word[BANK_1+2])
+             | ({32{t[STEP_U] | t[STEP_D]}}    & dot_result)
+             | ({32{t[STEP_V]}}                & word[AY])
+             | ({32{t[STEP_W]}}                & word[BY])
+             | ({32{t[STEP_T1]}}               & word[BZ])
+             | ({32{t[STEP_T]}}                & FP_ONE);
+  end
 
-    dot_d = {d_select[31] ^ negate_d, d_select[30:0]};
+  logic operand_clock;
+
+  rtu_clock_gate operand_gate (
+    .clock       (clock),
+    .enable      (select),
+    .test_enable (scan_en),
+    .gated_clock (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    dot_a    <= a_select;
+    dot_b    <= b_select;
+    dot_c    <= c_select;
+    dot_d    <= {d_select[31] ^ negate_d, d_select[30:0]};
+    dot_mode <= box_plane ? box_mode : MODE_RNE;
+  end
+
+  always_ff @(posedge control_clock) begin
+    if (!reset_n)
+      dot_valid <= 1'b0;
+    else
+      dot_valid <= select;
   end
 
   // ==========================================================================
@@ -253,6 +289,16 @@ module rtu_staging
   // ==========================================================================
   // Outputs
   // ==========================================================================
+
+  // results at the steps the schedule expects them
+  assign dot_return = t[STEP_AX + DOT_RETURN] | t[STEP_AY + DOT_RETURN] | t[STEP_AZ + DOT_RETURN]
+                    | t[STEP_BX + DOT_RETURN] | t[STEP_BY + DOT_RETURN] | t[STEP_BZ + DOT_RETURN]
+                    | t[STEP_CX + DOT_RETURN] | t[STEP_CY + DOT_RETURN] | t[STEP_CZ + DOT_RETURN]
+                    | t[STEP_W + DOT_RETURN]  | t[STEP_U + DOT_RETURN]  | t[STEP_V + DOT_RETURN]
+                    | t[STEP_T1 + DOT_RETURN] | t[STEP_T + DOT_RETURN]  | t[STEP_D + DOT_RETURN];
+
+  assign add_return = (|t[STEP_SUB_LAST + ADD_LATENCY:STEP_SUB_FIRST + ADD_LATENCY])
+                    | t[STEP_ADD_UV + ADD_LATENCY] | t[STEP_ADD_W + ADD_LATENCY];
 
   assign origin_x    = word[STAGE+0];
   assign origin_y    = word[STAGE+1];

@@ -46,7 +46,7 @@ module lane_tb;
   // Vectors
   // ==========================================================================
 
-  logic [41:0] stimulus [CAPACITY];
+  logic [42:0] stimulus [CAPACITY];
   logic [63:0] expected [CAPACITY];
   int          cycles;
   int          results;
@@ -103,10 +103,13 @@ module lane_tb;
         gated_idle++;
 
       cycle <= cycle + 1;
-      if (cycle + 1 < cycles)
+      if (cycle + 1 < cycles) begin
         {lane_enable, in_active, in_valid, in_op, in_beat, in_data} <= stimulus[cycle + 1][40:0];
-      else
+        core_rst_n <= !stimulus[cycle + 1][42];
+      end else begin
         {lane_enable, in_active, in_valid, in_op, in_beat, in_data} <= '0;
+        core_rst_n <= 1'b1;
+      end
     end else if (running) begin
       cycle <= 0;
       {lane_enable, in_active, in_valid, in_op, in_beat, in_data} <= stimulus[0][40:0];

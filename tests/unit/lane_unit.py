@@ -22,7 +22,7 @@ SOURCES = [
     "rtu_result", "rtu_lane_ring", "rtu_sync", "rtu_dot", "rtu_multiplier", "rtu_lzc", "rtu_addcmp",
     "rtu_clock_gate",
 ]
-BOX, TRIANGLE = 0, 1
+BOX, TRIANGLE, RESET = 0, 1, 2
 BEATS = {BOX: 32, TRIANGLE: 17}
 
 
@@ -126,6 +126,17 @@ def scenario(rng, count, kinds):
         active = rng.random() > 0.15
         kind = rng.choice(kinds)
         steps.append((op, gap, active, True, True, kind))
+    # core reset within a box pass and just after a triangle pass, each
+    # followed by a pass in the first cycle after the reset
+    steps.append((BOX, 0, True, True, True, "hit-biased"))
+    steps.append((RESET, -20, 6, True, True, None))
+    steps.append((TRIANGLE, 0, True, True, True, "hit-biased"))
+    steps.append((TRIANGLE, 0, True, True, True, "hit-biased"))
+    steps.append((RESET, 0, 3, True, True, None))
+    steps.append((BOX, 0, True, True, True, "hit-biased"))
+    for _ in range(3):
+        op = rng.choice([BOX, TRIANGLE])
+        steps.append((op, 0, True, True, True, rng.choice(kinds)))
     # lane disabled right after a pass, passes ignored, enabled with a pass
     steps.append((BOX, 0, True, True, False, "hit-biased"))
     steps.append((TRIANGLE, 4, True, False, False, "hit-biased"))
@@ -143,12 +154,26 @@ def vectors(rng, constants, count, kinds):
     previous = None
     enabled = True
 
-    def idle(cycles):
+    def idle(cycles, reset=0):
         for _ in range(cycles):
-            stimulus.append({"enable": enabled, "valid": 0, "op": 0, "beat": 0, "active": 0, "data": 0})
+            stimulus.append({"enable": enabled, "valid": 0, "op": 0, "beat": 0, "active": 0, "data": 0,
+                             "reset": reset, "flight": reset})
 
     idle(3)
     for op, gap, active, enable, enable_after, kind in scenario(rng, count, kinds):
+        if op == RESET:
+            # gap is the reset start from the end of the last pass (negative
+            # cuts that pass short), active holds the reset length; beats
+            # after the reset edge and all flags so far are lost
+            del stimulus[len(stimulus) + min(gap, 0):]
+            idle(max(gap, 0))
+            edge = len(stimulus)
+            idle(active, reset=1)
+            expected = [(cycle, word) for cycle, word in expected if cycle <= edge]
+            in_flight = [(start, min(end, edge)) for start, end in in_flight if start < edge]
+            invalid = overflow = False
+            previous = None
+            continue
         gap = legal_gap(constants, previous, op, gap)
         idle(gap)
         enabled = enable
@@ -189,6 +214,7 @@ def encode(beat):
     value |= beat["active"] << 39
     value |= int(beat["enable"]) << 40
     value |= beat.get("flight", 0) << 41
+    value |= beat.get("reset", 0) << 42
     return "%011x" % value
 
 
