@@ -62,6 +62,13 @@ def fraction(rng):
     return rng.getrandbits(23)
 
 
+def sparse(rng, exponent):
+    bits = 0
+    for _ in range(rng.randrange(0, 3)):
+        bits |= 1 << rng.randrange(23)
+    return model.pack(rng.getrandbits(1), exponent, bits)
+
+
 def number(rng, exponent=None, sign=None):
     if exponent is None:
         exponent = rng.randrange(1, 255)
@@ -106,7 +113,7 @@ def distance(rng, limit):
 # ----------------------------------------------------------------------------
 
 def dot_operands(rng):
-    scenario = rng.randrange(11)
+    scenario = rng.randrange(12)
 
     if scenario == 0:
         return [rng.getrandbits(32) for _ in range(4)]
@@ -148,6 +155,11 @@ def dot_operands(rng):
         # residual of a rounded product
         a = number(rng, rng.randrange(30, 225))
         b = number(rng, max(1, min(254, 254 - exponent_of(a) + rng.randrange(-40, 40))))
+        if rng.random() < 0.3:
+            # significands just under 2 give a product just under 4 that can
+            # round up to a power of two, two binades above the exact product
+            a = (a & ~0x7FFFFF) | (0x7FFFFF - rng.getrandbits(rng.randrange(1, 12)))
+            b = (b & ~0x7FFFFF) | (0x7FFFFF - rng.getrandbits(rng.randrange(1, 12)))
         rounded, _, _ = model.dot(a, b, 0, 0, rng.choice([model.RNE, model.RD, model.RU]))
         scale = rng.randrange(-3, 4)
         c = rounded ^ 0x80000000
@@ -204,6 +216,19 @@ def dot_operands(rng):
         if split is None:
             return [a, b, 0, 0]
         return [a, b, number(rng, split[0]), number(rng, split[1])]
+
+    if scenario == 11:
+        # sparse products at the edge of the alignment window, where the
+        # sticky bit alone decides the rounding
+        a = sparse(rng, rng.randrange(90, 165))
+        b = sparse(rng, rng.randrange(90, 165))
+        gap = rng.choice([rng.randrange(0, 6), rng.randrange(44, 58)])
+        if rng.random() < 0.5:
+            gap = -gap
+        split = split_exponent(rng, exponent_of(a) + exponent_of(b) - gap)
+        if split is None:
+            return [a, b, 0, 0]
+        return [a, b, sparse(rng, split[0]), sparse(rng, split[1])]
 
     # zero and infinite products of both signs
     operands = [number(rng) for _ in range(4)]
