@@ -177,9 +177,6 @@ module rtu_lane
   logic [31:0] add_result;
   logic        add_invalid;
   logic        add_overflow;
-  logic        add_less;
-  logic        add_equal;
-  logic        add_unordered;
 
   logic [31:0] edge_u;
   logic [31:0] edge_v;
@@ -231,8 +228,9 @@ module rtu_lane
   // Arithmetic units
   // ==========================================================================
 
+  // The units gate their own stages; their valid pipes stop with the lane.
   rtu_dot dot (
-    .clk       (core_clk),
+    .clk       (control_clock),
     .in_valid  (dot_valid),
     .a         (dot_a),
     .b         (dot_b),
@@ -249,7 +247,7 @@ module rtu_lane
   // The compare outputs are unused: the box hit test runs on a plain
   // comparator in the select stage, one cycle sooner.
   rtu_addcmp adder (
-    .clk       (core_clk),
+    .clk       (control_clock),
     .in_valid  (add_valid),
     .x         (add_x),
     .y         (add_y),
@@ -259,9 +257,9 @@ module rtu_lane
     .sum       (add_result),
     .invalid   (add_invalid),
     .overflow  (add_overflow),
-    .lt        (add_less),
-    .eq        (add_equal),
-    .unordered (add_unordered)
+    .lt        (),
+    .eq        (),
+    .unordered ()
   );
 
   // ==========================================================================
