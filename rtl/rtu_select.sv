@@ -10,7 +10,7 @@ module rtu_select
   input  logic        reset_n,
   input  logic        scan_en,
 
-  // plane at dot issue
+  // plane at operand select
   input  logic        issue_plane,
   input  logic        issue_near,
   input  logic        issue_first,
@@ -52,9 +52,10 @@ module rtu_select
     logic       nan;
   } plane_t;
 
-  plane_t pipe [DOT_RETURN+1];
-  logic   hit_valid;
-  logic   [1:0] hit_child;
+  plane_t     pipe [DOT_RETURN+1];
+  plane_t     current;
+  logic       hit_valid;
+  logic [1:0] hit_child;
 
   assign pipe[0] = '{issue_plane, issue_near, issue_first, issue_last, issue_child,
                      issue_override, issue_negative, issue_nan};
@@ -75,16 +76,15 @@ module rtu_select
     end
   end
 
-  plane_t current;
-  assign current   = pipe[DOT_RETURN];
+  assign current      = pipe[DOT_RETURN];
   assign plane_return = current.plane && !current.override;
 
   // ==========================================================================
   // Compare-select
   // ==========================================================================
 
-  logic [31:0] entry;
-  logic [31:0] exit_;
+  logic [31:0] entry_value;
+  logic [31:0] exit_value;
   logic [31:0] entry_start;
   logic [31:0] exit_start;
   logic [31:0] plane_distance;
@@ -95,8 +95,8 @@ module rtu_select
 
   assign plane_distance = current.override ? (current.negative ? FP_NEG_INF : FP_POS_INF) : distance;
   assign plane_nan      = current.override ? current.nan : is_nan(distance);
-  assign entry_start    = current.first ? t_min : entry;
-  assign exit_start     = current.first ? t_max : exit_;
+  assign entry_start    = current.first ? t_min : entry_value;
+  assign exit_start     = current.first ? t_max : exit_value;
 
   // a NaN on either side compares false and keeps the interval
   assign later   = !plane_nan && !is_nan(entry_start) && order_key(plane_distance) > order_key(entry_start);
@@ -110,8 +110,8 @@ module rtu_select
   );
 
   always_ff @(posedge update_clock) begin
-    entry <= (current.near && later)     ? plane_distance : entry_start;
-    exit_ <= (!current.near && earlier)  ? plane_distance : exit_start;
+    entry_value <= (current.near && later)    ? plane_distance : entry_start;
+    exit_value  <= (!current.near && earlier) ? plane_distance : exit_start;
   end
 
   // ==========================================================================
@@ -122,8 +122,8 @@ module rtu_select
   logic [31:0] entry_key;
   logic [2:0]  hold_clock;
 
-  assign entry_key = order_key(entry);
-  assign child_hit = !is_nan(entry) && !is_nan(exit_) && entry_key <= order_key(exit_);
+  assign entry_key = order_key(entry_value);
+  assign child_hit = !is_nan(entry_value) && !is_nan(exit_value) && entry_key <= order_key(exit_value);
 
   always_ff @(posedge control_clock) begin
     if (hit_valid)

@@ -89,12 +89,17 @@ module rtu_staging
   logic [WORDS-1:0]       word_load;
   logic [WORDS-1:0]       word_clock;
 
-  logic [STEP_LAST:1] t;
-  assign t = tri_step;
+  logic [STEP_LAST:1] step;
+  assign step = tri_step;
 
   // ==========================================================================
   // Register loads
   // ==========================================================================
+
+  // differences of vertices A, B and C leave the adder at these steps
+  localparam int VERTEX_A = STEP_SUB_FIRST + ADD_LATENCY;
+  localparam int VERTEX_B = VERTEX_A + 3;
+  localparam int VERTEX_C = VERTEX_A + 6;
 
   // permutation fields, 3 reads as 2
   logic [2:0][2:0] slot_axis;
@@ -114,7 +119,7 @@ module rtu_staging
     end
 
     word_next[LIMIT] = word[STAGE+7];
-    word_load[LIMIT] = t[STEP_LIMIT_COPY];
+    word_load[LIMIT] = step[STEP_LIMIT_COPY];
 
     for (int s = 0; s < 3; s++) begin
       word_next[BANK_0+s] = add_result;
@@ -122,29 +127,29 @@ module rtu_staging
       word_load[BANK_0+s] = 1'b0;
       word_load[BANK_1+s] = 1'b0;
       for (int j = 0; j < 3; j++) begin
-        word_load[BANK_0+s] = word_load[BANK_0+s] | (slot_axis[s][j] & (t[11+j] | t[17+j]));
-        word_load[BANK_1+s] = word_load[BANK_1+s] | (slot_axis[s][j] & t[14+j]);
+        word_load[BANK_0+s] = word_load[BANK_0+s] | (slot_axis[s][j] & (step[VERTEX_A+j] | step[VERTEX_C+j]));
+        word_load[BANK_1+s] = word_load[BANK_1+s] | (slot_axis[s][j] & step[VERTEX_B+j]);
       end
     end
 
     for (int i = AX; i <= T; i++)
       word_next[i] = dot_result;
-    word_load[AX] = t[STEP_AX + DOT_RETURN];
-    word_load[AY] = t[STEP_AY + DOT_RETURN];
-    word_load[AZ] = t[STEP_AZ + DOT_RETURN];
-    word_load[BX] = t[STEP_BX + DOT_RETURN];
-    word_load[BY] = t[STEP_BY + DOT_RETURN];
-    word_load[BZ] = t[STEP_BZ + DOT_RETURN];
-    word_load[CX] = t[STEP_CX + DOT_RETURN];
-    word_load[CY] = t[STEP_CY + DOT_RETURN];
-    word_load[CZ] = t[STEP_CZ + DOT_RETURN];
-    word_load[W]  = t[STEP_W + DOT_RETURN];
-    word_load[U]  = t[STEP_U + DOT_RETURN];
-    word_load[V]  = t[STEP_V + DOT_RETURN];
-    word_load[T]  = t[STEP_T + DOT_RETURN];
+    word_load[AX] = step[STEP_AX + DOT_RETURN];
+    word_load[AY] = step[STEP_AY + DOT_RETURN];
+    word_load[AZ] = step[STEP_AZ + DOT_RETURN];
+    word_load[BX] = step[STEP_BX + DOT_RETURN];
+    word_load[BY] = step[STEP_BY + DOT_RETURN];
+    word_load[BZ] = step[STEP_BZ + DOT_RETURN];
+    word_load[CX] = step[STEP_CX + DOT_RETURN];
+    word_load[CY] = step[STEP_CY + DOT_RETURN];
+    word_load[CZ] = step[STEP_CZ + DOT_RETURN];
+    word_load[W]  = step[STEP_W + DOT_RETURN];
+    word_load[U]  = step[STEP_U + DOT_RETURN];
+    word_load[V]  = step[STEP_V + DOT_RETURN];
+    word_load[T]  = step[STEP_T + DOT_RETURN];
 
     word_next[DET] = add_result;
-    word_load[DET] = t[STEP_ADD_W + ADD_LATENCY];
+    word_load[DET] = step[STEP_ADD_W + ADD_LATENCY];
   end
 
   for (genvar i = 0; i < WORDS; i++) begin : store
@@ -178,14 +183,14 @@ module rtu_staging
   logic negate_d;
   logic select;
 
-  assign shear_x  = t[STEP_AX] | t[STEP_BX] | t[STEP_CX];
-  assign shear_y  = t[STEP_AY] | t[STEP_BY] | t[STEP_CY];
-  assign shear_z  = t[STEP_AZ] | t[STEP_BZ] | t[STEP_CZ];
+  assign shear_x  = step[STEP_AX] | step[STEP_BX] | step[STEP_CX];
+  assign shear_y  = step[STEP_AY] | step[STEP_BY] | step[STEP_CY];
+  assign shear_z  = step[STEP_AZ] | step[STEP_BZ] | step[STEP_CZ];
   assign shear    = shear_x | shear_y | shear_z;
-  assign bank_0_z = t[STEP_AX] | t[STEP_AY] | t[STEP_AZ] | t[STEP_CX] | t[STEP_CY] | t[STEP_CZ];
-  assign bank_1_z = t[STEP_BX] | t[STEP_BY] | t[STEP_BZ];
-  assign negate_d = box_plane | shear_x | shear_y | t[STEP_U] | t[STEP_V] | t[STEP_W] | t[STEP_D];
-  assign select   = box_plane | shear | t[STEP_W] | t[STEP_U] | t[STEP_V] | t[STEP_T1] | t[STEP_T] | t[STEP_D];
+  assign bank_0_z = step[STEP_AX] | step[STEP_AY] | step[STEP_AZ] | step[STEP_CX] | step[STEP_CY] | step[STEP_CZ];
+  assign bank_1_z = step[STEP_BX] | step[STEP_BY] | step[STEP_BZ];
+  assign negate_d = box_plane | shear_x | shear_y | step[STEP_U] | step[STEP_V] | step[STEP_W] | step[STEP_D];
+  assign select   = box_plane | shear | step[STEP_W] | step[STEP_U] | step[STEP_V] | step[STEP_T1] | step[STEP_T] | step[STEP_D];
 
   logic [31:0] a_select;
   logic [31:0] b_select;
@@ -193,48 +198,48 @@ module rtu_staging
   logic [31:0] d_select;
 
   always_comb begin
-    a_select = ({32{box_plane}}                & beat_data)
-             | ({32{t[STEP_AX] | t[STEP_CX]}}  & word[BANK_0+0])
-             | ({32{t[STEP_AY] | t[STEP_CY]}}  & word[BANK_0+1])
-             | ({32{t[STEP_BX]}}               & word[BANK_1+0])
-             | ({32{t[STEP_BY]}}               & word[BANK_1+1])
-             | ({32{t[STEP_U]}}                & word[CX])
-             | ({32{t[STEP_V]}}                & word[AX])
-             | ({32{t[STEP_W]}}                & word[BX])
-             | ({32{t[STEP_T1]}}               & word[U])
-             | ({32{t[STEP_T]}}                & word[W])
-             | ({32{t[STEP_D]}}                & word[LIMIT]);
+    a_select = ({32{box_plane}}                     & beat_data)
+             | ({32{step[STEP_AX] | step[STEP_CX]}} & word[BANK_0+0])
+             | ({32{step[STEP_AY] | step[STEP_CY]}} & word[BANK_0+1])
+             | ({32{step[STEP_BX]}}                 & word[BANK_1+0])
+             | ({32{step[STEP_BY]}}                 & word[BANK_1+1])
+             | ({32{step[STEP_U]}}                  & word[CX])
+             | ({32{step[STEP_V]}}                  & word[AX])
+             | ({32{step[STEP_W]}}                  & word[BX])
+             | ({32{step[STEP_T1]}}                 & word[U])
+             | ({32{step[STEP_T]}}                  & word[W])
+             | ({32{step[STEP_D]}}                  & word[LIMIT]);
 
-    b_select = ({32{box_plane & box_axis[0]}}  & word[STAGE+3])
-             | ({32{box_plane & box_axis[1]}}  & word[STAGE+4])
-             | ({32{box_plane & box_axis[2]}}  & word[STAGE+5])
-             | ({32{shear}}                    & FP_ONE)
-             | ({32{t[STEP_U]}}                & word[BY])
-             | ({32{t[STEP_V]}}                & word[CY])
-             | ({32{t[STEP_W]}}                & word[AY])
-             | ({32{t[STEP_T1]}}               & word[AZ])
-             | ({32{t[STEP_T]}}                & word[CZ])
-             | ({32{t[STEP_D]}}                & add_result);
+    b_select = ({32{box_plane & box_axis[0]}} & word[STAGE+3])
+             | ({32{box_plane & box_axis[1]}} & word[STAGE+4])
+             | ({32{box_plane & box_axis[2]}} & word[STAGE+5])
+             | ({32{shear}}                   & FP_ONE)
+             | ({32{step[STEP_U]}}            & word[BY])
+             | ({32{step[STEP_V]}}            & word[CY])
+             | ({32{step[STEP_W]}}            & word[AY])
+             | ({32{step[STEP_T1]}}           & word[AZ])
+             | ({32{step[STEP_T]}}            & word[CZ])
+             | ({32{step[STEP_D]}}            & add_result);
 
     c_select = ({32{(box_plane & box_axis[0]) | shear_x}} & word[STAGE+3])
              | ({32{(box_plane & box_axis[1]) | shear_y}} & word[STAGE+4])
              | ({32{(box_plane & box_axis[2]) | shear_z}} & word[STAGE+5])
-             | ({32{t[STEP_U]}}                & word[BX])
-             | ({32{t[STEP_V]}}                & word[CX])
-             | ({32{t[STEP_W]}}                & word[AX])
-             | ({32{t[STEP_T1] | t[STEP_T]}}   & dot_result)
-             | ({32{t[STEP_D]}}                & FP_ONE);
+             | ({32{step[STEP_U]}}                        & word[BX])
+             | ({32{step[STEP_V]}}                        & word[CX])
+             | ({32{step[STEP_W]}}                        & word[AX])
+             | ({32{step[STEP_T1] | step[STEP_T]}}        & dot_result)
+             | ({32{step[STEP_D]}}                        & FP_ONE);
 
-    d_select = ({32{box_plane & box_axis[0]}}  & word[STAGE+0])
-             | ({32{box_plane & box_axis[1]}}  & word[STAGE+1])
-             | ({32{box_plane & box_axis[2]}}  & word[STAGE+2])
-             | ({32{bank_0_z}}                 & word[BANK_0+2])
-             | ({32{bank_1_z}}                 & word[BANK_1+2])
-             | ({32{t[STEP_U] | t[STEP_D]}}    & dot_result)
-             | ({32{t[STEP_V]}}                & word[AY])
-             | ({32{t[STEP_W]}}                & word[BY])
-             | ({32{t[STEP_T1]}}               & word[BZ])
-             | ({32{t[STEP_T]}}                & FP_ONE);
+    d_select = ({32{box_plane & box_axis[0]}}     & word[STAGE+0])
+             | ({32{box_plane & box_axis[1]}}     & word[STAGE+1])
+             | ({32{box_plane & box_axis[2]}}     & word[STAGE+2])
+             | ({32{bank_0_z}}                    & word[BANK_0+2])
+             | ({32{bank_1_z}}                    & word[BANK_1+2])
+             | ({32{step[STEP_U] | step[STEP_D]}} & dot_result)
+             | ({32{step[STEP_V]}}                & word[AY])
+             | ({32{step[STEP_W]}}                & word[BY])
+             | ({32{step[STEP_T1]}}               & word[BZ])
+             | ({32{step[STEP_T]}}                & FP_ONE);
   end
 
   logic operand_clock;
@@ -267,23 +272,25 @@ module rtu_staging
 
   logic [2:0] translate;
 
-  assign translate[0] = t[9]  | t[12] | t[15];
-  assign translate[1] = t[10] | t[13] | t[16];
-  assign translate[2] = t[11] | t[14] | t[17];
+  // vertex component k meets origin component k
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      translate[k] = step[STEP_SUB_FIRST+k] | step[STEP_SUB_FIRST+3+k] | step[STEP_SUB_FIRST+6+k];
+  end
 
   assign add_subtract = |translate;
-  assign add_valid    = add_subtract | t[STEP_ADD_UV] | t[STEP_ADD_W];
+  assign add_valid    = add_subtract | step[STEP_ADD_UV] | step[STEP_ADD_W];
 
   always_comb begin
-    add_x = ({32{add_subtract}}     & beat_data)
-          | ({32{t[STEP_ADD_UV]}}   & word[U])
-          | ({32{t[STEP_ADD_W]}}    & add_result);
+    add_x = ({32{add_subtract}}      & beat_data)
+          | ({32{step[STEP_ADD_UV]}} & word[U])
+          | ({32{step[STEP_ADD_W]}}  & add_result);
 
-    add_y = ({32{translate[0]}}     & word[STAGE+0])
-          | ({32{translate[1]}}     & word[STAGE+1])
-          | ({32{translate[2]}}     & word[STAGE+2])
-          | ({32{t[STEP_ADD_UV]}}   & word[V])
-          | ({32{t[STEP_ADD_W]}}    & word[W]);
+    add_y = ({32{translate[0]}}      & word[STAGE+0])
+          | ({32{translate[1]}}      & word[STAGE+1])
+          | ({32{translate[2]}}      & word[STAGE+2])
+          | ({32{step[STEP_ADD_UV]}} & word[V])
+          | ({32{step[STEP_ADD_W]}}  & word[W]);
   end
 
   // ==========================================================================
@@ -291,14 +298,14 @@ module rtu_staging
   // ==========================================================================
 
   // results at the steps the schedule expects them
-  assign dot_return = t[STEP_AX + DOT_RETURN] | t[STEP_AY + DOT_RETURN] | t[STEP_AZ + DOT_RETURN]
-                    | t[STEP_BX + DOT_RETURN] | t[STEP_BY + DOT_RETURN] | t[STEP_BZ + DOT_RETURN]
-                    | t[STEP_CX + DOT_RETURN] | t[STEP_CY + DOT_RETURN] | t[STEP_CZ + DOT_RETURN]
-                    | t[STEP_W + DOT_RETURN]  | t[STEP_U + DOT_RETURN]  | t[STEP_V + DOT_RETURN]
-                    | t[STEP_T1 + DOT_RETURN] | t[STEP_T + DOT_RETURN]  | t[STEP_D + DOT_RETURN];
+  assign dot_return = step[STEP_AX + DOT_RETURN] | step[STEP_AY + DOT_RETURN] | step[STEP_AZ + DOT_RETURN]
+                    | step[STEP_BX + DOT_RETURN] | step[STEP_BY + DOT_RETURN] | step[STEP_BZ + DOT_RETURN]
+                    | step[STEP_CX + DOT_RETURN] | step[STEP_CY + DOT_RETURN] | step[STEP_CZ + DOT_RETURN]
+                    | step[STEP_W + DOT_RETURN]  | step[STEP_U + DOT_RETURN]  | step[STEP_V + DOT_RETURN]
+                    | step[STEP_T1 + DOT_RETURN] | step[STEP_T + DOT_RETURN]  | step[STEP_D + DOT_RETURN];
 
-  assign add_return = (|t[STEP_SUB_LAST + ADD_LATENCY:STEP_SUB_FIRST + ADD_LATENCY])
-                    | t[STEP_ADD_UV + ADD_LATENCY] | t[STEP_ADD_W + ADD_LATENCY];
+  assign add_return = (|step[STEP_SUB_LAST + ADD_LATENCY:STEP_SUB_FIRST + ADD_LATENCY])
+                    | step[STEP_ADD_UV + ADD_LATENCY] | step[STEP_ADD_W + ADD_LATENCY];
 
   assign origin_x    = word[STAGE+0];
   assign origin_y    = word[STAGE+1];
