@@ -22,12 +22,16 @@ module rtu_compaction #(
   input  logic [LANES-1:0]                map_member,
   output logic [LANES-1:0][THREADS-1:0]   select,
 
+  // applied lane vector
+  input  logic [LANES-1:0]                lane_enable,
+
   // lane buses
   output logic [LANES-1:0]                lane_valid,
   output logic [LANES-1:0]                lane_tri,
   output logic [LANES-1:0][4:0]           lane_beat,
   output logic [LANES-1:0]                lane_active,
-  output logic [LANES-1:0][31:0]          lane_data
+  output logic [LANES-1:0][31:0]          lane_data,
+  output logic [LANES-1:0]                tile_enable
 );
 
   // ==========================================================================
@@ -35,16 +39,21 @@ module rtu_compaction #(
   // ==========================================================================
 
   logic                  column_valid;
+  logic [LANES-1:0]      column_enable;
   logic [4:0]            column_beat;
   logic                  column_tri;
   logic [32*THREADS-1:0] column_data;
   logic                  column_clock;
 
+  // The enable vector travels with the beats, so that a tile sees its
+  // enable change only after the last beat of the query before.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      column_valid <= 1'b0;
+      column_valid  <= 1'b0;
+      column_enable <= '1;
     end else begin
-      column_valid <= forward;
+      column_valid  <= forward;
+      column_enable <= lane_enable;
     end
   end
 
@@ -120,9 +129,11 @@ module rtu_compaction #(
     if (!reset_n) begin
       lane_valid  <= '0;
       lane_active <= '0;
+      tile_enable <= '1;
     end else begin
       lane_valid  <= {LANES{column_valid}} & member;
       lane_active <= {LANES{column_valid}} & used;
+      tile_enable <= column_enable;
     end
   end
 

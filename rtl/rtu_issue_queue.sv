@@ -13,6 +13,7 @@ module rtu_issue_queue (
   input  logic [7:0] iss_tag,
   input  logic [7:0] iss_dst,
   output logic       iss_ready,
+  output logic       arriving,
 
   // sequencer
   input  logic       finish,
@@ -55,7 +56,8 @@ module rtu_issue_queue (
     arrival <= '{triangle: iss_op, tag: iss_tag, dst: iss_dst};
   end
 
-  assign arrived = valid_pin && ready_pin;
+  assign arrived  = valid_pin && ready_pin;
+  assign arriving = iss_valid && iss_ready;
 
   // ==========================================================================
   // Held queries, oldest first

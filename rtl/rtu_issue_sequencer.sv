@@ -33,6 +33,7 @@ module rtu_issue_sequencer
   input  logic                             upcoming_tri,
   input  logic                             following_valid,
   input  logic                             following_tri,
+  input  logic                             arriving,
   output logic                             finish,
 
   // applied lane vector
@@ -309,7 +310,8 @@ module rtu_issue_sequencer
 
   // The beat offered now is seen at the pin register only in the next cycle,
   // so the decision for the next cycle takes opd_valid and, for the replay of
-  // a query's first pass, the mask straight from the port.
+  // a query's first pass, the mask and the issue handshake straight from the
+  // ports.
   logic                   accept;
   logic                   in_pass;
   logic [5:0]             next_last_index;
@@ -391,7 +393,7 @@ module rtu_issue_sequencer
 
   always_comb begin
     if (accept && !in_pass) begin
-      replay_next = serving_next ? more : first_replay;
+      replay_next = serving_next ? more : first_replay && (upcoming_valid || arriving);
     end else if (accept && one_left) begin
       replay_next = 1'b0;
     end else if (in_pass) begin

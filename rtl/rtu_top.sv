@@ -88,6 +88,7 @@ module rtu_top
   logic       upcoming_tri;
   logic       following_valid;
   logic       following_tri;
+  logic       arriving;
   logic       finish;
 
   rtu_issue_queue issue_queue (
@@ -99,6 +100,7 @@ module rtu_top
     .iss_tag         (iss_tag),
     .iss_dst         (iss_dst),
     .iss_ready       (iss_ready),
+    .arriving        (arriving),
     .finish          (finish),
     .head_valid      (head_valid),
     .head_tri        (head_tri),
@@ -223,6 +225,7 @@ module rtu_top
     .upcoming_tri    (upcoming_tri),
     .following_valid (following_valid),
     .following_tri   (following_tri),
+    .arriving        (arriving),
     .finish          (finish),
     .lane_enable     (lane_enable),
     .lane_rank       (lane_rank),
@@ -257,6 +260,7 @@ module rtu_top
   logic [LANES-1:0][4:0]         lane_beat;
   logic [LANES-1:0]              lane_active;
   logic [LANES-1:0][31:0]        lane_data;
+  logic [LANES-1:0]              tile_enable;
 
   rtu_compaction #(
     .LANES   (LANES),
@@ -273,11 +277,13 @@ module rtu_top
     .map_select   (map_select),
     .map_member   (lane_enable),
     .select       (select),
+    .lane_enable  (lane_enable),
     .lane_valid   (lane_valid),
     .lane_tri     (lane_tri),
     .lane_beat    (lane_beat),
     .lane_active  (lane_active),
-    .lane_data    (lane_data)
+    .lane_data    (lane_data),
+    .tile_enable  (tile_enable)
   );
 
   // ==========================================================================
@@ -365,7 +371,7 @@ module rtu_top
       .core_rst_n   (lane_reset_n[lane]),
       .ring_clk     (ring_clk),
       .ring_rst_n   (ring_rst_n),
-      .lane_enable  (lane_enable[lane]),
+      .lane_enable  (tile_enable[lane]),
       .in_valid     (lane_valid[lane]),
       .in_op        (lane_tri[lane]),
       .in_beat      (lane_beat[lane]),
