@@ -64,6 +64,9 @@ if {$top_level} {
 } else {
   source $flow_dir/pdn_tile.tcl
 }
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "floorplan: $net grid is not connected" }
+}
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -10,9 +10,9 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, pins and the lower grid; the M8 and M9 mesh would hide the tiles.
+# Cells and tiles only: the mesh and two thousand pin markers would hide them.
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8 Misc/Instances/names} {
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8 {Misc/Instances/Names} {Shape Types/Pins} {Shape Types/Pin Names}} {
   lappend options -display_option [list $control false]
 }
 

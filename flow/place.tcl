@@ -34,7 +34,6 @@ set block       [ord::get_db_block]
 set port_net    [[$block findBTerm scan_en] getNet]
 set tree_net    [odb::dbNet_create $block scan_enable_tree]
 foreach iterm [$port_net getITerms] {
-  set pin [$iterm getMTerm]
   $iterm disconnect
   $iterm connect $tree_net
 }

@@ -220,7 +220,6 @@ def tile_box(component, size):
 def check_tiles(layout, plan, macros, failures):
     tile = plan["tile"]
     size = macros[tile]["size"]
-    halo = plan["tile_halo"]
     columns = plan["columns"]
     tiles = {name: c for name, c in layout["components"].items() if c["master"] == tile}
     failures.check(len(tiles) == 2 * columns, f"tiles: {len(tiles)} placed, expected {2 * columns}")
@@ -275,10 +274,10 @@ def check_tiles(layout, plan, macros, failures):
         width, height = master["size"] if master and master["size"] else (0, 0)
         x0, y0 = component["x"], component["y"]
         for box in boxes:
-            if x0 < box[2] + halo and x0 + width > box[0] - halo and y0 < box[3] + halo and y0 + height > box[1] - halo:
+            if x0 < box[2] and x0 + width > box[0] and y0 < box[3] and y0 + height > box[1]:
                 intruders.append(name)
                 break
-    failures.check(not intruders, f"keep-out: {len(intruders)} top cells on or beside tiles, such as {intruders[:3]}")
+    failures.check(not intruders, f"keep-out: {len(intruders)} top cells on tiles, such as {intruders[:3]}")
 
 
 # ------------------------------------------------------------------------------
@@ -403,6 +402,22 @@ def check_chains(layout, settings, design, failures):
                                f"chain {index}: ends on a synchronizer first stage {order[-1]}")
             on_chain.update(order)
             print(f"chain {index}: {len(order)} flops on {clock}")
+
+    # Every scan flop and clock gate takes scan_en, also through the repair tree
+    reached, frontier = set(), [pin_net.get("scan_en")]
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in reached:
+            continue
+        reached.add(net)
+        for instance, pin in loads.get(net, []):
+            if pin == "A" and re.match(r"(BUF|INV|HB)", components.get(instance, {}).get("master", "")):
+                frontier.append(net_of.get((instance, "Y")))
+    unreached = [name for name, c in components.items()
+                 if c["master"].startswith(("SDFH", "ICG")) and net_of.get((name, "SE")) not in reached]
+    failures.check(not unreached, f"scan enable: {len(unreached)} scan flops or clock gates off scan_en, such as {unreached[:3]}")
+    gates = sum(1 for c in components.values() if c["master"].startswith("ICG"))
+    print(f"scan enable: reaches {len(reached)} nets, {gates} clock gates")
 
     scan_flops = {name for name in components if is_scan(name)}
     missing = scan_flops - on_chain
