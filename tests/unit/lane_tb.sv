@@ -90,9 +90,9 @@ module lane_tb;
         taken++;
       end
 
-      // control clock runs exactly while enabled or a pass is in flight
+      // control clock runs exactly while enabled, in reset or with a pass in flight
       if (stimulus[cycle][41] && !dut.control_enable) begin
-        $display("ERROR cycle %0d: control clock stopped with a pass in flight", cycle);
+        $display("ERROR cycle %0d: control clock stopped in reset or with a pass in flight", cycle);
         errors++;
       end
       if (!stimulus[cycle][41] && !stimulus[cycle][40] && dut.control_enable) begin

@@ -120,12 +120,6 @@ def scenario(rng, count, kinds):
     steps.append((TRIANGLE, 0, True, True, True, kinds[-1]))
     steps.append((BOX, 0, False, True, True, kinds[-1]))
     steps.append((BOX, 0, True, True, True, kinds[-1]))
-    for _ in range(count):
-        op = rng.choice([BOX, TRIANGLE])
-        gap = 0 if rng.random() < 0.6 else rng.randrange(1, 30)
-        active = rng.random() > 0.15
-        kind = rng.choice(kinds)
-        steps.append((op, gap, active, True, True, kind))
     # core reset within a box pass and just after a triangle pass, each
     # followed by a pass in the first cycle after the reset
     steps.append((BOX, 0, True, True, True, "hit-biased"))
@@ -134,12 +128,17 @@ def scenario(rng, count, kinds):
     steps.append((TRIANGLE, 0, True, True, True, "hit-biased"))
     steps.append((RESET, 0, 3, True, True, None))
     steps.append((BOX, 0, True, True, True, "hit-biased"))
-    for _ in range(3):
+    for _ in range(count):
         op = rng.choice([BOX, TRIANGLE])
-        steps.append((op, 0, True, True, True, rng.choice(kinds)))
-    # lane disabled right after a pass, passes ignored, enabled with a pass
+        gap = 0 if rng.random() < 0.6 else rng.randrange(1, 30)
+        active = rng.random() > 0.15
+        kind = rng.choice(kinds)
+        steps.append((op, gap, active, True, True, kind))
+    # lane disabled right after a pass, passes ignored, a core reset of the
+    # drained lane, enabled with a pass
     steps.append((BOX, 0, True, True, False, "hit-biased"))
     steps.append((TRIANGLE, 4, True, False, False, "hit-biased"))
+    steps.append((RESET, 30, 4, False, False, None))
     steps.append((BOX, 60, True, True, True, "hit-biased"))
     steps.append((TRIANGLE, 0, True, True, False, kinds[-1]))
     steps.append((TRIANGLE, 0, True, True, False, "hit-biased"))
