@@ -25,7 +25,6 @@ TAP_PITCH = 25.0
 # ------------------------------------------------------------------------------
 CHANNEL = 10.0
 STRIP_HEIGHT = 50.0
-EDGE_MARGIN = 0.0
 STRIP_STRAP_PITCH = 10.8
 TRACK_GRID = 0.048
 COLUMN_GRID = 0.432                  # common multiple of the site width and the M5 pitch
@@ -149,18 +148,18 @@ def plan_top(args, sizes):
     tile_width, tile_height = sizes[args.tile]
     columns = tile_count // 2
 
-    # Tile origins on both the site grid and the M5 track grid in x, and on the M4
-    # track grid in y. Steps round down, so no channel is wider than planned.
+    # Tiles stand flush with the west, east and north edges. Their origins lie on
+    # the site and M5 track grids in x and on the M4 track grid in y; steps round
+    # down, so no channel is wider than planned.
     column_step = snap(tile_width + CHANNEL, COLUMN_GRID, up=False)
     strip_top = snap(STRIP_HEIGHT, TRACK_GRID)
     north_y = snap(strip_top + tile_height + CHANNEL, TRACK_GRID, up=False)
-    array_left = EDGE_MARGIN
-    die_width = snap(array_left + (columns - 1) * column_step + tile_width + EDGE_MARGIN, SITE_WIDTH)
-    die_height = snap(north_y + tile_height + EDGE_MARGIN, ROW_HEIGHT)
+    die_width = snap((columns - 1) * column_step + tile_width, SITE_WIDTH)
+    die_height = snap(north_y + tile_height, ROW_HEIGHT)
 
     slots = []
     for column in range(columns):
-        x = round(array_left + column * column_step, 4)
+        x = round(column * column_step, 4)
         # Even columns face east, odd columns west: clock pins meet in channels 0|1, 2|3, ...
         orient = "R0" if column % 2 == 0 else "MY"
         slots.append({"lane": column, "column": column, "row": "south", "x": x, "y": strip_top, "orient": orient})
@@ -174,7 +173,7 @@ def plan_top(args, sizes):
     # Straps of the strip and channels: one pair centred in each column channel
     pitch = round(column_step / round(column_step / STRIP_STRAP_PITCH), 3)
     pair = 2 * GRID["m5_width"] + GRID["m5_spacing"]
-    first_channel = array_left + tile_width + CHANNEL / 2
+    first_channel = tile_width + CHANNEL / 2
     offset = round((first_channel - pair / 2) % pitch, 3)
 
     return {

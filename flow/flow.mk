@@ -40,7 +40,7 @@ views: views-$(TILE)
 
 floorplan-$(TILE) floorplan-$(TOP): floorplan-%: $(BUILD)/%/2_floorplan.odb
 place-$(TILE) place-$(TOP): place-%: $(BUILD)/%/3_place.odb
-views-$(TILE): $(TILE_VIEWS).lef $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ff.lib
+views-$(TILE): $(TILE_VIEWS).lef $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_tt.lib
 
 # ------------------------------------------------------------------------------
 # Outline and pins
@@ -79,6 +79,10 @@ $(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(TILE_DIR)/3_place.odb flow/abstract.
 
 $(TILE_VIEWS)_ff.lib: $(TILE_DIR)/3_place.odb flow/abstract.tcl
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_ff.log,CORNER=FF,flow/abstract.tcl)
+
+# Typical view for the power figures of the top
+$(TILE_VIEWS)_tt.lib: $(TILE_DIR)/3_place.odb flow/abstract.tcl
+	$(call run_stage,$(TILE),$(TILE_DIR)/views_tt.log,CORNER=TT,flow/abstract.tcl)
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
