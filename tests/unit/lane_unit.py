@@ -221,25 +221,32 @@ def encode(beat):
 # Simulation
 # ----------------------------------------------------------------------------
 
-def build(work, extra):
+def build(work, bench="lane_tb", sources=SOURCES):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         sys.exit("FLOW_HOME is not set; the clock gate cell model is needed")
     cell_model = os.path.join(flow_home, CELL_MODEL)
     if not os.path.isfile(cell_model):
         sys.exit("cell model not found: %s" % cell_model)
-    sources = [os.path.join(ROOT, "rtl", name + ".sv") for name in SOURCES]
-    sources += [os.path.join(ROOT, "tests", "unit", "lane_tb.sv")]
+    files = [os.path.join(ROOT, "rtl", name + ".sv") for name in sources]
+    files += [os.path.join(ROOT, "tests", "unit", bench + ".sv")]
     command = [
-        "verilator", "--binary", "--timing", "-j", "4", "--top-module", "lane_tb",
-        "-Mdir", os.path.join(work, "lane_tb"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "verilator", "--binary", "--timing", "-j", "4", "--top-module", bench,
+        "-Mdir", os.path.join(work, bench), "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
-    ] + extra + sources + [cell_model]
+    ] + files + [cell_model]
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if run.returncode != 0:
         sys.stdout.write(run.stdout[-4000:])
-        sys.exit("verilator build of lane_tb failed")
-    return os.path.join(work, "lane_tb", "Vlane_tb")
+        sys.exit("verilator build of %s failed" % bench)
+    return os.path.join(work, bench, "V" + bench)
+
+
+def ring_check(work):
+    binary = build(work, "lane_ring_tb", ["rtu_lane_ring", "rtu_sync"])
+    run = subprocess.run([binary], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=60)
+    sys.stdout.write(run.stdout[-3000:])
+    return run.returncode == 0 and re.search(r"^PASS ring$", run.stdout, re.MULTILINE) is not None
 
 
 def simulate(work, binary, stimulus, expected, invalid, overflow):
@@ -271,7 +278,7 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     constants = package_constants()
-    binary = build(arguments.work, [])
+    binary = build(arguments.work)
 
     # The mixed run sets both flags early; the clean run keeps to operands
     # that raise none, so a flag from an overridden plane shows.
@@ -289,6 +296,10 @@ def main():
             passed += 1
         else:
             failed += 1
+    if ring_check(arguments.work):
+        passed += 1
+    else:
+        failed += 1
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 
