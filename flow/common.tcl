@@ -55,6 +55,19 @@ proc setup_timing {} {
 # Cells that synthesis is also kept from: weak drives and the scan twins before the swap
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
+# A net that fed only inputs which were moved away goes, with its tie cells.
+proc remove_unloaded_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { return }
+  }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[string match TIE* [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc write_stage {name} {
   global build_dir
   write_db  $build_dir/$name.odb

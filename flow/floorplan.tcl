@@ -74,9 +74,10 @@ foreach net {VDD VSS} {
 source $build_dir/pins.tcl
 
 # ------------------------------------------------------------------------------
-# Scan flops
+# Scan flops and clock gates
 # ------------------------------------------------------------------------------
 source $flow_dir/scan_swap.tcl
+source $flow_dir/clock_gates.tcl
 
 report_design_area
 write_stage 2_floorplan

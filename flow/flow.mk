@@ -28,7 +28,7 @@ stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v 
 define run_stage
 	@echo "$(notdir $(basename $(2))) of $(1)"
 	@$(call stage_env,$(1)) $(3) $(pnr_run) $(4) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-	@grep -E '^(wns|tns|worst slack|scan |Design area)' $(2) || true
+	@grep -E '^(wns|tns|worst slack|scan |clock gates|Design area)' $(2) || true
 endef
 
 .PHONY: floorplan place views picture $(foreach level,$(TILE) $(TOP),floorplan-$(level) \
@@ -58,7 +58,7 @@ $(BUILD)/%/pins.tcl: $(BUILD)/%/floorplan.json flow/pins.py
 # ------------------------------------------------------------------------------
 # Floorplan and placement
 # ------------------------------------------------------------------------------
-FLOORPLAN_DEPS := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_TCL)
+FLOORPLAN_DEPS := flow/floorplan.tcl flow/scan_swap.tcl flow/clock_gates.tcl $(FLOW_TCL)
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/pins.tcl flow/pdn_tile.tcl $(FLOORPLAN_DEPS)
 	$(call run_stage,$(TILE),$(TILE_DIR)/2_floorplan.log,,flow/floorplan.tcl)

@@ -134,26 +134,14 @@ proc output_net {block inst} {
   return $net
 }
 
-# Port takes the last flop's output; a tie cell left with no load goes.
+# Port takes the last flop's output
 proc drive_output_port {block name net} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} { error "scan stitch: no port $name" }
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$old getITerms] {
-      if {![$iterm isOutputSignal]} { incr loads }
-    }
-    if {$loads == 0} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-      }
-      odb::dbNet_destroy $old
-    }
-  }
+  if {$old ne $net} { remove_unloaded_net $old }
 }
 
 # ------------------------------------------------------------------------------

@@ -161,11 +161,11 @@ def tile_pin_rule(name):
 def top_pin_rule(name):
     base = name.split("[")[0]
     if base.startswith(("opd_", "res_")):
-        return {"south"}, None
+        return {"south"}, {"M5"}
     if base.startswith(("iss_", "ring_")) or base in ("core_clk", "core_rst_n"):
-        return {"west"}, None
+        return {"west"}, {"M6"}
     if base.startswith("scan_"):
-        return {"north", "east"}, None
+        return {"north", "east"}, {"M6", "M7"}
     return None, None
 
 
