@@ -3,8 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module rtu_compaction #(
-  parameter int LANES   = 16,
-  parameter int THREADS = 32
+  parameter int LANES       = 16,
+  parameter int THREADS     = 32,
+  parameter int RANK_WIDTH  = $clog2(LANES + 1),
+  parameter int COUNT_WIDTH = $clog2(THREADS + 1)
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
@@ -18,9 +20,14 @@ module rtu_compaction #(
 
   // map of a new pass
   input  logic                            map_load,
-  input  logic [LANES-1:0][THREADS-1:0]   map_select,
+  input  logic [THREADS-1:0]              map_pending,
+  input  logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order,
+  input  logic [LANES-1:0][RANK_WIDTH-1:0] map_rank,
+  input  logic [RANK_WIDTH-1:0]           map_count,
   input  logic [LANES-1:0]                map_member,
   output logic [LANES-1:0][THREADS-1:0]   select,
+  output logic [THREADS-1:0]              pass_pending,
+  output logic [THREADS-1:0]              pass_served,
 
   // applied lane vector
   input  logic [LANES-1:0]                lane_enable,
@@ -77,32 +84,51 @@ module rtu_compaction #(
   // Pass map
   // ==========================================================================
 
-  logic [LANES-1:0] member;
-  logic [LANES-1:0] used;
-  logic             select_clock;
+  // The map registers hold the pass's pending threads and their ranks. The
+  // selects are decoded from them in the cycle that beat 0 reaches stage 2.
+  logic [LANES-1:0]                    member;
+  logic [THREADS-1:0][COUNT_WIDTH-1:0] order;
+  logic [LANES-1:0][RANK_WIDTH-1:0]    rank;
+  logic [RANK_WIDTH-1:0]               count;
+  logic [LANES-1:0]                    used;
+  logic                                map_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      member <= '0;
-      used   <= '0;
+      member       <= '0;
+      pass_pending <= '0;
     end else if (map_load) begin
-      member <= map_member;
-      for (int lane = 0; lane < LANES; lane++) begin
-        used[lane] <= |map_select[lane];
-      end
+      member       <= map_member;
+      pass_pending <= map_pending;
     end
   end
 
-  rtu_clock_gate select_gate (
+  rtu_clock_gate map_gate (
     .clock       (clock),
     .enable      (map_load),
     .test_enable (scan_en),
-    .gated_clock (select_clock)
+    .gated_clock (map_clock)
   );
 
-  always_ff @(posedge select_clock) begin
-    select <= map_select;
+  always_ff @(posedge map_clock) begin
+    order <= map_order;
+    rank  <= map_rank;
+    count <= map_count;
   end
+
+  rtu_lane_map #(
+    .LANES   (LANES),
+    .THREADS (THREADS)
+  ) lane_map (
+    .pending     (pass_pending),
+    .order       (order),
+    .lane_enable (member),
+    .lane_rank   (rank),
+    .lane_count  (count),
+    .select      (select),
+    .used        (used),
+    .served      (pass_served)
+  );
 
   // ==========================================================================
   // Stage 2: one-hot AND-OR per lane, registers drive the lane buses

@@ -7,7 +7,8 @@ module rtu_issue_sequencer
 #(
   parameter int LANES      = 16,
   parameter int THREADS    = 32,
-  parameter int RANK_WIDTH = $clog2(LANES + 1)
+  parameter int RANK_WIDTH  = $clog2(LANES + 1),
+  parameter int COUNT_WIDTH = $clog2(THREADS + 1)
 ) (
   input  logic                             clock,
   input  logic                             reset_n,
@@ -40,6 +41,7 @@ module rtu_issue_sequencer
   input  logic [LANES-1:0]                 lane_enable,
   input  logic [LANES-1:0][RANK_WIDTH-1:0] lane_rank,
   input  logic [RANK_WIDTH-1:0]            lane_count,
+  input  logic [COUNT_WIDTH-1:0]           replay_bias,
   input  logic                             config_ready,
   input  logic                             vector_pending,
   output logic                             apply,
@@ -49,11 +51,13 @@ module rtu_issue_sequencer
   output logic [4:0]                       forward_beat,
   output logic                             forward_tri,
   output logic                             map_load,
-  output logic [LANES-1:0][THREADS-1:0]    map_select,
+  output logic [THREADS-1:0]               map_pending,
+  output logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order,
+  input  logic [THREADS-1:0]               pass_pending,
+  input  logic [THREADS-1:0]               pass_served,
 
   // pass descriptors
   output logic                             push,
-  output logic [THREADS-1:0]               push_served,
   output logic [7:0]                       push_tag,
   output logic [7:0]                       push_dst,
   output logic                             push_tri,
@@ -74,7 +78,6 @@ module rtu_issue_sequencer
 
   localparam int TRI_RESULTS    = 4;
   localparam int OPERAND_STAGES = 3;
-  localparam int COUNT_WIDTH    = $clog2(THREADS + 1);
 
   // Cycles from the first beat at the port to the result at the expansion
   // select stage, two cycles ahead of res_valid.
@@ -116,8 +119,6 @@ module rtu_issue_sequencer
   logic [5:0]             last_index;
   logic                   at_last;
   logic                   final_beat;
-  logic [THREADS-1:0]     map_pending;
-  logic [THREADS-1:0]     map_served;
 
   assign pass_start   = beat_valid && count == 6'd0;
   assign query_start  = pass_start && !serving;
@@ -131,19 +132,20 @@ module rtu_issue_sequencer
   assign mask_change  = taken && !query_start && beat_mask != query_mask;
   assign length_error = taken && beat_last != at_last;
 
-  // map of a new pass over the threads not yet served
-  assign map_pending = query_start ? beat_mask : pending;
+  // Ranks of the threads not yet served, for the map of a new pass. The
+  // choice between the first beat's mask and the remaining threads comes
+  // straight from the serving flop to keep the prefix count off the beat
+  // decode.
+  logic [COUNT_WIDTH-1:0] unused_map_total;
 
-  rtu_lane_map #(
-    .LANES   (LANES),
-    .THREADS (THREADS)
-  ) lane_map (
-    .pending     (map_pending),
-    .lane_enable (lane_enable),
-    .lane_rank   (lane_rank),
-    .lane_count  (lane_count),
-    .select      (map_select),
-    .served      (map_served)
+  assign map_pending = serving ? pending : beat_mask;
+
+  rtu_prefix_count #(
+    .WIDTH (THREADS)
+  ) thread_order (
+    .bits   (map_pending),
+    .prefix (map_order),
+    .total  (unused_map_total)
   );
 
   assign map_load     = pass_start && taken;
@@ -173,9 +175,13 @@ module rtu_issue_sequencer
     if (map_load) begin
       serving_next   = 1'b1;
       query_tri_next = current_tri;
-      pending_next   = map_pending & ~map_served;
     end else if (finish) begin
       serving_next   = 1'b0;
+    end
+
+    // the map registers show the pass one cycle after its start
+    if (push) begin
+      pending_next   = pass_pending & ~pass_served;
     end
   end
 
@@ -225,19 +231,13 @@ module rtu_issue_sequencer
   // Pass descriptor
   // ==========================================================================
 
-  // Pushed one cycle after the map, when the compaction select register
-  // holds it.
+  // Pushed one cycle after the map, when the compaction map registers hold
+  // it.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       push <= 1'b0;
     end else begin
       push <= map_load;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (map_load) begin
-      push_served <= map_served;
     end
   end
 
@@ -334,7 +334,7 @@ module rtu_issue_sequencer
   assign next_last_index = query_tri_next ? 6'(TRI_BEATS - 1) : 6'(BOX_BEATS - 1);
   assign one_left        = in_pass && count_next == next_last_index;
   assign closing         = one_left && opd_ready;
-  assign replay_follows  = pending_next != '0;
+  assign replay_follows  = pending != '0;
 
   // next pass and the idle cycles before it
   always_comb begin
@@ -366,7 +366,7 @@ module rtu_issue_sequencer
     end
   end
 
-  // A pending lane vector holds the next query back for one cycle so that it
+  // A pending lane vector holds the next query back for a cycle so that it
   // can be applied.
   always_comb begin
     if (closing) begin
@@ -374,22 +374,23 @@ module rtu_issue_sequencer
     end else if (in_pass) begin
       ready_next = 1'b1;
     end else begin
-      ready_next = accept || start_ok;
+      ready_next = accept || (start_ok && (serving_next || apply || !vector_pending));
     end
   end
 
-  logic [THREADS-1:0][COUNT_WIDTH-1:0] unused_mask_prefix;
-  logic [COUNT_WIDTH-1:0]              mask_count;
+  // More threads than lanes when the bias of 2^COUNT_WIDTH - 1 - lane_count
+  // carries the mask's count past the top bit. A plain sum keeps this path
+  // from the port short.
+  logic [COUNT_WIDTH:0] mask_sum;
 
-  rtu_prefix_count #(
-    .WIDTH (THREADS)
-  ) mask_total (
-    .bits   (opd_mask),
-    .prefix (unused_mask_prefix),
-    .total  (mask_count)
-  );
+  always_comb begin
+    mask_sum = (COUNT_WIDTH + 1)'(replay_bias);
+    for (int t = 0; t < THREADS; t++) begin
+      mask_sum = mask_sum + (COUNT_WIDTH + 1)'(opd_mask[t]);
+    end
+  end
 
-  assign first_replay = mask_count > COUNT_WIDTH'(lane_count);
+  assign first_replay = mask_sum[COUNT_WIDTH];
 
   always_comb begin
     if (accept && !in_pass) begin
@@ -413,7 +414,8 @@ module rtu_issue_sequencer
     end
   end
 
-  // lane vector between queries
-  assign apply = vector_pending && !serving_next && !in_pass && !accept;
+  // A new lane vector is applied between queries in a cycle with opd_ready
+  // low, so that no first beat can meet it.
+  assign apply = vector_pending && !serving_next && !in_pass && !opd_ready;
 
 endmodule

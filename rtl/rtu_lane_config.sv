@@ -3,8 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module rtu_lane_config #(
-  parameter int LANES      = 16,
-  parameter int RANK_WIDTH = $clog2(LANES + 1)
+  parameter int LANES       = 16,
+  parameter int THREADS     = 32,
+  parameter int RANK_WIDTH  = $clog2(LANES + 1),
+  parameter int COUNT_WIDTH = $clog2(THREADS + 1)
 ) (
   input  logic                             clock,
   input  logic                             reset_n,
@@ -18,6 +20,7 @@ module rtu_lane_config #(
   output logic [LANES-1:0]                 lane_enable,
   output logic [LANES-1:0][RANK_WIDTH-1:0] lane_rank,
   output logic [RANK_WIDTH-1:0]            lane_count,
+  output logic [COUNT_WIDTH-1:0]           replay_bias,
   output logic                             vector_pending,
   output logic                             config_ready,
 
@@ -64,6 +67,7 @@ module rtu_lane_config #(
   logic [LANES-1:0]                 next_enable;
   logic [LANES-1:0][RANK_WIDTH-1:0] next_rank;
   logic [RANK_WIDTH-1:0]            next_count;
+  logic [COUNT_WIDTH-1:0]           next_bias;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -80,6 +84,7 @@ module rtu_lane_config #(
       next_enable <= captured;
       next_rank   <= captured_rank;
       next_count  <= captured_count;
+      next_bias   <= COUNT_WIDTH'((1 << COUNT_WIDTH) - 1) - COUNT_WIDTH'(captured_count);
     end
   end
 
@@ -91,6 +96,7 @@ module rtu_lane_config #(
     if (!reset_n) begin
       lane_enable <= '1;
       lane_count  <= RANK_WIDTH'(LANES);
+      replay_bias <= COUNT_WIDTH'((1 << COUNT_WIDTH) - 1 - LANES);
       for (int lane = 0; lane < LANES; lane++) begin
         lane_rank[lane] <= RANK_WIDTH'(lane);
       end
@@ -98,6 +104,7 @@ module rtu_lane_config #(
       lane_enable <= next_enable;
       lane_rank   <= next_rank;
       lane_count  <= next_count;
+      replay_bias <= next_bias;
     end
   end
 

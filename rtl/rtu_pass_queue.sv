@@ -101,15 +101,23 @@ module rtu_pass_queue #(
   // Head
   // ==========================================================================
 
+  // The head is registered behind the read pointer. It settles one cycle
+  // after a push or pop, long before the pass's results arrive, and keeps
+  // the pointer fan-out off the expansion network.
   localparam int ENTRY_WIDTH = 6 * LANES + THREADS + 17;
 
+  pass_t selected;
   pass_t head;
 
   always_comb begin
-    head = '0;
+    selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head = head | ({ENTRY_WIDTH{read_at[i]}} & entry[i]);
+      selected = selected | ({ENTRY_WIDTH{read_at[i]}} & entry[i]);
     end
+  end
+
+  always_ff @(posedge clock) begin
+    head <= selected;
   end
 
   assign head_thread = head.thread;

@@ -46,9 +46,10 @@ module rtu_top
   output logic [29:0]   scan_out
 );
 
-  localparam int THREADS    = 32;
-  localparam int COLUMNS    = LANES / 2;
-  localparam int RANK_WIDTH = $clog2(LANES + 1);
+  localparam int THREADS     = 32;
+  localparam int COLUMNS     = LANES / 2;
+  localparam int RANK_WIDTH  = $clog2(LANES + 1);
+  localparam int COUNT_WIDTH = $clog2(THREADS + 1);
 
   // A descriptor lives from the cycle after its map to the select stage of
   // its last result beat, and passes of one type start a period apart.
@@ -144,6 +145,7 @@ module rtu_top
   logic [LANES-1:0]                 lane_enable;
   logic [LANES-1:0][RANK_WIDTH-1:0] lane_rank;
   logic [RANK_WIDTH-1:0]            lane_count;
+  logic [COUNT_WIDTH-1:0]           replay_bias;
   logic                             vector_pending;
   logic                             config_ready;
   logic                             no_lane;
@@ -163,6 +165,7 @@ module rtu_top
     .lane_enable    (lane_enable),
     .lane_rank      (lane_rank),
     .lane_count     (lane_count),
+    .replay_bias    (replay_bias),
     .vector_pending (vector_pending),
     .config_ready   (config_ready),
     .no_lane        (no_lane)
@@ -194,9 +197,11 @@ module rtu_top
   logic [4:0]                    forward_beat;
   logic                          forward_tri;
   logic                          map_load;
-  logic [LANES-1:0][THREADS-1:0] map_select;
+  logic [THREADS-1:0]            map_pending;
+  logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order;
+  logic [THREADS-1:0]            current_pending;
+  logic [THREADS-1:0]            current_served;
   logic                          push;
-  logic [THREADS-1:0]            push_served;
   logic [7:0]                    push_tag;
   logic [7:0]                    push_dst;
   logic                          push_tri;
@@ -230,6 +235,7 @@ module rtu_top
     .lane_enable     (lane_enable),
     .lane_rank       (lane_rank),
     .lane_count      (lane_count),
+    .replay_bias     (replay_bias),
     .config_ready    (config_ready),
     .vector_pending  (vector_pending),
     .apply           (apply),
@@ -237,9 +243,11 @@ module rtu_top
     .forward_beat    (forward_beat),
     .forward_tri     (forward_tri),
     .map_load        (map_load),
-    .map_select      (map_select),
+    .map_pending     (map_pending),
+    .map_order       (map_order),
+    .pass_pending    (current_pending),
+    .pass_served     (current_served),
     .push            (push),
-    .push_served     (push_served),
     .push_tag        (push_tag),
     .push_dst        (push_dst),
     .push_tri        (push_tri),
@@ -274,9 +282,14 @@ module rtu_top
     .forward_tri  (forward_tri),
     .beat_data    (beat_data),
     .map_load     (map_load),
-    .map_select   (map_select),
+    .map_pending  (map_pending),
+    .map_order    (map_order),
+    .map_rank     (lane_rank),
+    .map_count    (lane_count),
     .map_member   (lane_enable),
     .select       (select),
+    .pass_pending (current_pending),
+    .pass_served  (current_served),
     .lane_enable  (lane_enable),
     .lane_valid   (lane_valid),
     .lane_tri     (lane_tri),
@@ -309,7 +322,7 @@ module rtu_top
     .scan_en     (scan_en),
     .push        (push),
     .push_select (select),
-    .push_served (push_served),
+    .push_served (current_served),
     .push_tag    (push_tag),
     .push_dst    (push_dst),
     .push_tri    (push_tri),
