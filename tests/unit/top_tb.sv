@@ -198,7 +198,8 @@ module top_tb #(
     if (opd_replay && !streaming && core_rst_n && cycle > reset_cycle + 8) begin
       $fdisplay(log_file, "X %0d replay_outside_pass", cycle);
     end
-    $fdisplay(log_file, "P %0d %0d %0d %0d", cycle, iss_ready, opd_ready, core_rst_n);
+    $fdisplay(log_file, "P %0d %0d %0d %0d %0d %0d %h %0d", cycle, iss_ready, opd_ready, core_rst_n, opd_replay,
+              res_valid, res_mask, ring_out);
     for (int lane = 0; lane < LANES; lane++) begin
       if (dut.lane_valid[lane] && dut.lane_beat[lane] == 5'd0) begin
         $fdisplay(log_file, "L %0d %0d %0d %h", cycle, lane, dut.lane_active[lane], dut.lane_data[lane]);
@@ -241,7 +242,7 @@ module top_tb #(
     end else begin
       core_rst_n = 1'b1;
     end
-    if (cycle < 3) begin
+    if (cycle < 8) begin
       core_rst_n = 1'b0;
     end
 
