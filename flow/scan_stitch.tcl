@@ -84,8 +84,55 @@ foreach inst [$block getInsts] {
   dict set root_of $inst $root
 }
 
+# A flop that takes an input port with no clock of its own (the asynchronous
+# core reset), and feeds only the data pin of one more flop, is a synchronizer
+# first stage too.
+proc asynchronous_port {name} {
+  foreach path [find_timing_paths -from [get_ports $name] -path_delay max] {
+    if {[get_property $path startpoint_clock] ne ""} { return 0 }
+  }
+  return 1
+}
+
+proc through_inverters_back {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "cell"} { return $driver }
+    set cell [[lindex $driver 1] getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { return $driver }
+    set net [[$cell findITerm A] getNet]
+  }
+  return {}
+}
+
+proc single_flop_load {net} {
+  set loads {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier current]
+    if {$current eq "NULL"} { continue }
+    if {[llength [$current getBTerms]]} { return 0 }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set cell [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        lappend frontier [[$cell findITerm Y] getNet]
+      } elseif {[is_flop $cell] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $cell
+      } else {
+        return 0
+      }
+    }
+  }
+  return [expr {[llength $loads] == 1}]
+}
+
 set receivers {}
 dict for {inst root} $root_of {
+  lassign [through_inverters_back [[$inst findITerm D] getNet]] kind port
+  if {$kind eq "port" && [asynchronous_port $port] && [single_flop_load [[$inst findITerm QN] getNet]]} {
+    dict set receivers $inst 1
+  }
   foreach source [crossing_sources $inst] {
     if {[dict exists $root_of $source] && [dict get $root_of $source] ne $root} {
       dict set receivers $inst 1

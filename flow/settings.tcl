@@ -15,6 +15,10 @@ set clock_layers(rtu_top)   M4-M7
 # ------------------------------------------------------------------------------
 set scan_chains(rtu_lane) {{core_clk 0 2} {ring_clk 2 1}}
 set scan_chains(rtu_top)  {{core_clk 24 5} {ring_clk 29 1}}
+# Inputs with no clock of their own, whose first flop must not end a chain
+set asynchronous_inputs(rtu_lane) {}
+set asynchronous_inputs(rtu_top)  {core_rst_n}
+
 # A column chain passes two tiles, so a tile's chain holds half the limit of 2,500.
 set chain_limit(rtu_lane) 1250
 set chain_limit(rtu_top)  2500

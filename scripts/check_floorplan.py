@@ -323,7 +323,21 @@ def check_chains(layout, settings, design, failures):
                 return None
         return None
 
+    asynchronous = set(settings["asynchronous_inputs"].get(design, "").strip("{}").split())
+
     def crossing_receiver(instance, root):
+        # D straight from an asynchronous input, through buffers or inverters
+        net = net_of.get((instance, "D"))
+        for _ in range(16):
+            ports = [p for i, p in nets.get(net, []) if i == "PIN"]
+            if ports:
+                if ports[0] in asynchronous:
+                    return True
+                break
+            cell = driver.get(net)
+            if cell is None or not re.match(r"(BUF|INV|HB)", components[cell[0]]["master"]):
+                break
+            net = net_of.get((cell[0], "A"))
         frontier = [net_of.get((instance, "D"))]
         seen = set()
         for _ in range(6):
