@@ -6,7 +6,6 @@ BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_DIR      ?= constraints
 PYTHON       ?= python3
-PICTURE_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 TILE := rtu_lane
 TOP  := rtu_top
@@ -87,12 +86,15 @@ $(TILE_VIEWS)_tt.lib: $(TILE_DIR)/3_place.odb flow/abstract.tcl
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
 # ------------------------------------------------------------------------------
-picture: $(TOP_DIR)/3_place.png
+picture: $(TOP_DIR)/3_place.png $(TILE_DIR)/3_place.png
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/picture.tcl
-	@$(call stage_env,$(TOP)) PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
-	  $(PICTURE_RUN) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
+$(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py --def $(TILE_DIR)/3_place.def \
+	  --lef $(KIT_LEFS) --out $@ --width 900
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/3_place.def \
+	  --lef $(KIT_LEFS) $(TILE_VIEWS).lef --out $@ --width 1600
 
 check-floorplan-$(TILE): $(TILE_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(TILE) --build $(TILE_DIR) --lef $(KIT_LEFS)
