@@ -90,6 +90,7 @@ class Script:
         self.events = []
         self.end = 0
         self.expected_flags = []
+        self.lane_flags_read = None
 
     def query(self, op, mask, wait=0, gap=0, flags=0, kind="hit-biased"):
         _, registers = model.random_wave(self.rng, op, kind, mask)
@@ -221,11 +222,40 @@ def scenario_rate(lanes, rng):
     return script
 
 
+def scenario_long_reset(lanes, rng):
+    # a ring update while the core is held in reset is taken on the way out
+    script = Script(lanes, rng)
+    for _ in range(6):
+        script.query(rng.choice((BOX, TRIANGLE)), rng.getrandbits(32))
+    script.query(BOX, (1 << 32) - 1)
+    for _ in range(12):
+        script.query(rng.choice((BOX, TRIANGLE)), rng.getrandbits(32))
+    script.event(200, EVENT_CORE_RESET, 800)
+    script.event(260, EVENT_RING_WRITE, ring_vector(lanes, 0x0824 & ((1 << lanes) - 1)))
+    script.end = 2600
+    return script
+
+
+def scenario_lane_flags(lanes, rng):
+    # operands that raise invalid and overflow in some lanes, then every tile
+    # segment read through the ring against the model's lane map
+    script = Script(lanes, rng)
+    for _ in range(16):
+        script.query(rng.choice((BOX, TRIANGLE)), rng.getrandbits(32), kind=rng.choice(("corner", "random")))
+    script.event(2000, EVENT_RING_READ)
+    script.expected_flags.append(0)
+    script.lane_flags_read = 0
+    script.end = 2700
+    return script
+
+
 SCENARIOS = {
     "passes": scenario_passes,
     "maps": scenario_maps,
     "errors": scenario_errors,
     "resets": scenario_resets,
+    "long_reset": scenario_long_reset,
+    "lane_flags": scenario_lane_flags,
     "rate": scenario_rate,
 }
 
@@ -431,10 +461,35 @@ class Checker:
         for index, (read, flags) in enumerate(zip(reads, self.script.expected_flags)):
             if read & 0xF != flags:
                 self.fail("ring read %d: top flags %x, expected %x" % (index, read & 0xF, flags))
+        if self.script.lane_flags_read is not None and len(reads) > self.script.lane_flags_read:
+            self.check_lane_flags(reads[self.script.lane_flags_read])
         for fields in self.log.get("H", []):
             shifted = [value for cycle, kind, value in self.script.events if kind == EVENT_RING_SHIFT]
             if int(fields[1], 16) != shifted[0]:
                 self.fail("ring shift after the ring reset came out as %s" % fields[1])
+
+    def check_lane_flags(self, read):
+        # every query of the script has finished before this read
+        enables = {int(f[1]): int(f[2], 16) for f in self.log.get("Q", [])}
+        expected = {}
+        for query in self.script.queries:
+            if query["tag"] not in enables:
+                self.fail("query %d never streamed before the flag read" % query["tag"])
+                continue
+            flags = model.lane_flags(query["op"], query["mask"], query["registers"], enables[query["tag"]],
+                                     self.lanes)
+            for lane, (invalid, overflow) in flags.items():
+                seen = expected.get(lane, (False, False))
+                expected[lane] = (seen[0] or invalid, seen[1] or overflow)
+        raised = 0
+        for position, lane in enumerate(ring_lane_order(self.lanes)):
+            bits = (read >> (4 + 3 * position)) & 7
+            invalid, overflow = expected.get(lane, (False, False))
+            want = (int(invalid) << 1) | (int(overflow) << 2)
+            raised += int(invalid) + int(overflow)
+            if bits != want:
+                self.fail("lane %d segment reads %d, expected %d" % (lane, bits, want))
+        self.figures["lane_flags_raised"] = raised
 
     def check_vectors(self):
         # every applied vector is all-enabled or one that the ring wrote
@@ -507,7 +562,7 @@ def simulate(work, binary, name, script, constants):
 def main():
     parser = argparse.ArgumentParser(description="Run block scenarios against the reference model.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--lanes", type=int, nargs="+", default=[16, 12])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[16, 14, 12])
     parser.add_argument("--only", nargs="*", default=None, help="scenario names")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "top"))
     arguments = parser.parse_args()
