@@ -153,15 +153,16 @@ def plan_top(plan, ports):
     for column, x in enumerate(column_x):
         names = []
         for thread in range(column, threads, columns):
-            names += [f"opd_mask[{thread}]", f"res_mask[{thread}]"]
+            names += [f"res_mask[{thread}]"]
             for bit in range(32):
                 names += [f"opd_data[{32 * thread + bit}]", f"res_data[{32 * thread + bit}]"]
         pins.edge("south", names, x + 0.5, x + tile_width - 0.5, "M5", strip_straps)
 
-    # Stream and write-port control in the first two channels
+    # Stream control and the operand mask in the first channel, beside the
+    # sequencer, which counts the mask of a pass's first beat in the same cycle
     gap0 = column_x[0] + tile_width
-    pins.edge("south", ["opd_valid", "opd_ready", "opd_last", "opd_replay"],
-              gap0 + 1.0, gap0 + channel - 1.0, "M5", strip_straps)
+    pins.edge("south", ["opd_valid", "opd_ready", "opd_last", "opd_replay"] + bus("opd_mask", range(threads)),
+              gap0 + 0.5, gap0 + channel - 0.5, "M5", strip_straps)
     gap1 = column_x[1] + tile_width
     pins.edge("south", ["res_valid"] + bus("res_tag", range(8)) + bus("res_reg", range(8)),
               gap1 + 0.5, gap1 + channel - 0.5, "M5", strip_straps)

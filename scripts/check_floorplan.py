@@ -192,13 +192,19 @@ def check_pins(layout, level, plan, limits, failures):
                            f"pin core_clk: at y {clock['y']:.2f}, not at mid-height {middle:.2f}")
         return
 
-    # Operand and result bits of thread t below column t mod 8
+    # Operand and result bits of thread t below column t mod 8, the operand
+    # mask in the first channel
     columns = plan["columns"]
     tile_width = plan["tile_size"][0]
     column_x = sorted({slot["x"] for slot in plan["slots"]})
     for name, pin in layout["pins"].items():
         match = re.match(r"(opd|res)_(data|mask)\[(\d+)\]", name)
         if not match:
+            continue
+        if name.startswith("opd_mask"):
+            low = column_x[0] + tile_width
+            failures.check(low <= pin["x"] <= low + plan["channel"],
+                           f"pin {name}: at x {pin['x']:.2f}, outside the channel of columns 0 and 1")
             continue
         thread = int(match[3]) // 32 if match[2] == "data" else int(match[3])
         low = column_x[thread % columns] - 0.1
