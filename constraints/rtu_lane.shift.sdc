@@ -43,20 +43,19 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 # core_clk: lane bus
 # ============================================================================
-# The functional mode's budgets stand, because the wires are the same.
+# As in the functional mode, the top is given a third of the period.
 
 set core [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core -max 355 [get_ports {core_rst_n lane_enable in_*}]
-set_input_delay  {*}$core -min 0   [get_ports {core_rst_n lane_enable in_*}]
+set_input_delay  {*}$core -max 3333 [get_ports {core_rst_n lane_enable in_*}]
+set_input_delay  {*}$core -min 0    [get_ports {core_rst_n lane_enable in_*}]
 
-set_output_delay {*}$core -max 355 [get_ports {out_valid out_data*}]
-set_output_delay {*}$core -min 0   [get_ports {out_valid out_data*}]
+set_output_delay {*}$core -max 3333 [get_ports {out_valid out_data*}]
+set_output_delay {*}$core -min 0    [get_ports {out_valid out_data*}]
 
 # ============================================================================
 # core_clk: scan chains 0 and 1
 # ============================================================================
-# Every chain is given a third of the 10 ns shift period at each end.
 
 set_input_delay  {*}$core -max 3333 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay  {*}$core -min 0    [get_ports {scan_in[0] scan_in[1]}]

@@ -43,31 +43,33 @@ source /opt/signoff/sdc.tcl
 # ============================================================================
 # core_clk: issue port
 # ============================================================================
+# The scheduler and the register file shift at 100 MHz too, so every port of
+# core_clk is given a third of the shift period at each end.
 
 set core [at_mean_arrival core_clk]
 
-set_input_delay  {*}$core -max 585 [get_ports {iss_valid iss_op iss_tag* iss_dst*}]
-set_input_delay  {*}$core -min 0   [get_ports {iss_valid iss_op iss_tag* iss_dst*}]
+set_input_delay  {*}$core -max 3333 [get_ports {iss_valid iss_op iss_tag* iss_dst*}]
+set_input_delay  {*}$core -min 0    [get_ports {iss_valid iss_op iss_tag* iss_dst*}]
 
-set_output_delay {*}$core -max 585 [get_ports iss_ready]
-set_output_delay {*}$core -min 0   [get_ports iss_ready]
+set_output_delay {*}$core -max 3333 [get_ports iss_ready]
+set_output_delay {*}$core -min 0    [get_ports iss_ready]
 
 # ============================================================================
 # core_clk: operand port
 # ============================================================================
 
-set_input_delay  {*}$core -max 480 [get_ports {opd_valid opd_data* opd_mask* opd_last}]
-set_input_delay  {*}$core -min 0   [get_ports {opd_valid opd_data* opd_mask* opd_last}]
+set_input_delay  {*}$core -max 3333 [get_ports {opd_valid opd_data* opd_mask* opd_last}]
+set_input_delay  {*}$core -min 0    [get_ports {opd_valid opd_data* opd_mask* opd_last}]
 
-set_output_delay {*}$core -max 480 [get_ports {opd_ready opd_replay}]
-set_output_delay {*}$core -min 0   [get_ports {opd_ready opd_replay}]
+set_output_delay {*}$core -max 3333 [get_ports {opd_ready opd_replay}]
+set_output_delay {*}$core -min 0    [get_ports {opd_ready opd_replay}]
 
 # ============================================================================
 # core_clk: result port
 # ============================================================================
 
-set_output_delay {*}$core -max 427 [get_ports {res_valid res_mask* res_data* res_tag* res_reg*}]
-set_output_delay {*}$core -min 0   [get_ports {res_valid res_mask* res_data* res_tag* res_reg*}]
+set_output_delay {*}$core -max 3333 [get_ports {res_valid res_mask* res_data* res_tag* res_reg*}]
+set_output_delay {*}$core -min 0    [get_ports {res_valid res_mask* res_data* res_tag* res_reg*}]
 
 # ============================================================================
 # core_clk: reset

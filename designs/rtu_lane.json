@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rtu_lane.func.sdc",
-      "constraints/rtu_lane.shift.sdc"
+      "constraints/rtu_lane.func.sdc"
     ]
   },
   "goal": {

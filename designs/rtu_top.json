@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rtu_top.func.sdc",
-      "constraints/rtu_top.shift.sdc"
+      "constraints/rtu_top.func.sdc"
     ]
   },
   "goal": {

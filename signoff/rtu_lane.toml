@@ -27,6 +27,33 @@ name = "shift"
 sdc  = ["constraints/rtu_lane.shift.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# The top's compaction and expansion registers are given a third of the
+# period on each side of the lane bus, and every ring port keeps the block's
+# ring budget. Drivers and loads are those of the block's ports.
+
+[[timing.port]]
+name       = ["core_rst_n", "lane_enable", "in_*", "out_*", "scan_*"]
+input_pct  = [0.0, 33.0]
+output_pct = [0.0, 33.0]
+
+[[timing.port]]
+name      = ["ring_*"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name    = ["*_clk"]
+driver  = "BUFx8_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -27,6 +27,23 @@ name = "shift"
 sdc  = ["constraints/rtu_top.shift.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+# In shift mode every port of core_clk, and in both modes every scan port, is
+# given a third of its clock's period at each end.
+
+[[timing.port]]
+name       = ["opd_*", "iss_*", "res_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 33.0]
+output_pct = [0.0, 33.0]
+
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 33.0]
+output_pct = [0.0, 33.0]
+
+# ============================================================================
 # Scan
 # ============================================================================
 
