@@ -174,14 +174,21 @@ def plan_top(plan, ports):
     ring = ["ring_clk", "ring_rst_n", "ring_in", "ring_out", "ring_shift", "ring_update"]
     pins.edge("west", ring, 0.5 * strip + 2.0, strip - 2.0, "M6")
 
-    # Tile chains above their column, the top's own chains on the east side
+    # Tile chains above their column, the top's own chains 24 to 29 on the east
+    # side. With fewer lanes the chains of the missing columns, which are tied
+    # through, stand at the east end of the north edge.
+    tile_chains = 24
     for column, x in enumerate(column_x):
         names = []
         for chain in range(3):
             names += [f"scan_in[{3 * column + chain}]", f"scan_out[{3 * column + chain}]"]
         pins.edge("north", names, x + 0.3 * tile_width, x + 0.7 * tile_width, "M7")
+    spare = []
+    for chain in range(3 * columns, tile_chains):
+        spare += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+    pins.edge("north", spare, column_x[-1] + 0.75 * tile_width, column_x[-1] + tile_width - 0.5, "M7")
     own = ["scan_en"]
-    for chain in range(3 * columns, 3 * columns + 6):
+    for chain in range(tile_chains, tile_chains + 6):
         own += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     pins.edge("east", own, 5.0, strip - 5.0, "M6")
     return pins.finish()
