@@ -78,3 +78,23 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "in shift mode the reset synchronizer flops are scan flops on chains of core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["top_ring.toggle"]
+reason = "the top ring segment's update toggle reaches the core through rtu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["top_ring.sticky"]
+reason = "the top's sticky flag levels reach the ring through rtu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["top_ring.clear_held"]
+reason = "the held clear bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_disable"]
+reason = "the sixteen held disable bits of the tiles are captured together only on a change of the synchronized update toggle, or once after a core reset while the ring holds them"
