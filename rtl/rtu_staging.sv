@@ -97,7 +97,7 @@ module rtu_staging
   // ==========================================================================
 
   // differences of vertices A, B and C leave the adder at these steps
-  localparam int VERTEX_A = STEP_SUB_FIRST + ADD_LATENCY;
+  localparam int VERTEX_A = STEP_SUB_FIRST + ADD_RETURN;
   localparam int VERTEX_B = VERTEX_A + 3;
   localparam int VERTEX_C = VERTEX_A + 6;
 
@@ -149,7 +149,7 @@ module rtu_staging
     word_load[T]  = step[STEP_T + DOT_RETURN];
 
     word_next[DET] = add_result;
-    word_load[DET] = step[STEP_ADD_W + ADD_LATENCY];
+    word_load[DET] = step[STEP_ADD_W + ADD_RETURN];
   end
 
   for (genvar i = 0; i < WORDS; i++) begin : store
@@ -173,7 +173,8 @@ module rtu_staging
   // ==========================================================================
 
   // Operands are selected by one-hot AND-OR terms from the step tokens into
-  // an operand register, so the multiplier starts from flops.
+  // an operand register, so the multiplier starts from flops. The adder has
+  // an operand register of its own below.
   logic shear_x;
   logic shear_y;
   logic shear_z;
@@ -270,7 +271,12 @@ module rtu_staging
   // Adder operands
   // ==========================================================================
 
-  logic [2:0] translate;
+  logic [2:0]  translate;
+  logic        subtract;
+  logic        add_select;
+  logic [31:0] x_select;
+  logic [31:0] y_select;
+  logic        add_clock;
 
   // vertex component k meets origin component k
   always_comb begin
@@ -278,19 +284,39 @@ module rtu_staging
       translate[k] = step[STEP_SUB_FIRST+k] | step[STEP_SUB_FIRST+3+k] | step[STEP_SUB_FIRST+6+k];
   end
 
-  assign add_subtract = |translate;
-  assign add_valid    = add_subtract | step[STEP_ADD_UV] | step[STEP_ADD_W];
+  assign subtract   = |translate;
+  assign add_select = subtract | step[STEP_ADD_UV] | step[STEP_ADD_W];
 
   always_comb begin
-    add_x = ({32{add_subtract}}      & beat_data)
-          | ({32{step[STEP_ADD_UV]}} & word[U])
-          | ({32{step[STEP_ADD_W]}}  & add_result);
+    x_select = ({32{subtract}}         & beat_data)
+             | ({32{step[STEP_ADD_UV]}} & word[U])
+             | ({32{step[STEP_ADD_W]}}  & add_result);
 
-    add_y = ({32{translate[0]}}      & word[STAGE+0])
-          | ({32{translate[1]}}      & word[STAGE+1])
-          | ({32{translate[2]}}      & word[STAGE+2])
-          | ({32{step[STEP_ADD_UV]}} & word[V])
-          | ({32{step[STEP_ADD_W]}}  & word[W]);
+    y_select = ({32{translate[0]}}      & word[STAGE+0])
+             | ({32{translate[1]}}      & word[STAGE+1])
+             | ({32{translate[2]}}      & word[STAGE+2])
+             | ({32{step[STEP_ADD_UV]}} & word[V])
+             | ({32{step[STEP_ADD_W]}}  & word[W]);
+  end
+
+  rtu_clock_gate add_gate (
+    .clock       (clock),
+    .enable      (add_select),
+    .test_enable (scan_en),
+    .gated_clock (add_clock)
+  );
+
+  always_ff @(posedge add_clock) begin
+    add_x        <= x_select;
+    add_y        <= y_select;
+    add_subtract <= subtract;
+  end
+
+  always_ff @(posedge control_clock) begin
+    if (!reset_n)
+      add_valid <= 1'b0;
+    else
+      add_valid <= add_select;
   end
 
   // ==========================================================================
@@ -304,8 +330,8 @@ module rtu_staging
                     | step[STEP_W + DOT_RETURN]  | step[STEP_U + DOT_RETURN]  | step[STEP_V + DOT_RETURN]
                     | step[STEP_T1 + DOT_RETURN] | step[STEP_T + DOT_RETURN]  | step[STEP_D + DOT_RETURN];
 
-  assign add_return = (|step[STEP_SUB_LAST + ADD_LATENCY:STEP_SUB_FIRST + ADD_LATENCY])
-                    | step[STEP_ADD_UV + ADD_LATENCY] | step[STEP_ADD_W + ADD_LATENCY];
+  assign add_return = (|step[STEP_SUB_LAST + ADD_RETURN:STEP_SUB_FIRST + ADD_RETURN])
+                    | step[STEP_ADD_UV + ADD_RETURN] | step[STEP_ADD_W + ADD_RETURN];
 
   assign origin_x    = word[STAGE+0];
   assign origin_y    = word[STAGE+1];
