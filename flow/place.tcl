@@ -66,5 +66,21 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
   -fields {slew cap fanout} -digits 1 > $build_dir/3_place_timing.rpt
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -digits 1
 
+# Failing endpoints by unit, the first part of the register name
+set by_unit {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  regsub {[.\[/].*} $endpoint {} unit
+  dict lappend by_unit $unit [get_property $path slack]
+}
+set report [open $build_dir/3_place_units.rpt w]
+puts $report [format "%-20s %9s %10s %12s" unit endpoints worst total]
+dict for {unit slacks} $by_unit {
+  set total 0.0
+  foreach slack $slacks { set total [expr {$total + $slack}] }
+  puts $report [format "%-20s %9d %10.1f %12.1f" $unit [llength $slacks] [lindex [lsort -real $slacks] 0] $total]
+}
+close $report
+
 write_stage 3_place
 write_verilog $build_dir/3_place.v
