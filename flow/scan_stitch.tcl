@@ -197,6 +197,11 @@ proc drive_output_port {block name net} {
 set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {int(8 * 0.27 * $dbu)}]
 
+# Chain order for the shift test. Every SDFH stores and drives the inverse
+# of its scan input (QN only), so a bit is inverted once per flop.
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# chain clock position flop"
+
 foreach spec $scan_chains($design) {
   lassign $spec clock first count
   if {![dict exists $flops_by_clock $clock]} { error "scan stitch: no flops on $clock" }
@@ -226,7 +231,10 @@ foreach spec $scan_chains($design) {
 
     set index [expr {$first + $chain}]
     set previous [port_net $block "scan_in\[$index\]"]
+    set position 0
     foreach inst $order {
+      puts $chain_file "$index $clock $position [$inst getName]"
+      incr position
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
@@ -237,6 +245,8 @@ foreach spec $scan_chains($design) {
   }
   dict unset flops_by_clock $clock
 }
+
+close $chain_file
 
 dict for {clock flops} $flops_by_clock {
   error "scan stitch: [llength $flops] flops on $clock fit no chain"
