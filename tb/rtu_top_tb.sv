@@ -1,0 +1,1337 @@
+// ----------------------------------------------------------------------------
+// rtu_top_tb.sv : self-checking testbench of the ray-query unit
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rtu_top_tb;
+
+  import rtu_pkg::*;
+
+  // ==========================================================================
+  // Limits of the bench
+  // ==========================================================================
+
+  localparam int MAX_QUERIES    = 512;
+  localparam int MAX_ENTRIES    = 1024;
+  localparam int POOL_WORDS     = 16384;
+  localparam int MAX_RING       = 64;
+  localparam int MAX_ERRORS     = 10;
+  localparam int BOX_LIMIT      = 19;
+  localparam int RESULT_WINDOW  = 4;
+  localparam int STALL_LIMIT    = 3000;
+  localparam real RING_PERIOD   = 10.0;
+
+  localparam int BOX_RANDOM     = 0;
+  localparam int BOX_CORNER     = 1;
+  localparam int TRI_RANDOM     = 2;
+  localparam int TRI_CORNER     = 3;
+
+  // ==========================================================================
+  // Clocks and the design
+  // ==========================================================================
+
+  real core_period = 1.0666;
+
+  logic          core_clk    = 1'b0;
+  logic          core_rst_n  = 1'b0;
+  logic          iss_valid   = 1'b0;
+  logic          iss_ready;
+  logic          iss_op      = 1'b0;
+  logic [7:0]    iss_tag     = '0;
+  logic [7:0]    iss_dst     = '0;
+  logic          opd_valid   = 1'b0;
+  logic          opd_ready;
+  logic [1023:0] opd_data    = '0;
+  logic [31:0]   opd_mask    = '0;
+  logic          opd_last    = 1'b0;
+  logic          opd_replay;
+  logic          res_valid;
+  logic [31:0]   res_mask;
+  logic [1023:0] res_data;
+  logic [7:0]    res_tag;
+  logic [7:0]    res_reg;
+  logic          ring_clk    = 1'b0;
+  logic          ring_rst_n  = 1'b0;
+  logic          ring_in     = 1'b0;
+  logic          ring_out;
+  logic          ring_shift  = 1'b0;
+  logic          ring_update = 1'b0;
+  logic          scan_en     = 1'b0;
+  logic [29:0]   scan_in     = '0;
+  logic [29:0]   scan_out;
+
+  rtu_top dut (.*);
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0666;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The ring clock starts off the core grid so that the two stay unrelated.
+  initial begin
+    #3.7;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name = "workload";
+  int          seed      = 1;
+  int          errors    = 0;
+  longint      cycle     = 0;
+  bit          checking  = 1'b0;
+  int unsigned random_state = 32'h1234_5678;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic int popcount(input logic [31:0] value);
+    int count = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      count += value[bit_index];
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Operand and result pools
+  // ==========================================================================
+
+  logic [31:0] pool_words     [POOL_WORDS];
+  logic [31:0] entry_operand  [MAX_ENTRIES][32];
+  logic [31:0] entry_result   [MAX_ENTRIES][4];
+  bit          entry_op       [MAX_ENTRIES];
+  bit          entry_invalid  [MAX_ENTRIES];
+  bit          entry_overflow [MAX_ENTRIES];
+  int          entry_kind     [MAX_ENTRIES];
+  int          entry_count = 0;
+  int          pool_first [4];
+  int          pool_size  [4];
+
+  task automatic load_pool(input int pool, input string path, input bit op);
+    int index;
+    int registers;
+    int results;
+    for (int word = 0; word < POOL_WORDS; word++)
+      pool_words[word] = '0;
+    $readmemh(path, pool_words);
+    index = 0;
+    pool_first[pool] = entry_count;
+    while (index < POOL_WORDS && pool_words[index][31] === 1'b1 && entry_count < MAX_ENTRIES) begin
+      registers = pool_words[index][24] ? 17 : 32;
+      results   = pool_words[index][24] ? 4 : 1;
+      entry_op[entry_count]       = pool_words[index][24];
+      entry_invalid[entry_count]  = pool_words[index][16];
+      entry_overflow[entry_count] = pool_words[index][17];
+      entry_kind[entry_count]     = int'(pool_words[index][7:0]);
+      for (int register_index = 0; register_index < 32; register_index++)
+        entry_operand[entry_count][register_index] =
+          register_index < registers ? pool_words[index + 1 + register_index] : 32'h0;
+      for (int result_index = 0; result_index < 4; result_index++)
+        entry_result[entry_count][result_index] =
+          result_index < results ? pool_words[index + 1 + registers + result_index] : 32'h0;
+      if (entry_op[entry_count] != op)
+        fail($sformatf("%s holds a record of the wrong query type", path));
+      index += 1 + registers + results;
+      entry_count++;
+    end
+    pool_size[pool] = entry_count - pool_first[pool];
+    if (pool_size[pool] == 0)
+      fail($sformatf("no records read from %s", path));
+  endtask
+
+  function automatic int pick(input int pool);
+    return pool_first[pool] + below(pool_size[pool]);
+  endfunction
+
+  // Returns an entry of the pool with exactly the given flags.
+  function automatic int pick_flagged(input int pool, input bit invalid, input bit overflow);
+    int start = below(pool_size[pool]);
+    for (int step = 0; step < pool_size[pool]; step++) begin
+      int entry = pool_first[pool] + (start + step) % pool_size[pool];
+      if (entry_invalid[entry] == invalid && entry_overflow[entry] == overflow)
+        return entry;
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Queries
+  // ==========================================================================
+
+  int          query_count = 0;
+  bit          query_op          [MAX_QUERIES];
+  logic [7:0]  query_tag         [MAX_QUERIES];
+  logic [7:0]  query_dst         [MAX_QUERIES];
+  logic [31:0] query_mask        [MAX_QUERIES];
+  int          query_entry       [MAX_QUERIES][32];
+  int          query_issue_gap   [MAX_QUERIES];
+  int          query_stream_gap  [MAX_QUERIES];
+  int          query_mask_beat   [MAX_QUERIES];
+  logic [31:0] query_other_mask  [MAX_QUERIES];
+  int          query_last_beat   [MAX_QUERIES];
+
+  // progress of each query
+  bit          query_issued      [MAX_QUERIES];
+  bit          query_started     [MAX_QUERIES];
+  bit          query_streamed    [MAX_QUERIES];
+  bit          query_done        [MAX_QUERIES];
+  bit          query_dropped     [MAX_QUERIES];
+  int          query_passes      [MAX_QUERIES];
+  int          query_received    [MAX_QUERIES];
+  logic [31:0] pass_served       [MAX_QUERIES][32];
+  bit          pass_ended        [MAX_QUERIES][32];
+  longint      pass_end_cycle    [MAX_QUERIES][32];
+
+  int          tag_owner [256];
+
+  function automatic int registers_of(input bit op);
+    return op ? 17 : 32;
+  endfunction
+
+  function automatic int results_of(input bit op);
+    return op ? 4 : 1;
+  endfunction
+
+  function automatic int add_query(input bit op, input logic [31:0] mask, input int pool,
+                                   input int issue_gap = 0, input int stream_gap = 0);
+    int id = query_count;
+    if (id >= MAX_QUERIES) begin
+      $display("BENCH FAIL query table full");
+      $finish;
+    end
+    query_count++;
+    query_op[id]         = op;
+    query_tag[id]        = 8'(id * 7 + seed);
+    query_dst[id]        = 8'(next_random());
+    query_mask[id]       = mask;
+    query_issue_gap[id]  = issue_gap;
+    query_stream_gap[id] = stream_gap;
+    query_mask_beat[id]  = -1;
+    query_other_mask[id] = mask;
+    query_last_beat[id]  = -1;
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = pick(pool);
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Lanes, ring image and sticky flags as the bench expects them
+  // ==========================================================================
+
+  int          lanes = 16;
+  int          ring_length = 52;
+  logic [15:0] applied_vector = 16'hFFFF;
+  logic [15:0] held_disable = 16'h0;
+  bit          update_toggle = 1'b0;
+  bit          hold_starts = 1'b0;
+  bit          expect_orphan = 1'b0;
+  bit          expect_mask_change = 1'b0;
+  bit          expect_length_error = 1'b0;
+  bit          expect_no_lane = 1'b0;
+  bit          lane_invalid   [16];
+  bit          lane_overflow  [16];
+  bit          lane_uncertain [16];
+
+  function automatic logic [15:0] all_lanes();
+    return 16'((32'h1 << lanes) - 1);
+  endfunction
+
+  function automatic int lane_position(input int lane);
+    int serpentine = lane < lanes / 2 ? lane : lanes / 2 + (lanes - 1 - lane);
+    return 4 + 3 * serpentine;
+  endfunction
+
+  task automatic clear_lane_flags();
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_invalid[lane]   = 1'b0;
+      lane_overflow[lane]  = 1'b0;
+      lane_uncertain[lane] = 1'b0;
+    end
+  endtask
+
+  // Splits the query into passes with the applied vector and books the lane
+  // flags. A lane left idle in a pass may raise flags from whatever it holds,
+  // so a zero is not checked on it afterwards.
+  task automatic plan_passes(input int id);
+    int enabled [16];
+    int enabled_count = 0;
+    int threads [32];
+    int thread_count = 0;
+    for (int lane = 0; lane < lanes; lane++)
+      if (applied_vector[lane])
+        enabled[enabled_count++] = lane;
+    for (int thread = 0; thread < 32; thread++)
+      if (query_mask[id][thread])
+        threads[thread_count++] = thread;
+    query_passes[id] = thread_count == 0 ? 1 : (thread_count + enabled_count - 1) / enabled_count;
+    for (int pass = 0; pass < query_passes[id]; pass++) begin
+      logic [15:0] used = '0;
+      pass_served[id][pass] = '0;
+      pass_ended[id][pass] = 1'b0;
+      for (int slot = 0; slot < enabled_count; slot++) begin
+        int index = pass * enabled_count + slot;
+        if (index < thread_count) begin
+          int entry = query_entry[id][threads[index]];
+          pass_served[id][pass][threads[index]] = 1'b1;
+          used[enabled[slot]] = 1'b1;
+          lane_invalid[enabled[slot]]  |= entry_invalid[entry];
+          lane_overflow[enabled[slot]] |= entry_overflow[entry];
+        end
+      end
+      for (int lane = 0; lane < lanes; lane++)
+        if (!used[lane])
+          lane_uncertain[lane] = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Scheduler: issue and operand streams
+  // ==========================================================================
+
+  bit     scheduler_on   = 1'b0;
+  bit     check_gaps     = 1'b1;
+  int     issue_next     = 0;
+  int     issue_wait     = -1;
+  int     held           = 0;
+  int     stream_next    = 0;
+  int     stream_wait    = -1;
+  int     stream_query   = -1;
+  int     stream_pass    = 0;
+  int     stream_beat    = 0;
+  longint beat0_offered  = -1;
+  bit     gap_known      = 1'b0;
+  bit     previous_op    = 1'b0;
+  longint previous_end   = 0;
+  longint replay_skip    = -1;
+  longint last_progress  = 0;
+
+  // reset bookkeeping
+  bit     core_in_reset  = 1'b0;
+  longint reset_fall     = -100;
+  bit     reset_dropped  = 1'b1;
+
+  // measurement
+  longint box_first_beat = -1;
+  longint box_last_beat  = -1;
+  longint box_threads    = 0;
+  longint tri_first_beat = -1;
+  longint tri_last_beat  = -1;
+  longint tri_queries    = 0;
+  bit     measure_box    = 1'b0;
+  real    window_start   = 0.0;
+  real    window_end     = 0.0;
+  bit     measure_tri    = 1'b0;
+  int     box_latency_max = 0;
+  int     box_latency_min = 1000;
+  int     result_beats   = 0;
+
+  // orphan beat request from the error test
+  bit     orphan_request = 1'b0;
+  bit     orphan_taken   = 1'b0;
+
+  function automatic logic [1023:0] beat_data(input int id, input int beat);
+    logic [1023:0] data;
+    for (int thread = 0; thread < 32; thread++)
+      data[32 * thread +: 32] = query_mask[id][thread] ?
+        entry_operand[query_entry[id][thread]][beat] : next_random();
+    return data;
+  endfunction
+
+  function automatic logic [1023:0] expected_data(input int id, input int pass, input int index);
+    logic [1023:0] data = '0;
+    for (int thread = 0; thread < 32; thread++)
+      if (pass_served[id][pass][thread])
+        data[32 * thread +: 32] = entry_result[query_entry[id][thread]][index];
+    return data;
+  endfunction
+
+  // Checks the gap between two passes against the pass rules.
+  task automatic check_pass_gap(input bit op, input longint start);
+    longint idle;
+    longint earliest;
+    if (!check_gaps || !gap_known)
+      return;
+    idle = start - previous_end - 1;
+    earliest = beat0_offered > previous_end + 1 ? beat0_offered : previous_end + 1;
+    if (previous_op == 1'b0 && op == 1'b0 && start != earliest)
+      fail($sformatf("box pass started %0d cycles after it was offered, following a box pass",
+                     start - earliest));
+    // A triangle offered in time keeps the 20-cycle grid; one offered later
+    // must leave the grid by GAP_TRI_TO_TRI.
+    if (previous_op == 1'b1 && op == 1'b1) begin
+      longint due = previous_end + 1 + TRI_IDLE;
+      if (beat0_offered <= due && start != due)
+        fail($sformatf("triangle pass started %0d idle cycles after a triangle pass, not %0d", idle, TRI_IDLE));
+      if (beat0_offered > due && idle < GAP_TRI_TO_TRI)
+        fail($sformatf("late triangle pass started %0d idle cycles after a triangle pass, below %0d", idle,
+                       GAP_TRI_TO_TRI));
+    end
+    if (previous_op == 1'b0 && op == 1'b1 && idle < GAP_BOX_TO_TRI)
+      fail($sformatf("triangle pass %0d idle cycles after a box pass, below %0d", idle, GAP_BOX_TO_TRI));
+    if (previous_op == 1'b1 && op == 1'b0 && idle < GAP_TRI_TO_BOX)
+      fail($sformatf("box pass %0d idle cycles after a triangle pass, below %0d", idle, GAP_TRI_TO_BOX));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Result port
+  // --------------------------------------------------------------------------
+
+  int burst_query = -1;
+
+  task automatic check_result_beat();
+    int id;
+    int pass;
+    int index;
+    logic [7:0]    want_reg;
+    logic [31:0]   want_mask;
+    logic [1023:0] want_data;
+    bit in_window = core_in_reset || (cycle <= reset_fall + RESULT_WINDOW);
+
+    if (res_valid !== 1'b1) begin
+      if (res_valid !== 1'b0)
+        fail("res_valid is not 0 or 1");
+      else if (burst_query >= 0 && !in_window)
+        fail($sformatf("triangle result beats of tag %0d are not on consecutive cycles", query_tag[burst_query]));
+      burst_query = -1;
+      return;
+    end
+
+    if (core_in_reset && cycle > reset_fall + RESULT_WINDOW) begin
+      fail($sformatf("result beat %0d cycles after core_rst_n fell", cycle - reset_fall));
+      return;
+    end
+
+    id = tag_owner[res_tag];
+    if (burst_query >= 0 && id != burst_query) begin
+      fail($sformatf("triangle result beats of tag %0d interrupted by tag %0d", query_tag[burst_query], res_tag));
+      burst_query = -1;
+    end
+    if (id < 0) begin
+      fail($sformatf("result beat with tag %0d, which no query holds (reg %0d mask %08x)", res_tag, res_reg, res_mask));
+      return;
+    end
+
+    pass  = query_received[id] / results_of(query_op[id]);
+    index = query_received[id] % results_of(query_op[id]);
+    if (!pass_ended[id][pass]) begin
+      fail($sformatf("result beat of tag %0d pass %0d before the pass's last operand beat", res_tag, pass));
+      return;
+    end
+    want_reg  = query_dst[id] + 8'(index);
+    want_mask = pass_served[id][pass];
+    want_data = expected_data(id, pass, index);
+    if (res_reg !== want_reg || res_mask !== want_mask)
+      fail($sformatf("tag %0d pass %0d beat %0d: reg %0d mask %08x, expected reg %0d mask %08x",
+                     res_tag, pass, index, res_reg, res_mask, want_reg, want_mask));
+    if (res_data !== want_data) begin
+      for (int thread = 0; thread < 32; thread++)
+        if (res_data[32 * thread +: 32] !== want_data[32 * thread +: 32]) begin
+          fail($sformatf("tag %0d pass %0d beat %0d thread %0d (kind %0d): data %08x, expected %08x",
+                         res_tag, pass, index, thread,
+                         want_mask[thread] ? entry_kind[query_entry[id][thread]] : -1,
+                         res_data[32 * thread +: 32], want_data[32 * thread +: 32]));
+          break;
+        end
+    end
+
+    // box latency
+    if (query_op[id] == 1'b0) begin
+      int latency = int'(cycle - pass_end_cycle[id][pass]);
+      assert (latency <= BOX_LIMIT)
+      else $error("box result of tag %0d %0d cycles after its last operand beat, over %0d", res_tag, latency, BOX_LIMIT);
+      if (popcount(query_mask[id]) <= 16) begin
+        if (latency > box_latency_max)
+          box_latency_max = latency;
+        if (latency < box_latency_min)
+          box_latency_min = latency;
+      end
+    end
+
+    result_beats++;
+    last_progress = cycle;
+    query_received[id]++;
+    burst_query = index < results_of(query_op[id]) - 1 ? id : -1;
+    if (query_received[id] == query_passes[id] * results_of(query_op[id])) begin
+      query_done[id] = 1'b1;
+      tag_owner[query_tag[id]] = -1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Status outputs
+  // --------------------------------------------------------------------------
+
+  task automatic check_status();
+    bit mid_pass = stream_query >= 0 && stream_beat > 0;
+    if (iss_ready !== 1'b0 && iss_ready !== 1'b1)
+      fail("iss_ready is not 0 or 1");
+    if (opd_ready !== 1'b0 && opd_ready !== 1'b1)
+      fail("opd_ready is not 0 or 1");
+    if (opd_replay !== 1'b0 && opd_replay !== 1'b1)
+      fail("opd_replay is not 0 or 1");
+    if (held >= 2 && iss_ready !== 1'b0)
+      fail("iss_ready high while two queries are held");
+
+    if (core_in_reset) begin
+      if (cycle > reset_fall + RESULT_WINDOW) begin
+        if (iss_ready !== 1'b0 || opd_ready !== 1'b0)
+          fail("ready high during core reset");
+        if (opd_replay !== 1'b0)
+          fail("opd_replay high during core reset");
+      end
+      return;
+    end
+    if (cycle <= reset_fall + RESULT_WINDOW)
+      return;
+
+    if (mid_pass) begin
+      bit want = stream_pass < query_passes[stream_query] - 1;
+      if (opd_replay !== want)
+        fail($sformatf("opd_replay %0b in pass %0d of %0d of tag %0d, beat %0d", opd_replay, stream_pass,
+                       query_passes[stream_query], query_tag[stream_query], stream_beat));
+    end else if (cycle != replay_skip && opd_replay !== 1'b0)
+      fail("opd_replay high with no pass in progress");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One scheduler step per core cycle, at the falling edge
+  // --------------------------------------------------------------------------
+
+  task automatic drop_queries();
+    for (int id = 0; id < query_count; id++)
+      if (query_issued[id] && !query_done[id]) begin
+        query_dropped[id] = 1'b1;
+        query_done[id] = 1'b1;
+        tag_owner[query_tag[id]] = -1;
+      end
+    for (int id = 0; id < query_count; id++)
+      if (query_issued[id] && !query_streamed[id])
+        query_streamed[id] = 1'b1;
+    stream_next  = issue_next;
+    stream_query = -1;
+    stream_wait  = -1;
+    issue_wait   = -1;
+    held         = 0;
+    gap_known    = 1'b0;
+    burst_query  = -1;
+  endtask
+
+  task automatic scheduler_step();
+    bit issuing = 1'b0;
+    bit issue_candidate;
+    bit stream_candidate;
+
+    check_result_beat();
+    check_status();
+
+    if (core_in_reset && cycle == reset_fall + RESULT_WINDOW + 1 && !reset_dropped) begin
+      drop_queries();
+      reset_dropped = 1'b1;
+    end
+
+    iss_valid = 1'b0;
+    opd_valid = 1'b0;
+    opd_last  = 1'b0;
+
+    // no traffic in the window after core_rst_n falls
+    if (core_in_reset && cycle <= reset_fall + RESULT_WINDOW)
+      return;
+
+    // orphan beat
+    if (orphan_request && stream_query < 0 && held == 0) begin
+      opd_valid = 1'b1;
+      opd_mask  = 32'hFFFF_FFFF;
+      opd_last  = 1'b0;
+      for (int thread = 0; thread < 32; thread++)
+        opd_data[32 * thread +: 32] = next_random();
+      if (opd_ready === 1'b1 && !core_in_reset) begin
+        orphan_request = 1'b0;
+        orphan_taken = 1'b1;
+        gap_known = 1'b0;
+        last_progress = cycle;
+      end
+      return;
+    end
+
+    // issue
+    issue_candidate = issue_next < query_count;
+    if (issue_candidate) begin
+      if (issue_wait < 0)
+        issue_wait = query_issue_gap[issue_next];
+      if (issue_wait > 0)
+        issue_wait--;
+      else begin
+        if (tag_owner[query_tag[issue_next]] >= 0)
+          fail($sformatf("bench issues tag %0d twice", query_tag[issue_next]));
+        iss_valid = 1'b1;
+        iss_op    = query_op[issue_next];
+        iss_tag   = query_tag[issue_next];
+        iss_dst   = query_dst[issue_next];
+        if (iss_ready === 1'b1 && !core_in_reset) begin
+          issuing = 1'b1;
+          query_issued[issue_next] = 1'b1;
+          tag_owner[query_tag[issue_next]] = issue_next;
+          held++;
+          last_progress = cycle;
+        end
+      end
+    end
+
+    // operand stream
+    if (stream_query < 0) begin
+      stream_candidate = stream_next < query_count && !hold_starts &&
+                         (query_issued[stream_next] && !query_dropped[stream_next]);
+      if (stream_candidate) begin
+        if (stream_wait < 0)
+          stream_wait = query_stream_gap[stream_next];
+        if (stream_wait > 0)
+          stream_wait--;
+        else begin
+          stream_query = stream_next;
+          stream_pass  = 0;
+          stream_beat  = 0;
+          beat0_offered = cycle;
+        end
+      end
+    end
+
+    if (stream_query >= 0) begin
+      int id = stream_query;
+      int last = registers_of(query_op[id]) - 1;
+      opd_valid = 1'b1;
+      opd_data  = beat_data(id, stream_beat);
+      opd_mask  = stream_beat == query_mask_beat[id] && stream_pass == 0 ? query_other_mask[id] : query_mask[id];
+      opd_last  = (stream_beat == last) ^ (stream_beat == query_last_beat[id]);
+
+      if (opd_ready !== 1'b1 || core_in_reset) begin
+        if (stream_beat > 0 && !core_in_reset)
+          fail($sformatf("opd_ready low inside a pass (tag %0d beat %0d)", query_tag[id], stream_beat));
+      end else begin
+        last_progress = cycle;
+        if (stream_beat == 0) begin
+          if (stream_pass == 0) begin
+            plan_passes(id);
+            query_started[id] = 1'b1;
+          end
+          check_pass_gap(query_op[id], cycle);
+          if (query_op[id] == 1'b0 && measure_box) begin
+            if (box_first_beat < 0) begin
+              box_first_beat = cycle;
+              window_start = $realtime;
+            end
+          end
+          if (query_op[id] == 1'b1 && measure_tri) begin
+            if (tri_first_beat < 0)
+              tri_first_beat = cycle;
+          end
+        end
+        if (stream_beat == last) begin
+          bit want = stream_pass < query_passes[id] - 1;
+          pass_ended[id][stream_pass] = 1'b1;
+          pass_end_cycle[id][stream_pass] = cycle;
+          gap_known   = 1'b1;
+          previous_op = query_op[id];
+          previous_end = cycle;
+          replay_skip = cycle + 1;
+          if (query_op[id] == 1'b0 && measure_box) begin
+            box_last_beat = cycle;
+            box_threads += popcount(pass_served[id][stream_pass]);
+          end
+          if (query_op[id] == 1'b1 && measure_tri) begin
+            tri_last_beat = cycle;
+            window_end = $realtime;
+            tri_queries += popcount(pass_served[id][stream_pass]);
+          end
+          if (opd_replay !== want)
+            fail($sformatf("opd_replay %0b at the last beat of pass %0d of %0d (tag %0d)", opd_replay,
+                           stream_pass, query_passes[id], query_tag[id]));
+          if (opd_replay === 1'b1 && stream_pass < 31) begin
+            stream_pass++;
+            stream_beat = 0;
+            beat0_offered = cycle + 1;
+          end else begin
+            query_streamed[id] = 1'b1;
+            held--;
+            stream_query = -1;
+            stream_next++;
+            stream_wait = -1;
+          end
+        end else
+          stream_beat++;
+      end
+    end
+
+    if (issuing) begin
+      issue_next++;
+      issue_wait = -1;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (checking && scheduler_on)
+      scheduler_step();
+    if (checking && scheduler_on && !core_in_reset && cycle - last_progress > STALL_LIMIT && !all_done()) begin
+      $display("BENCH FAIL no progress for %0d cycles (issued %0d of %0d, streamed up to %0d)",
+               STALL_LIMIT, issue_next, query_count, stream_next);
+      $finish;
+    end
+  end
+
+  function automatic bit all_done();
+    if (orphan_request)
+      return 1'b0;
+    for (int id = 0; id < query_count; id++)
+      if (!query_done[id])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_done();
+    while (!all_done())
+      @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  task automatic wait_streamed(input int id);
+    while (!(query_streamed[id] || query_dropped[id]))
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_started(input int id);
+    while (!(query_started[id] || query_dropped[id]))
+      @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  bit ring_write [MAX_RING];
+  bit ring_read  [MAX_RING];
+
+  // Shifts the whole ring once: ring_write lands in the segments, ring_read
+  // gets their previous contents. With release set, ring_rst_n rises with the
+  // first shift, so the shift comes in the first ring cycle after reset.
+  task automatic ring_exchange(input bit release_reset = 1'b0);
+    for (int step = 0; step < ring_length; step++) begin
+      @(negedge ring_clk);
+      if (ring_out !== 1'b0 && ring_out !== 1'b1)
+        fail("ring_out is not 0 or 1");
+      ring_read[ring_length - 1 - step] = ring_out;
+      if (step == 0 && release_reset)
+        ring_rst_n = 1'b1;
+      ring_shift  = 1'b1;
+      ring_update = 1'b0;
+      ring_in     = ring_write[ring_length - 1 - step];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in    = 1'b0;
+  endtask
+
+  task automatic ring_command(input bit shift, input bit update);
+    @(negedge ring_clk);
+    ring_shift  = shift;
+    ring_update = update;
+    @(negedge ring_clk);
+    ring_shift  = 1'b0;
+    ring_update = 1'b0;
+  endtask
+
+  task automatic ring_wait(input int ring_cycles);
+    repeat (ring_cycles) @(negedge ring_clk);
+  endtask
+
+  // Builds the update image: disable bits and the flags to clear.
+  task automatic ring_image(input logic [15:0] disable_bits, input logic [3:0] top_clear,
+                            input logic [15:0] invalid_clear, input logic [15:0] overflow_clear);
+    for (int position = 0; position < MAX_RING; position++)
+      ring_write[position] = 1'b0;
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      ring_write[bit_index] = top_clear[bit_index];
+    for (int lane = 0; lane < lanes; lane++) begin
+      ring_write[lane_position(lane)]     = disable_bits[lane];
+      ring_write[lane_position(lane) + 1] = invalid_clear[lane];
+      ring_write[lane_position(lane) + 2] = overflow_clear[lane];
+    end
+  endtask
+
+  logic [15:0] pending_disable;
+  logic [3:0]  pending_top_clear;
+  logic [15:0] pending_invalid_clear;
+  logic [15:0] pending_overflow_clear;
+
+  // Shifts the update image in; ring_apply then issues the update.
+  task automatic ring_load(input logic [15:0] disable_bits, input logic [3:0] top_clear,
+                           input logic [15:0] invalid_clear, input logic [15:0] overflow_clear);
+    pending_disable        = disable_bits & all_lanes();
+    pending_top_clear      = top_clear;
+    pending_invalid_clear  = invalid_clear;
+    pending_overflow_clear = overflow_clear;
+    ring_image(disable_bits, top_clear, invalid_clear, overflow_clear);
+    ring_exchange();
+  endtask
+
+  // Query starts are held around the update so that every query has one
+  // known lane vector. A query already streaming goes on with its own.
+  task automatic ring_apply();
+    logic [15:0] enabled = ~pending_disable & all_lanes();
+    hold_starts = 1'b1;
+    ring_command(1'b0, 1'b1);
+    held_disable  = pending_disable;
+    update_toggle = ~update_toggle;
+    repeat (24) @(negedge core_clk);
+    if (enabled == '0)
+      expect_no_lane = 1'b1;
+    else
+      applied_vector = enabled;
+    if (pending_top_clear[0]) expect_orphan = 1'b0;
+    if (pending_top_clear[1]) expect_mask_change = 1'b0;
+    if (pending_top_clear[2]) expect_length_error = 1'b0;
+    if (pending_top_clear[3] && enabled != '0) expect_no_lane = 1'b0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (pending_invalid_clear[lane]) lane_invalid[lane] = 1'b0;
+      if (pending_overflow_clear[lane]) lane_overflow[lane] = 1'b0;
+      if (pending_invalid_clear[lane] && pending_overflow_clear[lane]) lane_uncertain[lane] = 1'b0;
+    end
+    gap_known   = 1'b0;
+    hold_starts = 1'b0;
+  endtask
+
+  task automatic ring_write_update(input logic [15:0] disable_bits, input logic [3:0] top_clear,
+                                   input logic [15:0] invalid_clear, input logic [15:0] overflow_clear);
+    ring_load(disable_bits, top_clear, invalid_clear, overflow_clear);
+    ring_apply();
+  endtask
+
+  // Captures the segments and checks flags and held disable bits.
+  task automatic ring_check(input string where);
+    bit top_want [4];
+    ring_wait(6);
+    ring_command(1'b1, 1'b1);
+    for (int position = 0; position < MAX_RING; position++)
+      ring_write[position] = 1'b0;
+    ring_exchange();
+    top_want[0] = expect_orphan;
+    top_want[1] = expect_mask_change;
+    top_want[2] = expect_length_error;
+    top_want[3] = expect_no_lane;
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      if (ring_read[bit_index] !== top_want[bit_index])
+        fail($sformatf("%s: top flag %0d reads %0b, expected %0b", where, bit_index, ring_read[bit_index],
+                       top_want[bit_index]));
+    for (int lane = 0; lane < lanes; lane++) begin
+      int position = lane_position(lane);
+      if (ring_read[position] !== held_disable[lane])
+        fail($sformatf("%s: lane %0d disable reads %0b, expected %0b", where, lane, ring_read[position],
+                       held_disable[lane]));
+      if (ring_read[position + 1] !== lane_invalid[lane] && !(lane_uncertain[lane] && !lane_invalid[lane]))
+        fail($sformatf("%s: lane %0d invalid reads %0b, expected %0b", where, lane, ring_read[position + 1],
+                       lane_invalid[lane]));
+      if (ring_read[position + 2] !== lane_overflow[lane] && !(lane_uncertain[lane] && !lane_overflow[lane]))
+        fail($sformatf("%s: lane %0d overflow reads %0b, expected %0b", where, lane, ring_read[position + 2],
+                       lane_overflow[lane]));
+    end
+  endtask
+
+  // Ring length from a single one shifted through the zeros left by reset.
+  task automatic ring_discover();
+    ring_length = 0;
+    @(negedge ring_clk);
+    ring_shift = 1'b1;
+    ring_in    = 1'b1;
+    for (int step = 1; step <= MAX_RING; step++) begin
+      @(negedge ring_clk);
+      ring_in = 1'b0;
+      if (ring_out === 1'b1) begin
+        ring_length = step;
+        break;
+      end
+      if (ring_out !== 1'b0)
+        fail("ring_out is not 0 or 1 after ring reset");
+    end
+    ring_shift = 1'b0;
+    if (ring_length == 0 || (ring_length - 4) % 3 != 0) begin
+      $display("BENCH FAIL ring length %0d does not fit a top segment and tile segments", ring_length);
+      $finish;
+    end
+    lanes = (ring_length - 4) / 3;
+    if (lanes != 12 && lanes != 14 && lanes != 16) begin
+      $display("BENCH FAIL ring holds %0d tile segments", lanes);
+      $finish;
+    end
+    applied_vector = all_lanes();
+    for (int position = 0; position < MAX_RING; position++)
+      ring_write[position] = 1'b0;
+    ring_exchange();
+  endtask
+
+  // Shifts a pattern in and reads it back, so that no shift is lost.
+  task automatic ring_pattern_check(input string where, input bit release_reset = 1'b0);
+    bit pattern [MAX_RING];
+    for (int position = 0; position < MAX_RING; position++) begin
+      pattern[position] = next_random() % 2;
+      ring_write[position] = pattern[position];
+    end
+    ring_exchange(release_reset);
+    if (release_reset)
+      for (int position = 0; position < ring_length; position++)
+        if (ring_read[position] !== 1'b0)
+          fail($sformatf("%s: ring bit %0d reads %0b after ring reset", where, position, ring_read[position]));
+    for (int position = 0; position < MAX_RING; position++)
+      ring_write[position] = 1'b0;
+    ring_exchange();
+    for (int position = 0; position < ring_length; position++)
+      if (ring_read[position] !== pattern[position])
+        fail($sformatf("%s: ring bit %0d reads %0b, shifted in %0b", where, position, ring_read[position],
+                       pattern[position]));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_pulse(input int low_cycles);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_fall = cycle;
+    reset_dropped = 1'b0;
+    repeat (low_cycles) @(posedge core_clk);
+    #(core_period * 0.71);
+    if (cycle <= reset_fall + RESULT_WINDOW + 1) begin
+      $display("BENCH FAIL core reset pulse shorter than the result window");
+      $finish;
+    end
+    core_rst_n = 1'b1;
+    expect_orphan = 1'b0;
+    expect_mask_change = 1'b0;
+    expect_length_error = 1'b0;
+    expect_no_lane = 1'b0;
+    clear_lane_flags();
+    // The top takes the held vector again on its way out of reset.
+    applied_vector = (~held_disable & all_lanes()) == '0 ? applied_vector : ~held_disable & all_lanes();
+    @(negedge core_clk);
+    core_in_reset = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Whole passes, back to back: the measured windows.
+  task automatic test_workload();
+    logic [31:0] masks [4] = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_0000, 32'h5555_5555};
+    int last;
+    measure_box = 1'b1;
+    for (int wave = 0; wave < 16; wave++)
+      last = add_query(1'b0, masks[wave % 4], BOX_RANDOM);
+    wait_streamed(last);
+    measure_box = 1'b0;
+    measure_tri = 1'b1;
+    for (int wave = 0; wave < 16; wave++)
+      last = add_query(1'b1, masks[(wave + 1) % 4], TRI_RANDOM);
+    wait_streamed(last);
+    measure_tri = 1'b0;
+    for (int wave = 0; wave < 8; wave++)
+      last = add_query(wave[0], masks[wave % 4], wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    wait_done();
+    ring_check("after workload");
+  endtask
+
+  // Masks of 0, 1, 16, 17 and 32 threads.
+  task automatic test_masks();
+    logic [31:0] masks [12] = '{32'h0, 32'h0000_0001, 32'h8000_0000, 32'h0000_FFFF, 32'hAAAA_AAAA,
+                               32'h0001_FFFF, 32'hFFFF_8000, 32'hFFFF_FFFF, 32'h0, 32'h0001_0000,
+                               32'h1111_1111, 32'h7FFF_FFFF};
+    int id;
+    for (int op = 0; op < 2; op++)
+      for (int index = 0; index < 12; index++) begin
+        id = add_query(op[0], masks[index], op ? TRI_RANDOM : BOX_RANDOM, index % 3, (index / 3) % 2);
+        if (index == 5) query_dst[id] = 8'd254;
+        if (index == 6) query_dst[id] = 8'd253;
+        if (index == 7) query_dst[id] = 8'd255;
+      end
+    wait_done();
+    for (int index = 0; index < 12; index++)
+      void'(add_query(index[0], masks[(index * 5) % 12], index[0] ? TRI_CORNER : BOX_CORNER));
+    wait_done();
+    ring_check("after masks");
+  endtask
+
+  // Every corner record once, in full waves.
+  task automatic test_corners();
+    int id;
+    for (int pool = BOX_CORNER; pool <= TRI_CORNER; pool += 2) begin
+      int entry = pool_first[pool];
+      while (entry < pool_first[pool] + pool_size[pool]) begin
+        id = add_query(pool == TRI_CORNER, 32'hFFFF_FFFF, pool);
+        for (int thread = 0; thread < 32; thread++) begin
+          query_entry[id][thread] = entry;
+          entry = entry + 1 < pool_first[pool] + pool_size[pool] ? entry + 1 : pool_first[pool];
+          if (entry == pool_first[pool] && thread < 31)
+            entry = pool_first[pool] + below(pool_size[pool]);
+        end
+        if (entry == pool_first[pool])
+          break;
+      end
+    end
+    for (int wave = 0; wave < 6; wave++)
+      void'(add_query(wave[0], next_random(), wave[0] ? TRI_CORNER : BOX_CORNER, below(3), below(3)));
+    wait_done();
+    ring_check("after corners");
+  endtask
+
+  task automatic add_random_queries(input int count, input int gap_limit);
+    int id;
+    for (int index = 0; index < count; index++) begin
+      bit op = next_random() % 2;
+      logic [31:0] mask;
+      int pool;
+      case (below(6))
+        0: mask = 32'hFFFF_FFFF;
+        1: mask = 32'h0;
+        2: mask = 32'h1 << below(32);
+        default: mask = next_random() & next_random() | (next_random() & 32'h0000_FFFF);
+      endcase
+      pool = below(4) == 0 ? (op ? TRI_CORNER : BOX_CORNER) : (op ? TRI_RANDOM : BOX_RANDOM);
+      id = add_query(op, mask, pool, below(4) == 0 ? below(gap_limit) : 0, below(4) == 0 ? below(gap_limit) : 0);
+    end
+  endtask
+
+  task automatic test_random();
+    add_random_queries(48, 12);
+    wait_done();
+    ring_check("after random traffic");
+  endtask
+
+  // Lane disable in mid-traffic, a three-pass wave and the refused vector.
+  task automatic test_disable();
+    int id;
+    int flagged;
+    logic [15:0] three_pass = 16'b0011_0000_1000_1000;
+    logic [15:0] one_lane   = ~(16'h1 << 9);
+
+    // four lanes off while a two-pass wave streams
+    for (int wave = 0; wave < 14; wave++)
+      id = add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    ring_load(three_pass, 4'h0, '0, '0);
+    wait_started(id);
+    repeat (8) @(negedge core_clk);
+    ring_apply();
+    for (int wave = 0; wave < 4; wave++)
+      id = add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    flagged = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    query_entry[flagged][4] = pick_flagged(BOX_CORNER, 1'b1, 1'b0);
+    query_entry[flagged][27] = pick_flagged(BOX_CORNER, 1'b0, 1'b1);
+    wait_done();
+    if (query_passes[flagged] != 3)
+      fail($sformatf("bench: full wave planned in %0d passes with four lanes off", query_passes[flagged]));
+    ring_check("after three-pass waves");
+
+    // one lane left, changed while a three-pass wave streams
+    for (int wave = 0; wave < 16; wave++)
+      id = add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    ring_load(one_lane, 4'h0, '0, '0);
+    wait_started(id);
+    repeat (40) @(negedge core_clk);
+    ring_apply();
+    for (int wave = 0; wave < 3; wave++)
+      id = add_query(wave[0], 32'h8000_0101 | (32'h1 << below(32)), wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    wait_done();
+
+    // refused vector: no lane left, the previous one stays
+    for (int wave = 0; wave < 20; wave++)
+      id = add_query(wave[0], 32'h0000_0003, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    ring_load(all_lanes(), 4'h0, '0, '0);
+    wait_started(id);
+    repeat (10) @(negedge core_clk);
+    ring_apply();
+    for (int wave = 0; wave < 2; wave++)
+      id = add_query(wave[0], 32'h0004_0003, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    wait_done();
+    ring_check("after the refused vector");
+
+    // all lanes back, no_lane cleared
+    ring_write_update('0, 4'b1000, '0, '0);
+    for (int wave = 0; wave < 4; wave++)
+      id = add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM);
+    wait_done();
+    ring_check("after all lanes return");
+  endtask
+
+  // Each sticky error set and then cleared alone.
+  task automatic test_errors();
+    int id;
+    int invalid_entry;
+    int overflow_entry;
+
+    // orphan beat
+    orphan_request = 1'b1;
+    while (orphan_request)
+      @(negedge core_clk);
+    expect_orphan = 1'b1;
+
+    // mask change and length errors, results by the first mask and own count
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
+    query_mask_beat[id]  = 5;
+    query_other_mask[id] = 32'h0000_FFFF;
+    id = add_query(1'b1, 32'hFFFF_FFFF, TRI_RANDOM);
+    query_last_beat[id]  = 7;
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
+    query_last_beat[id]  = 31;
+    wait_done();
+    expect_mask_change  = 1'b1;
+    expect_length_error = 1'b1;
+
+    // lane flags: thread t of the first pass runs in lane t
+    invalid_entry  = pick_flagged(BOX_CORNER, 1'b1, 1'b0);
+    overflow_entry = pick_flagged(BOX_CORNER, 1'b0, 1'b1);
+    if (invalid_entry < 0 || overflow_entry < 0)
+      fail("bench: no corner record raises one flag alone");
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = pick_flagged(BOX_CORNER, 1'b0, 1'b0);
+    query_entry[id][5]  = invalid_entry;
+    query_entry[id][27] = overflow_entry;
+    wait_done();
+    ring_check("with every flag set");
+
+    // clear them one at a time
+    ring_write_update('0, 4'b0001, '0, '0);
+    ring_check("after clearing orphan_beat");
+    ring_write_update('0, 4'b0010, '0, '0);
+    ring_check("after clearing mask_change");
+    ring_write_update('0, 4'b0100, '0, '0);
+    ring_check("after clearing length_error");
+    ring_write_update('0, 4'b0000, 16'h1 << 5, '0);
+    ring_check("after clearing lane 5 invalid");
+    ring_write_update('0, 4'b0000, '0, 16'h1 << 11);
+    ring_check("after clearing lane 11 overflow");
+
+    // the flags come back after a clear
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = pick_flagged(BOX_CORNER, 1'b0, 1'b0);
+    query_entry[id][16 + 2] = invalid_entry;
+    query_entry[id][16 + 9] = overflow_entry;
+    query_last_beat[id] = 0;
+    wait_done();
+    expect_length_error = 1'b1;
+    ring_check("with flags set again");
+    ring_write_update('0, 4'b1111, all_lanes(), all_lanes());
+    ring_check("after clearing everything");
+  endtask
+
+  // Core reset alone in mid-traffic, a ring update while it is low, and the
+  // first access as soon as ready rises.
+  task automatic test_core_reset();
+    int id;
+    logic [15:0] disable_bits = 16'b0000_1000_0010_0100 & all_lanes();
+    orphan_request = 1'b1;
+    while (orphan_request)
+      @(negedge core_clk);
+    expect_orphan = 1'b1;
+    add_random_queries(10, 4);
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
+    add_random_queries(6, 0);
+    wait_started(id);
+    repeat (20) @(negedge core_clk);
+    fork
+      core_reset_pulse(800);
+      begin
+        repeat (30) @(negedge core_clk);
+        ring_image(disable_bits, 4'h0, '0, '0);
+        ring_exchange();
+        ring_command(1'b0, 1'b1);
+        held_disable  = disable_bits;
+        update_toggle = ~update_toggle;
+      end
+    join
+    add_random_queries(12, 3);
+    wait_done();
+    ring_check("after core reset");
+
+    // second reset while a triangle burst is on the result port
+    id = add_query(1'b1, 32'hFFFF_FFFF, TRI_RANDOM);
+    void'(add_query(1'b0, 32'h0000_00FF, BOX_RANDOM));
+    wait_streamed(id);
+    while (!(res_valid === 1'b1 && tag_owner[res_tag] == id))
+      @(negedge core_clk);
+    core_reset_pulse(12);
+    add_random_queries(8, 2);
+    wait_done();
+    ring_check("after the second core reset");
+  endtask
+
+  // Ring reset in mid-traffic, with the first shift right after it. Query
+  // starts are held while the core may take the extra update.
+  task automatic ring_reset_pulse(input bit toggle_was_set);
+    hold_starts = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    held_disable = '0;
+    update_toggle = 1'b0;
+    fork
+      ring_pattern_check("after ring reset", 1'b1);
+      begin
+        @(posedge ring_clk);
+        repeat (24) @(negedge core_clk);
+        if (toggle_was_set)
+          applied_vector = all_lanes();
+        gap_known = 1'b0;
+        hold_starts = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_ring_reset();
+    int id;
+    orphan_request = 1'b1;
+    while (orphan_request)
+      @(negedge core_clk);
+    expect_orphan = 1'b1;
+
+    // toggle at 1: the reset reads as one more update, to all lanes
+    ring_write_update(16'b0100_0000_0000_0010, 4'h0, '0, '0);
+    add_random_queries(14, 3);
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
+    add_random_queries(30, 2);
+    wait_started(id);
+    ring_reset_pulse(1'b1);
+    wait_done();
+    add_random_queries(6, 0);
+    for (int wave = 0; wave < 4; wave++)
+      void'(add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM));
+    wait_done();
+    ring_check("after the first ring reset");
+
+    // toggle at 0: the reset leaves the applied vector alone
+    ring_write_update(16'b0000_0011_0000_0000, 4'h0, '0, '0);
+    ring_write_update(16'b0000_0000_1100_0000, 4'h0, '0, '0);
+    add_random_queries(10, 3);
+    id = add_query(1'b1, 32'hFFFF_FFFF, TRI_RANDOM);
+    add_random_queries(30, 2);
+    wait_started(id);
+    ring_reset_pulse(1'b0);
+    for (int wave = 0; wave < 4; wave++)
+      void'(add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM));
+    wait_done();
+    ring_check("after the second ring reset");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+    for (int tag = 0; tag < 256; tag++)
+      tag_owner[tag] = -1;
+    for (int id = 0; id < MAX_QUERIES; id++) begin
+      query_issued[id]   = 1'b0;
+      query_started[id]  = 1'b0;
+      query_streamed[id] = 1'b0;
+      query_done[id]     = 1'b0;
+      query_dropped[id]  = 1'b0;
+      query_passes[id]   = 1;
+      query_received[id] = 0;
+      for (int pass = 0; pass < 32; pass++) begin
+        pass_ended[id][pass] = 1'b0;
+        pass_end_cycle[id][pass] = 0;
+        pass_served[id][pass] = '0;
+      end
+    end
+    clear_lane_flags();
+
+    load_pool(BOX_RANDOM, "tests/cases/box_random.hex", 1'b0);
+    load_pool(BOX_CORNER, "tests/cases/box_corner.hex", 1'b0);
+    load_pool(TRI_RANDOM, "tests/cases/triangle_random.hex", 1'b1);
+    load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
+
+    // both resets, then the ring length
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ring_discover();
+    @(negedge core_clk);
+    checking = 1'b1;
+    last_progress = cycle;
+    scheduler_on = 1'b1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "masks":      test_masks();
+      "corners":    test_corners();
+      "disable":    test_disable();
+      "errors":     test_errors();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name == "workload") begin
+      $display("FIGURE lanes %0d", lanes);
+      if (box_threads == 0 || tri_queries == 0 || box_latency_max == 0)
+        fail("workload measured nothing");
+      else begin
+        $display("FIGURE box_cycles_per_node %0.4f", real'(box_last_beat - box_first_beat + 1) / real'(box_threads));
+        $display("FIGURE triangle_cycles_per_query %0.4f",
+                 real'(tri_last_beat - tri_first_beat + 1 + TRI_IDLE) / real'(tri_queries));
+        $display("FIGURE box_latency_cycles %0d", box_latency_max);
+        $display("FIGURE window_start_ns %0.1f", window_start);
+        $display("FIGURE window_end_ns %0.1f", window_end);
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("queries %0d, result beats %0d, box latency %0d to %0d cycles", query_count, result_beats,
+             box_latency_min, box_latency_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #400us;
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule
