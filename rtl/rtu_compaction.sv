@@ -171,9 +171,11 @@ module rtu_compaction #(
       lane_tri[lane]  <= column_tri;
     end
 
+    // Gated by the lane's membership in the pass rather than its use, which
+    // keeps the select decode off the clock gate enable.
     rtu_clock_gate data_gate (
       .clock       (clock),
-      .enable      (column_valid && used[lane]),
+      .enable      (column_valid && member[lane]),
       .test_enable (scan_en),
       .gated_clock (lane_clock)
     );

@@ -102,7 +102,16 @@ module rtu_issue_queue (
     held <= kept;
   end
 
-  assign head_valid      = list_valid[0];
+  // A registered copy of list_valid[0], formed from the next state and the
+  // issue handshake, keeps the queue logic off the beat decode.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= kept_valid[0] || arriving;
+    end
+  end
+
   assign head_tri        = list[0].triangle;
   assign head_tag        = list[0].tag;
   assign head_dst        = list[0].dst;

@@ -38,8 +38,6 @@ module rtu_issue_sequencer
   output logic                             finish,
 
   // applied lane vector
-  input  logic [LANES-1:0]                 lane_enable,
-  input  logic [LANES-1:0][RANK_WIDTH-1:0] lane_rank,
   input  logic [RANK_WIDTH-1:0]            lane_count,
   input  logic [COUNT_WIDTH-1:0]           replay_bias,
   input  logic                             config_ready,

@@ -34,16 +34,31 @@ module rtu_lane_config #(
 
   // The disable bits are ring-domain levels that hold still from the update
   // command until well after its toggle has passed the synchronizer, so the
-  // whole word is sampled directly on the toggle change.
+  // whole word is sampled directly on the toggle change. Ranks and counts are
+  // formed in the next cycle, off the crossing.
   logic                             capture_pending;
-  logic                             capture;
+  logic                             captured_fresh;
   logic [LANES-1:0]                 captured;
   logic [LANES-1:0][RANK_WIDTH-1:0] captured_rank;
   logic [RANK_WIDTH-1:0]            captured_count;
+  logic                             accepted;
 
-  assign capture  = update || capture_pending;
-  assign captured = ~ring_disable;
-  assign no_lane  = capture && captured == '0;
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      captured_fresh <= 1'b0;
+    end else begin
+      captured_fresh <= update || capture_pending;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (update || capture_pending) begin
+      captured <= ~ring_disable;
+    end
+  end
+
+  assign no_lane  = captured_fresh && captured == '0;
+  assign accepted = captured_fresh && captured != '0;
 
   rtu_prefix_count #(
     .WIDTH (LANES)
@@ -62,7 +77,14 @@ module rtu_lane_config #(
     end
   end
 
-  assign config_ready = !capture_pending;
+  // ready once the capture after the reset has been taken
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      config_ready <= 1'b0;
+    end else if (captured_fresh) begin
+      config_ready <= 1'b1;
+    end
+  end
 
   logic [LANES-1:0]                 next_enable;
   logic [LANES-1:0][RANK_WIDTH-1:0] next_rank;
@@ -72,7 +94,7 @@ module rtu_lane_config #(
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       vector_pending <= 1'b0;
-    end else if (capture && !no_lane) begin
+    end else if (accepted) begin
       vector_pending <= 1'b1;
     end else if (apply) begin
       vector_pending <= 1'b0;
@@ -80,7 +102,7 @@ module rtu_lane_config #(
   end
 
   always_ff @(posedge clock) begin
-    if (capture && !no_lane) begin
+    if (accepted) begin
       next_enable <= captured;
       next_rank   <= captured_rank;
       next_count  <= captured_count;

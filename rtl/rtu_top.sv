@@ -232,8 +232,6 @@ module rtu_top
     .following_tri   (following_tri),
     .arriving        (arriving),
     .finish          (finish),
-    .lane_enable     (lane_enable),
-    .lane_rank       (lane_rank),
     .lane_count      (lane_count),
     .replay_bias     (replay_bias),
     .config_ready    (config_ready),
