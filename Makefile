@@ -107,16 +107,21 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQUIV_STAGE).v
 EARLY_rtu_lane ?= $(BUILD)/rtu_lane/3_place.def
 EARLY_rtu_top  ?= $(BUILD)/rtu_top/1_synth.v
 
-.PHONY: $(addprefix design-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
-        $(addprefix signoff-,$(LEVELS)) signoff
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+.PHONY: $(addprefix design-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
+        $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
 $(addprefix design-,$(LEVELS)): design-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	$(SIGNOFF_RUN) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
-	signoff run signoff/$*.toml --early $(EARLY_$*)
+	$(SIGNOFF_RUN) signoff/$*.toml --early $(EARLY_$*)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml
+	$(SIGNOFF_RUN) signoff/$*.toml
 
 signoff: signoff-rtu_lane signoff-rtu_top
 
