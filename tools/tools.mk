@@ -22,11 +22,11 @@
 #     2_floorplan.odb  2_floorplan.def
 #     3_place.odb      3_place.def      3_place.v (netlist after scan stitch)
 #     4_cts.*  5_route.*  6_final.odb  6_final.def  6_final.gds  6_final.v
-#     rtu_lane.lef  rtu_lane_ss.lib  rtu_lane_ff.lib   (tile views)
+#     rtu_lane.lef  rtu_lane_ss.lib  rtu_lane_tt.lib  rtu_lane_ff.lib
 #
-#   Make targets of flow.mk: floorplan-<level>, place-<level>, ...,
-#   check-floorplan-<level> (placed design against the floorplan and scan
-#   targets).
+#   Make targets of flow.mk: floorplan-<level>, place-<level>, views-rtu_lane,
+#   check-floorplan-<level>. CI runs place-rtu_lane, equiv-rtu_lane on
+#   3_place.v, the early sign-off on 3_place.def and check-floorplan-rtu_lane.
 
 THREADS   ?= 4
 
