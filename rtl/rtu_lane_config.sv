@@ -91,11 +91,12 @@ module rtu_lane_config #(
   logic [RANK_WIDTH-1:0]            next_count;
   logic [COUNT_WIDTH-1:0]           next_bias;
 
+  // A word equal to the applied vector changes nothing and costs no cycle.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       vector_pending <= 1'b0;
     end else if (accepted) begin
-      vector_pending <= 1'b1;
+      vector_pending <= captured != lane_enable;
     end else if (apply) begin
       vector_pending <= 1'b0;
     end
