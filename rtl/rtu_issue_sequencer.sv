@@ -86,8 +86,8 @@ module rtu_issue_sequencer
 
   // least idle cycles between passes
   localparam int TRI_BOX_IDLE = GAP_TRI_TO_BOX > TRI_IDLE ? GAP_TRI_TO_BOX : TRI_IDLE;
-  localparam int IDLE_MOST_A  = TRI_BOX_IDLE > GAP_TRI_TO_TRI ? TRI_BOX_IDLE : GAP_TRI_TO_TRI;
-  localparam int IDLE_LIMIT   = IDLE_MOST_A > GAP_BOX_TO_TRI ? IDLE_MOST_A : GAP_BOX_TO_TRI;
+  localparam int TRI_LIMIT    = TRI_BOX_IDLE > GAP_TRI_TO_TRI ? TRI_BOX_IDLE : GAP_TRI_TO_TRI;
+  localparam int IDLE_LIMIT   = TRI_LIMIT > GAP_BOX_TO_TRI ? TRI_LIMIT : GAP_BOX_TO_TRI;
   localparam int IDLE_WIDTH   = $clog2(IDLE_LIMIT + 2);
 
   // ==========================================================================

@@ -433,7 +433,15 @@ class Checker:
                         self.fail("query %d pass %d: lane %d carries the wrong thread" % (tag, index, lane))
 
     def check_resets(self, resets):
-        ready = [(int(f[0]), int(f[1]), int(f[2]), int(f[3])) for f in self.log.get("P", [])]
+        # an unknown level from a four-state simulator reads as -1
+        def level(text):
+            return -1 if "x" in text.lower() or "z" in text.lower() else int(text, 16)
+        ready = [tuple(level(value) for value in f[:4]) for f in self.log.get("P", [])]
+        released = next((c for c, _, _, pin in ready if pin == 1), None)
+        for fields in self.log.get("P", []):
+            if released is not None and int(fields[0]) > released + 8 and any(level(v) < 0 for v in fields[1:]):
+                self.fail("control output unknown at cycle %s" % fields[0])
+                break
         issues = sorted(int(fields[0]) for fields in self.log.get("I", []))
         beats = sorted(int(fields[0]) for fields in self.log.get("B", []))
         for reset in resets:
