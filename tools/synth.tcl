@@ -1,12 +1,9 @@
 # ----------------------------------------------------------------------------
 # synth.tcl : gatesyn synthesis of one level
 # ----------------------------------------------------------------------------
-# Run as $(SYNTH_RUN) tools/synth.tcl with DESIGN, BUILD_DIR, RTL_FILES,
-# SDC_FUNC, LIB_FILES and THREADS in the environment, and BLACKBOXES for a
-# level that holds hardened blocks.
 
-set design    $env(DESIGN)
-set build_dir $env(BUILD_DIR)
+set design     $env(DESIGN)
+set build_dir  $env(BUILD_DIR)
 set blackboxes [expr {[info exists env(BLACKBOXES)] ? $env(BLACKBOXES) : ""}]
 
 set_thread_count $env(THREADS)
