@@ -435,11 +435,12 @@ class Checker:
     def check_resets(self, resets):
         # an unknown level from a four-state simulator reads as -1
         def level(text):
-            return -1 if "x" in text.lower() or "z" in text.lower() else int(text, 16)
+            return -1 if "x" in text.lower() or "z" in text.lower() else int(text)
         ready = [tuple(level(value) for value in f[:4]) for f in self.log.get("P", [])]
         released = next((c for c, _, _, pin in ready if pin == 1), None)
         for fields in self.log.get("P", []):
-            if released is not None and int(fields[0]) > released + 8 and any(level(v) < 0 for v in fields[1:]):
+            unknown = any("x" in value.lower() or "z" in value.lower() for value in fields[1:])
+            if released is not None and int(fields[0]) > released + 8 and unknown:
                 self.fail("control output unknown at cycle %s" % fields[0])
                 break
         issues = sorted(int(fields[0]) for fields in self.log.get("I", []))
