@@ -22,6 +22,7 @@ module rtu_compaction #(
   input  logic                            map_load,
   input  logic [THREADS-1:0]              map_pending,
   input  logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order,
+  input  logic [COUNT_WIDTH-1:0]          map_total,
   input  logic [LANES-1:0][RANK_WIDTH-1:0] map_rank,
   input  logic [RANK_WIDTH-1:0]           map_count,
   input  logic [LANES-1:0]                map_member,
@@ -90,6 +91,7 @@ module rtu_compaction #(
   logic [THREADS-1:0][COUNT_WIDTH-1:0] order;
   logic [LANES-1:0][RANK_WIDTH-1:0]    rank;
   logic [RANK_WIDTH-1:0]               count;
+  logic [COUNT_WIDTH-1:0]              total;
   logic [LANES-1:0]                    used;
   logic                                map_clock;
 
@@ -114,20 +116,22 @@ module rtu_compaction #(
     order <= map_order;
     rank  <= map_rank;
     count <= map_count;
+    total <= map_total;
   end
 
   rtu_lane_map #(
     .LANES   (LANES),
     .THREADS (THREADS)
   ) lane_map (
-    .pending     (pass_pending),
-    .order       (order),
-    .lane_enable (member),
-    .lane_rank   (rank),
-    .lane_count  (count),
-    .select      (select),
-    .used        (used),
-    .served      (pass_served)
+    .pending       (pass_pending),
+    .order         (order),
+    .lane_enable   (member),
+    .lane_rank     (rank),
+    .lane_count    (count),
+    .pending_count (total),
+    .select        (select),
+    .used          (used),
+    .served        (pass_served)
   );
 
   // ==========================================================================

@@ -51,6 +51,7 @@ module rtu_issue_sequencer
   output logic                             map_load,
   output logic [THREADS-1:0]               map_pending,
   output logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order,
+  output logic [COUNT_WIDTH-1:0]           map_total,
   input  logic [THREADS-1:0]               pass_pending,
   input  logic [THREADS-1:0]               pass_served,
 
@@ -134,8 +135,6 @@ module rtu_issue_sequencer
   // choice between the first beat's mask and the remaining threads comes
   // straight from the serving flop to keep the prefix count off the beat
   // decode.
-  logic [COUNT_WIDTH-1:0] unused_map_total;
-
   assign map_pending = serving ? pending : beat_mask;
 
   rtu_prefix_count #(
@@ -143,7 +142,7 @@ module rtu_issue_sequencer
   ) thread_order (
     .bits   (map_pending),
     .prefix (map_order),
-    .total  (unused_map_total)
+    .total  (map_total)
   );
 
   assign map_load     = pass_start && taken;

@@ -199,6 +199,7 @@ module rtu_top
   logic                          map_load;
   logic [THREADS-1:0]            map_pending;
   logic [THREADS-1:0][COUNT_WIDTH-1:0] map_order;
+  logic [COUNT_WIDTH-1:0]        map_total;
   logic [THREADS-1:0]            current_pending;
   logic [THREADS-1:0]            current_served;
   logic                          push;
@@ -243,6 +244,7 @@ module rtu_top
     .map_load        (map_load),
     .map_pending     (map_pending),
     .map_order       (map_order),
+    .map_total       (map_total),
     .pass_pending    (current_pending),
     .pass_served     (current_served),
     .push            (push),
@@ -282,6 +284,7 @@ module rtu_top
     .map_load     (map_load),
     .map_pending  (map_pending),
     .map_order    (map_order),
+    .map_total    (map_total),
     .map_rank     (lane_rank),
     .map_count    (lane_count),
     .map_member   (lane_enable),
