@@ -323,6 +323,7 @@ module rtu_top_tb;
   int     stream_beat    = 0;
   longint beat0_offered  = -1;
   bit     gap_known      = 1'b0;
+  bit     vector_change  = 1'b0;
   bit     previous_op    = 1'b0;
   longint previous_end   = 0;
   longint replay_skip    = -1;
@@ -632,9 +633,14 @@ module rtu_top_tb;
       end else begin
         last_progress = cycle;
         if (stream_beat == 0) begin
+          // The top may drop opd_ready once more while it applies a new
+          // lane vector, so the first query start after an update is not timed.
           if (stream_pass == 0) begin
             plan_passes(id);
             query_started[id] = 1'b1;
+            if (vector_change)
+              gap_known = 1'b0;
+            vector_change = 1'b0;
           end
           check_pass_gap(query_op[id], cycle);
           if (query_op[id] == 1'b0 && measure_box) begin
@@ -817,8 +823,9 @@ module rtu_top_tb;
       if (pending_overflow_clear[lane]) lane_overflow[lane] = 1'b0;
       if (pending_invalid_clear[lane] && pending_overflow_clear[lane]) lane_uncertain[lane] = 1'b0;
     end
-    gap_known   = 1'b0;
-    hold_starts = 1'b0;
+    gap_known     = 1'b0;
+    vector_change = 1'b1;
+    hold_starts   = 1'b0;
   endtask
 
   task automatic ring_write_update(input logic [15:0] disable_bits, input logic [3:0] top_clear,
@@ -1206,6 +1213,7 @@ module rtu_top_tb;
         if (toggle_was_set)
           applied_vector = all_lanes();
         gap_known = 1'b0;
+        vector_change = 1'b1;
         hold_starts = 1'b0;
       end
     join

@@ -44,6 +44,7 @@ KIND_EDGE = 14
 KIND_LIMIT = 15
 KIND_PERMUTATION = 16
 KIND_BENIGN = 17
+KIND_TRANSLATION = 18
 
 
 def f32(value):
@@ -322,6 +323,21 @@ def triangle_invalid(rng):
     return words
 
 
+def triangle_translation(rng):
+    # A vertex minus the origin that overflows, or that lands below the
+    # smallest normal and flushes to zero.
+    words = random_triangle(rng, "hit-biased")
+    axis = rng.randrange(3)
+    vertex = 8 + 3 * rng.randrange(3) + axis
+    if rng.random() < 0.5:
+        words[axis] = f32(rng.choice([1.0, -1.0]) * rng.uniform(2e38, 3.4e38))
+        words[vertex] = words[axis] ^ 0x80000000
+    else:
+        words[axis] = f32(rng.uniform(1.2e-38, 2e-38))
+        words[vertex] = words[axis] + rng.randint(1, 0x200000)
+    return words
+
+
 def triangle_subnormal(rng):
     words = random_triangle(rng, "hit-biased")
     for _ in range(3):
@@ -409,6 +425,7 @@ def main():
             (KIND_OVERFLOW, triangle_overflow, 8),
             (KIND_INVALID, triangle_invalid, 8),
             (KIND_NAN, triangle_nan, 12),
+            (KIND_TRANSLATION, triangle_translation, 12),
         ], 404),
     }
 
