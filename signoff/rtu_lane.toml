@@ -9,9 +9,14 @@ design  = "designs/rtu_lane.json"
 # Views
 # ============================================================================
 
+# The layout's stage: 6_final for sign-off, 3_place (-D stage=3_place) for a
+# look at the placed design's crossings and structure.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rtu_lane/1_synth.v"
-def   = "build/rtu_lane/6_final.def"
+def   = "build/rtu_lane/$stage.def"
 gds   = "build/rtu_lane/6_final.gds"
 
 # ============================================================================

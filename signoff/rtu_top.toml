@@ -9,9 +9,14 @@ design  = "designs/rtu_top.json"
 # Views
 # ============================================================================
 
+# The layout's stage: 6_final for sign-off, 3_place (-D stage=3_place) for a
+# look at the placed design's crossings and structure.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rtu_top/1_synth.v"
-def   = "build/rtu_top/6_final.def"
+def   = "build/rtu_top/$stage.def"
 gds   = "build/rtu_top/6_final.gds"
 
 # ============================================================================
@@ -74,12 +79,6 @@ modes  = ["func"]
 reason = "the core reset is asynchronous to the block and enters the two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the reset synchronizer flops are scan flops on chains of core_clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["top_ring.toggle"]
 reason = "the top ring segment's update toggle reaches the core through rtu_sync"
@@ -96,5 +95,5 @@ reason = "the held clear bits are read by the core only on a change of the synch
 
 [[crossing]]
 scheme = "qualified"
-from   = ["ring_disable"]
+from   = ["g_lane[*].tile.ring_disable"]
 reason = "the sixteen held disable bits of the tiles are captured together only on a change of the synchronized update toggle, or once after a core reset while the ring holds them"
