@@ -110,12 +110,15 @@ EARLY_rtu_top  ?= $(BUILD)/rtu_top/1_synth.v
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: $(addprefix design-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
-        $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
+        $(addprefix crossings-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
 $(addprefix design-,$(LEVELS)): design-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
+
+$(addprefix crossings-,$(LEVELS)): crossings-%: $(BUILD)/%/3_place.def
+	$(SIGNOFF_RUN) signoff/$*.toml --only crossings -D stage=3_place --out $(BUILD)/signoff/$*.crossings
 
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	$(SIGNOFF_RUN) signoff/$*.toml --early $(EARLY_$*)

@@ -48,13 +48,19 @@
       "tb/rtu_lane_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=box",
-      "+test=triangle",
-      "+test=ring"
+      "+test=workload",
+      "+test=corners",
+      "+test=inactive",
+      "+test=enable",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
