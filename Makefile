@@ -14,8 +14,8 @@ include tools/tools.mk
 # ============================================================================
 # Kit
 # ============================================================================
-# Slow views for synthesis and setup, fast views for hold. LVT comes first in
-# every list, so it sets the units and gives the flops and clock buffers.
+# Slow views for synthesis and setup, fast views for hold. LVT comes first,
+# so it sets the units, and synthesis mixes all three flavours.
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -110,7 +110,8 @@ EARLY_rtu_top  ?= $(BUILD)/rtu_top/1_synth.v
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .PHONY: $(addprefix design-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
-        $(addprefix crossings-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) signoff
+        $(addprefix crossings-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+        $(addprefix signoff-,$(LEVELS)) signoff
 $(addprefix design-,$(LEVELS)): design-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
 
