@@ -997,17 +997,12 @@ module rtu_top_tb;
       int entry = pool_first[pool];
       while (entry < pool_first[pool] + pool_size[pool]) begin
         id = add_query(pool == TRI_CORNER, 32'hFFFF_FFFF, pool);
-        for (int thread = 0; thread < 32; thread++) begin
-          query_entry[id][thread] = entry;
-          entry = entry + 1 < pool_first[pool] + pool_size[pool] ? entry + 1 : pool_first[pool];
-          if (entry == pool_first[pool] && thread < 31)
-            entry = pool_first[pool] + below(pool_size[pool]);
-        end
-        if (entry == pool_first[pool])
-          break;
+        for (int thread = 0; thread < 32; thread++)
+          if (entry < pool_first[pool] + pool_size[pool])
+            query_entry[id][thread] = entry++;
       end
     end
-    for (int wave = 0; wave < 6; wave++)
+    for (int wave = 0; wave < 12; wave++)
       void'(add_query(wave[0], next_random(), wave[0] ? TRI_CORNER : BOX_CORNER, below(3), below(3)));
     wait_done();
     ring_check("after corners");
@@ -1040,8 +1035,14 @@ module rtu_top_tb;
   task automatic test_disable();
     int id;
     int flagged;
-    logic [15:0] three_pass = 16'b0011_0000_1000_1000;
+    int          candidates [4] = '{3, 7, 12, 13};
+    logic [15:0] three_pass = '0;
     logic [15:0] one_lane   = ~(16'h1 << 9);
+
+    // twelve lanes left, so a full wave takes three passes
+    foreach (candidates[index])
+      if (lanes - popcount(32'(three_pass)) > 12)
+        three_pass[candidates[index]] = 1'b1;
 
     // four lanes off while a two-pass wave streams
     for (int wave = 0; wave < 14; wave++)
@@ -1326,8 +1327,9 @@ module rtu_top_tb;
       end
     end
     $display("FIGURE cycles %0d", cycle);
-    $display("queries %0d, result beats %0d, box latency %0d to %0d cycles", query_count, result_beats,
-             box_latency_min, box_latency_max);
+    $display("queries %0d, result beats %0d", query_count, result_beats);
+    if (box_latency_max > 0)
+      $display("box latency %0d to %0d cycles", box_latency_min, box_latency_max);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -3,6 +3,7 @@
 # gen_cases.py : operand and result pools for the testbenches
 # ----------------------------------------------------------------------------
 
+import itertools
 import math
 import os
 import random
@@ -45,6 +46,8 @@ KIND_LIMIT = 15
 KIND_PERMUTATION = 16
 KIND_BENIGN = 17
 KIND_TRANSLATION = 18
+KIND_SORT = 19
+KIND_PARALLEL = 20
 
 
 def f32(value):
@@ -228,6 +231,51 @@ def box_interval(rng):
     return box_words(origin, inverse, t_min, t_max, children)
 
 
+def box_parallel_slabs():
+    # Ray parallel to one axis (r = +-inf): the origin below, on, inside, on
+    # the far side of and beyond each child's slab, with signed zeros and NaN.
+    relations = [(1.0, 3.0, 0.0), (1.0, 3.0, 1.0), (1.0, 3.0, 2.0), (1.0, 3.0, 3.0), (1.0, 3.0, 4.0),
+                 (0.0, 3.0, -0.0), (-2.0, -0.0, 0.0), ("nan", 3.0, 2.0)]
+    records = []
+    for axis, infinity, t_max in itertools.product(range(3), (0x7F800000, 0xFF800000), (0x7F800000, f32(100.0))):
+        for first in range(len(relations)):
+            origin = [f32(0.5), f32(0.5), f32(0.5)]
+            inverse = [f32(1.0), f32(-2.0), f32(0.5)]
+            inverse[axis] = infinity
+            children = []
+            for child in range(4):
+                low, high, position = relations[(first + child) % len(relations)]
+                planes = [f32(-8.0), f32(8.0), f32(-8.0), f32(8.0), f32(-8.0), f32(8.0)]
+                planes[2 * axis] = 0x7FC00000 if low == "nan" else f32(low)
+                planes[2 * axis + 1] = f32(high)
+                children.append(planes)
+                if child == 0:
+                    origin[axis] = f32(position)
+            records.append(box_words(origin, inverse, f32(0.0), t_max, children))
+    return records
+
+
+def box_sort_orders():
+    # Unit inverse direction from the origin, so each entry equals its min
+    # plane exactly: every order of four distinct entries, then tie patterns
+    # and misses among them.
+    cases = [list(order) for order in itertools.permutations([1.0, 2.0, 3.0, 4.0])]
+    for pattern in itertools.product([1.0, 2.0], repeat=4):
+        cases.append(list(pattern))
+    cases += [[0.0, -0.0, 0.0, -0.0], [2.0, -1.0, 2.0, 5.0], [None, 3.0, None, 3.0], [3.0, None, 3.0, None],
+              [None, None, 2.0, 1.0], [1.0, None, None, None]]
+    records = []
+    for entries in cases:
+        children = []
+        for entry in entries:
+            low = f32(entry if entry is not None else 50.0)
+            high = f32(100.0 if entry is not None else 40.0)
+            children.append([low, high, f32(-1.0 if entry is None else (entry or 0.0) - 1.0), high,
+                             f32(-1.0 if entry is None else (entry or 0.0) - 1.0), high])
+        records.append(box_words([f32(0.0)] * 3, [f32(1.0)] * 3, f32(-10.0), f32(1000.0), children))
+    return records
+
+
 def box_benign(rng):
     ray = plain_ray(rng)
     origin, inverse = ray_words(*ray)
@@ -371,8 +419,9 @@ def build(op, makers, seed):
     records = []
     stats = {}
     for kind, maker, count in makers:
-        for _ in range(count):
-            words, flags, results = record(op, kind, maker(rng))
+        operands = maker() if count == 0 else [maker(rng) for _ in range(count)]
+        for words in operands:
+            words, flags, results = record(op, kind, words)
             records.append(words)
             hit = results[0] != 0 if op == 1 else (results[0] >> 12) & 7 != 0
             entry = stats.setdefault(kind, [0, 0, 0, 0])
@@ -410,6 +459,8 @@ def main():
             (KIND_NAN, box_nan, 12),
             (KIND_INTERVAL, box_interval, 12),
             (KIND_BENIGN, box_benign, 16),
+            (KIND_SORT, box_sort_orders, 0),
+            (KIND_PARALLEL, box_parallel_slabs, 0),
         ], 202),
         "triangle_random.hex": (1, [
             (KIND_HIT_BIASED, lambda rng: random_triangle(rng, "hit-biased"), 176),
