@@ -141,12 +141,13 @@ test-model:
 # Continuous integration
 # ============================================================================
 # Every step runs, and the last line counts them. A step that can't run fails.
-# The top's mutants join once every run of its testbench passes.
+# The top's mutants take about 17 minutes of the 27 on four cores.
 # The tile's views come before the top's early run, so that the paths into
 # and out of the tiles are judged too.
 
-CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top place-rtu_lane \
-            equiv-rtu_lane early-rtu_lane views-rtu_lane early-rtu_top check-floorplan-rtu_lane
+CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top mutants-rtu_top \
+            place-rtu_lane equiv-rtu_lane early-rtu_lane views-rtu_lane early-rtu_top \
+            check-floorplan-rtu_lane
 
 ci:
 	@passed=0; failed=0; missed=""; \
