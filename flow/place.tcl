@@ -50,6 +50,7 @@ $root setPlacementStatus PLACED
 global_placement -incremental -timing_driven -density $place_density($design)
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin($design)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

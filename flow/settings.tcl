@@ -28,3 +28,8 @@ set chain_limit(rtu_top)  2500
 # ------------------------------------------------------------------------------
 set place_density(rtu_lane) 0.68
 set place_density(rtu_top)  0.50
+
+# Setup slack kept in hand by the repair after placement, for the clock
+# tree and the routed wires to come
+set setup_margin(rtu_lane) 20
+set setup_margin(rtu_top)  20
