@@ -6,32 +6,31 @@ module rtu_expansion #(
   parameter int LANES   = 16,
   parameter int THREADS = 32
 ) (
-  input  logic                     clock,
-  input  logic                     reset_n,
-  input  logic                     scan_en,
+  input  logic                          clock,
+  input  logic                          reset_n,
+  input  logic                          scan_en,
 
   // schedule
-  input  logic                     result_capture,
-  input  logic                     result_select,
+  input  logic                          result_capture,
+  input  logic                          result_select,
 
   // lane results
-  input  logic [LANES-1:0][31:0]   lane_result,
+  input  logic [LANES-1:0][31:0]        lane_result,
 
   // pass descriptor
-  input  logic [LANES-1:0][4:0]    head_thread,
-  input  logic [LANES-1:0]         head_active,
-  input  logic [THREADS-1:0]       head_served,
-  input  logic [7:0]               head_tag,
-  input  logic [7:0]               head_dst,
-  input  logic                     head_tri,
-  output logic                     pop,
+  input  logic [THREADS-1:0][LANES-1:0] head_route,
+  input  logic [THREADS-1:0]            head_served,
+  input  logic [7:0]                    head_tag,
+  input  logic [7:0]                    head_dst,
+  input  logic                          head_tri,
+  output logic                          pop,
 
   // result port
-  output logic                     res_valid,
-  output logic [THREADS-1:0]       res_mask,
-  output logic [32*THREADS-1:0]    res_data,
-  output logic [7:0]               res_tag,
-  output logic [7:0]               res_reg
+  output logic                          res_valid,
+  output logic [THREADS-1:0]            res_mask,
+  output logic [32*THREADS-1:0]         res_data,
+  output logic [7:0]                    res_tag,
+  output logic [7:0]                    res_reg
 );
 
   // ==========================================================================
@@ -74,17 +73,10 @@ module rtu_expansion #(
   // Stage 2: one-hot AND-OR per thread
   // ==========================================================================
 
-  logic [THREADS-1:0][LANES-1:0] route;
-  logic [31:0][LANES-1:0]        bit_lane;
-  logic [32*THREADS-1:0]         placed;
+  logic [31:0][LANES-1:0] bit_lane;
+  logic [32*THREADS-1:0]  placed;
 
   always_comb begin
-    for (int t = 0; t < THREADS; t++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        route[t][lane] = head_active[lane] && head_thread[lane] == 5'(t);
-      end
-    end
-
     for (int b = 0; b < 32; b++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         bit_lane[b][lane] = captured[lane][b];
@@ -93,7 +85,7 @@ module rtu_expansion #(
 
     for (int t = 0; t < THREADS; t++) begin
       for (int b = 0; b < 32; b++) begin
-        placed[32*t+b] = |(route[t] & bit_lane[b]);
+        placed[32*t+b] = |(head_route[t] & bit_lane[b]);
       end
     end
   end

@@ -19,8 +19,7 @@ module rtu_pass_queue #(
   input  logic                          push_tri,
 
   input  logic                          pop,
-  output logic [LANES-1:0][4:0]         head_thread,
-  output logic [LANES-1:0]              head_active,
+  output logic [THREADS-1:0][LANES-1:0] head_route,
   output logic [THREADS-1:0]            head_served,
   output logic [7:0]                    head_tag,
   output logic [7:0]                    head_dst,
@@ -101,30 +100,34 @@ module rtu_pass_queue #(
   // Head
   // ==========================================================================
 
-  // The head is registered behind the read pointer. It settles one cycle
-  // after a push or pop, long before the pass's results arrive, and keeps
-  // the pointer fan-out off the expansion network.
+  // The head is registered behind the read pointer, with the lane map
+  // decoded into a route bit per thread and lane. It settles one cycle after
+  // a push or pop, long before the pass's results arrive, and keeps both the
+  // pointer fan-out and the decode off the expansion network.
   localparam int ENTRY_WIDTH = 6 * LANES + THREADS + 17;
 
-  pass_t selected;
-  pass_t head;
+  pass_t                         selected;
+  logic [THREADS-1:0][LANES-1:0] route;
 
   always_comb begin
     selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
       selected = selected | ({ENTRY_WIDTH{read_at[i]}} & entry[i]);
     end
+
+    for (int t = 0; t < THREADS; t++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        route[t][lane] = selected.active[lane] && selected.thread[lane] == 5'(t);
+      end
+    end
   end
 
   always_ff @(posedge clock) begin
-    head <= selected;
+    head_route  <= route;
+    head_served <= selected.served;
+    head_tag    <= selected.tag;
+    head_dst    <= selected.dst;
+    head_tri    <= selected.triangle;
   end
-
-  assign head_thread = head.thread;
-  assign head_active = head.active;
-  assign head_served = head.served;
-  assign head_tag    = head.tag;
-  assign head_dst    = head.dst;
-  assign head_tri    = head.triangle;
 
 endmodule

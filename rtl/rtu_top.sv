@@ -304,14 +304,13 @@ module rtu_top
   // Pass descriptors and expansion
   // ==========================================================================
 
-  logic                   pop;
-  logic [LANES-1:0][4:0]  pass_thread;
-  logic [LANES-1:0]       pass_active;
-  logic [THREADS-1:0]     pass_served;
-  logic [7:0]             pass_tag;
-  logic [7:0]             pass_dst;
-  logic                   pass_tri;
-  logic [LANES-1:0][31:0] lane_result;
+  logic                          pop;
+  logic [THREADS-1:0][LANES-1:0] pass_route;
+  logic [THREADS-1:0]            pass_served;
+  logic [7:0]                    pass_tag;
+  logic [7:0]                    pass_dst;
+  logic                          pass_tri;
+  logic [LANES-1:0][31:0]        lane_result;
 
   rtu_pass_queue #(
     .LANES   (LANES),
@@ -328,8 +327,7 @@ module rtu_top
     .push_dst    (push_dst),
     .push_tri    (push_tri),
     .pop         (pop),
-    .head_thread (pass_thread),
-    .head_active (pass_active),
+    .head_route  (pass_route),
     .head_served (pass_served),
     .head_tag    (pass_tag),
     .head_dst    (pass_dst),
@@ -346,8 +344,7 @@ module rtu_top
     .result_capture (result_capture),
     .result_select  (result_select),
     .lane_result    (lane_result),
-    .head_thread    (pass_thread),
-    .head_active    (pass_active),
+    .head_route     (pass_route),
     .head_served    (pass_served),
     .head_tag       (pass_tag),
     .head_dst       (pass_dst),
