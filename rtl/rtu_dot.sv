@@ -20,6 +20,29 @@ module rtu_dot (
   localparam logic [1:0] MODE_RD = 2'd1;
   localparam logic [1:0] MODE_RU = 2'd2;
 
+  // Kogge-Stone carry network of first + second. Bit i of row 0 is the carry
+  // out of bits i:0 with no carry in, and of row 1 the same with a carry in.
+  // Synthesis keeps a network written out in gates, where it built the sum
+  // window of stage 3 as a carry chain. Bits above a narrower operand are
+  // constant and fall away.
+  function automatic logic [1:0][63:0] prefix_carries(
+    input logic [63:0] first,
+    input logic [63:0] second
+  );
+    logic [63:0] group_generate;
+    logic [63:0] group_propagate;
+
+    group_generate = first & second;
+    group_propagate = first ^ second;
+    for (int span = 1; span < 64; span = 2 * span) begin
+      for (int index = 63; index >= span; index--) begin
+        group_generate[index] = group_generate[index] | (group_propagate[index] & group_generate[index-span]);
+        group_propagate[index] = group_propagate[index] & group_propagate[index-span];
+      end
+    end
+    return {group_generate | group_propagate, group_generate};
+  endfunction
+
   // ===========================================================================
   // Valid pipe and stage clocks
   // ===========================================================================
@@ -261,23 +284,31 @@ module rtu_dot (
   // Window bit 0 is the sticky position and bits 2:1 guard the larger product.
   // Deep cancellation needs a shift of 2 or less, where no bit is lost, and a
   // lost bit implies a result of at least 2^47, far above the sticky position.
-  logic [51:0] larger_window;
-  logic [51:0] smaller_window;
-  logic [51:0] total;
-  logic [51:0] difference;
-  logic [51:0] reverse;
-  logic        negative;
-  logic [51:0] magnitude;
-  logic [5:0]  leading;
-  logic        cancelled;
+  logic [51:0]      larger_window;
+  logic [51:0]      smaller_window;
+  logic [51:0]      addend;
+  logic [51:0]      half_sum;
+  logic [1:0][63:0] window_carries;
+  logic [51:0]      plain_sum;
+  logic [51:0]      sum_plus_one;
+  logic             negative;
+  logic [51:0]      magnitude;
+  logic [5:0]       leading;
+  logic             cancelled;
 
   assign larger_window = {1'b0, s2_larger, 3'b000};
   assign smaller_window = {1'b0, s2_aligned, s2_sticky};
-  assign total = larger_window + smaller_window;
-  assign difference = larger_window - smaller_window;
-  assign reverse = smaller_window - larger_window;
-  assign negative = s2_subtract & difference[51];
-  assign magnitude = s2_subtract ? (negative ? reverse : difference) : total;
+
+  // One carry network serves all three results. With the smaller window
+  // inverted, the sum plus one is the difference and the inverted sum is
+  // the reverse difference.
+  assign addend = s2_subtract ? ~smaller_window : smaller_window;
+  assign half_sum = larger_window ^ addend;
+  assign window_carries = prefix_carries(64'(larger_window), 64'(addend));
+  assign plain_sum = half_sum ^ {window_carries[0][50:0], 1'b0};
+  assign sum_plus_one = half_sum ^ {window_carries[1][50:0], 1'b1};
+  assign negative = s2_subtract & sum_plus_one[51];
+  assign magnitude = s2_subtract ? (negative ? ~plain_sum : sum_plus_one) : plain_sum;
 
   rtu_lzc #(.WIDTH(52)) leading_zeros (
     .value (magnitude),
