@@ -330,7 +330,6 @@ module rtu_lane_tb;
   logic [2:0] shadow = '0;
   bit         shadow_known = 1'b1;
   bit         disable_shadow = 1'b0;
-  logic [1:0] clear_shadow = '0;
   bit         toggle_shadow = 1'b0;
   bit         ring_checking = 1'b0;
 
@@ -353,7 +352,6 @@ module rtu_lane_tb;
       shadow = {shadow[1:0], data};
     else if (!shift && update) begin
       disable_shadow = shadow[0];
-      clear_shadow   = shadow[2:1];
       toggle_shadow  = ~toggle_shadow;
     end else if (shift && update) begin
       shadow = {expect_overflow, expect_invalid, disable_shadow};
@@ -393,7 +391,6 @@ module rtu_lane_tb;
     ring_update = 1'b0;
     shadow = '0;
     disable_shadow = 1'b0;
-    clear_shadow = '0;
     toggle_shadow = 1'b0;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;

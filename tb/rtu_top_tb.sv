@@ -245,7 +245,6 @@ module rtu_top_tb;
   int          ring_length = 52;
   logic [15:0] applied_vector = 16'hFFFF;
   logic [15:0] held_disable = 16'h0;
-  bit          update_toggle = 1'b0;
   bit          hold_starts = 1'b0;
   bit          expect_orphan = 1'b0;
   bit          expect_mask_change = 1'b0;
@@ -338,9 +337,11 @@ module rtu_top_tb;
   longint box_first_beat = -1;
   longint box_last_beat  = -1;
   longint box_threads    = 0;
+  longint box_passes     = 0;
   longint tri_first_beat = -1;
   longint tri_last_beat  = -1;
   longint tri_queries    = 0;
+  longint tri_passes     = 0;
   bit     measure_box    = 1'b0;
   real    window_start   = 0.0;
   real    window_end     = 0.0;
@@ -351,7 +352,6 @@ module rtu_top_tb;
 
   // orphan beat request from the error test
   bit     orphan_request = 1'b0;
-  bit     orphan_taken   = 1'b0;
 
   function automatic logic [1023:0] beat_data(input int id, input int beat);
     logic [1023:0] data;
@@ -570,7 +570,6 @@ module rtu_top_tb;
         opd_data[32 * thread +: 32] = next_random();
       if (opd_ready === 1'b1 && !core_in_reset) begin
         orphan_request = 1'b0;
-        orphan_taken = 1'b1;
         gap_known = 1'b0;
         last_progress = cycle;
       end
@@ -665,11 +664,13 @@ module rtu_top_tb;
           if (query_op[id] == 1'b0 && measure_box) begin
             box_last_beat = cycle;
             box_threads += popcount(pass_served[id][stream_pass]);
+            box_passes++;
           end
           if (query_op[id] == 1'b1 && measure_tri) begin
             tri_last_beat = cycle;
             window_end = $realtime;
             tri_queries += popcount(pass_served[id][stream_pass]);
+            tri_passes++;
           end
           if (opd_replay !== want)
             fail($sformatf("opd_replay %0b at the last beat of pass %0d of %0d (tag %0d)", opd_replay,
@@ -808,7 +809,6 @@ module rtu_top_tb;
     hold_starts = 1'b1;
     ring_command(1'b0, 1'b1);
     held_disable  = pending_disable;
-    update_toggle = ~update_toggle;
     repeat (24) @(negedge core_clk);
     if (enabled == '0)
       expect_no_lane = 1'b1;
@@ -1177,7 +1177,6 @@ module rtu_top_tb;
         ring_exchange();
         ring_command(1'b0, 1'b1);
         held_disable  = disable_bits;
-        update_toggle = ~update_toggle;
       end
     join
     add_random_queries(12, 3);
@@ -1194,6 +1193,17 @@ module rtu_top_tb;
     add_random_queries(8, 2);
     wait_done();
     ring_check("after the second core reset");
+
+    // short resets at random points of dense traffic
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      for (int wave = 0; wave < 6; wave++)
+        void'(add_query(wave[0] ^ pulse[0], 32'hFFFF_FFFF, wave[0] ^ pulse[0] ? TRI_RANDOM : BOX_RANDOM));
+      repeat (60 + below(200)) @(negedge core_clk);
+      core_reset_pulse(6 + below(12));
+    end
+    add_random_queries(8, 0);
+    wait_done();
+    ring_check("after short core resets");
   endtask
 
   // Ring reset in mid-traffic, with the first shift right after it. Query
@@ -1205,7 +1215,6 @@ module rtu_top_tb;
     ring_shift = 1'b0;
     ring_update = 1'b0;
     held_disable = '0;
-    update_toggle = 1'b0;
     fork
       ring_pattern_check("after ring reset", 1'b1);
       begin
@@ -1322,6 +1331,13 @@ module rtu_top_tb;
         $display("FIGURE triangle_cycles_per_query %0.4f",
                  real'(tri_last_beat - tri_first_beat + 1 + TRI_IDLE) / real'(tri_queries));
         $display("FIGURE box_latency_cycles %0d", box_latency_max);
+        // The windows hold only back to back passes of one type.
+        if (box_last_beat - box_first_beat + 1 != 32 * box_passes)
+          fail($sformatf("box window of %0d passes took %0d cycles, not %0d", box_passes,
+                         box_last_beat - box_first_beat + 1, 32 * box_passes));
+        if (tri_last_beat - tri_first_beat + 1 + TRI_IDLE != (17 + TRI_IDLE) * tri_passes)
+          fail($sformatf("triangle window of %0d passes took %0d cycles, not %0d", tri_passes,
+                         tri_last_beat - tri_first_beat + 1 + TRI_IDLE, (17 + TRI_IDLE) * tri_passes));
         $display("FIGURE window_start_ns %0.1f", window_start);
         $display("FIGURE window_end_ns %0.1f", window_end);
       end
