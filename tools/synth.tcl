@@ -72,8 +72,8 @@ if {[info exists env(CLOCK_GATING)] && $env(CLOCK_GATING)} {
 # Build with the rewrites that eqcheck can prove. Without -provable the
 # carry-save rows of the dot product's multipliers left the proof of rtu_dot
 # undecided after 6 minutes; with it the proof took 20 s. High effort takes
-# the tile's estimate from -137 ps to +2 ps on core_clk, with 363 fewer cells,
-# for three times the run time.
+# the tile's core_clk estimate from -137 ps to within 3 ps of the clock, with
+# 363 fewer cells, for three times the run time.
 file delete -force $build_dir/synth_stages
 synthesize -provable -effort high -stages $build_dir/synth_stages
 
