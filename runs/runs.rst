@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+=================
+Peccary-RTU Runs
+=================
+
+Every run that decided something is listed below, with the commit that it
+ran on. Timing is at the SS corner (0.63 V, 100 C) in the functional mode,
+with scan flops, clock gates, 5% derates and 32 ps setup uncertainty, and
+ideal clocks until the clock tree is built. At synthesis the WNS is the
+synthesis tool's own estimate of the layout, and the area is the cell area. A dash means that the run did
+not reach the stage that gives the figure. Area is the placed design area
+reported by the placement stage (at the top it includes the sixteen tiles).
+
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| Run              | Commit  | Level    | Stage      | WNS (ps) | TNS (ps)  | Hold | Overflow | DRC | Area (um2)|
++==================+=========+==========+============+==========+===========+======+==========+=====+===========+
+| trial-synthesis  | 6f5acdb | rtu_lane | synthesis  | −137     | −         | −    | −        | −   | 1,463     |
+|                  |         | rtu_top  | synthesis  | +1       | −         | −    | −        | −   | 4,642     |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| first-placement  | 750edfa | rtu_lane | placement  | −67.6    | −1,629    | −    | −        | −   | 1,703     |
+|                  |         | rtu_top  | placement  | −143.1   | −2,684    | −    | −        | −   | 57,292    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r0       | 6f5acdb | rtu_lane | placement  | −67.63   | −1,628.82 | −    | −        | −   | 1,703     |
+|                  |         | rtu_top  | placement  | −251.98  | −12,600.39| −    | −        | −   | 57,292    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r1       | 90bd442 | rtu_lane | placement  | +60.39   | 0         | −    | −        | −   | 1,726     |
+|                  |         | rtu_top  | placement  | −23.11   | −23.11    | −    | −        | −   | 57,859    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r2       | 5b342f1 | rtu_top  | placement  | −6.06    | −6.06     | −    | −        | −   | 57,966    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r3       | 467d5dc | rtu_lane | placement  | +68.45   | 0         | −    | −        | −   | 1,673     |
+|                  |         | rtu_top  | placement  | +91.64   | 0         | −    | −        | −   | 57,344    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r4       | c0d30a8 | rtu_lane | placement  | +79.19   | 0         | −    | −        | −   | 1,659     |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| placed-main      | afbc417 | rtu_lane | placement  | +79.19   | 0         | −    | −        | −   | 1,659     |
+|                  |         | rtu_top  | placement  | +33.47   | 0         | −    | −        | −   | 56,909    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+
+The records below give the cause and the fix of each decisive run:
+
+- trial_synthesis.rst: the first cell counts and the choice of LANES
+- first_placement.rst: the first placement of both levels on the floorplan
+- placed_closure.rst: closure-r0 to closure-r4 and placed-main
