@@ -13,7 +13,7 @@ module rtu_lane_tb;
   // ==========================================================================
 
   localparam int MAX_PASSES    = 1024;
-  localparam int MAX_ENTRIES   = 1024;
+  localparam int MAX_ENTRIES   = 2048;
   localparam int POOL_WORDS    = 16384;
   localparam int MAX_ERRORS    = 10;
   localparam int RESET_WINDOW  = 3;
@@ -23,6 +23,8 @@ module rtu_lane_tb;
   localparam int BOX_CORNER    = 1;
   localparam int TRI_RANDOM    = 2;
   localparam int TRI_CORNER    = 3;
+  localparam int BOX_EDGE      = 4;
+  localparam int TRI_EDGE      = 5;
 
   // expectation of one output cycle
   localparam int SLOT_IDLE     = 0;
@@ -115,8 +117,8 @@ module rtu_lane_tb;
   bit          entry_overflow [MAX_ENTRIES];
   int          entry_kind     [MAX_ENTRIES];
   int          entry_count = 0;
-  int          pool_first [4];
-  int          pool_size  [4];
+  int          pool_first [6];
+  int          pool_size  [6];
 
   task automatic load_pool(input int pool, input string path, input bit op);
     int index;
@@ -146,6 +148,8 @@ module rtu_lane_tb;
       entry_count++;
     end
     pool_size[pool] = entry_count - pool_first[pool];
+    if (index < POOL_WORDS && pool_words[index][31] === 1'b1)
+      fail($sformatf("entry table full while reading %s", path));
     if (pool_size[pool] == 0)
       fail($sformatf("no records read from %s", path));
   endtask
@@ -457,9 +461,10 @@ module rtu_lane_tb;
 
   task automatic test_corners();
     int id;
-    for (int pool = BOX_CORNER; pool <= TRI_CORNER; pool += 2)
-      for (int entry = pool_first[pool]; entry < pool_first[pool] + pool_size[pool]; entry++) begin
-        id = add_pass(pool == TRI_CORNER, 1'b1, pool);
+    int pools [4] = '{BOX_CORNER, TRI_CORNER, BOX_EDGE, TRI_EDGE};
+    foreach (pools[index])
+      for (int entry = pool_first[pools[index]]; entry < pool_first[pools[index]] + pool_size[pools[index]]; entry++) begin
+        id = add_pass(entry_op[entry], 1'b1, pools[index]);
         pass_entry[id] = entry;
       end
     wait_done();
@@ -474,6 +479,29 @@ module rtu_lane_tb;
     end
     wait_done();
     ring_check();
+  endtask
+
+  // Every corner record alone, its flags read and cleared before the next,
+  // so that each flag is traced to the operation that should raise it.
+  task automatic test_flags();
+    int id;
+    int pools [4] = '{BOX_CORNER, TRI_CORNER, TRI_RANDOM, TRI_EDGE};
+    int quiet = 0;
+    foreach (pools[index])
+      for (int entry = pool_first[pools[index]]; entry < pool_first[pools[index]] + pool_size[pools[index]]; entry++) begin
+        bit flagged = entry_invalid[entry] || entry_overflow[entry];
+        if (!flagged) begin
+          quiet++;
+          if (quiet % 8 != 1)
+            continue;
+        end
+        id = add_pass(entry_op[entry], 1'b1, pools[index]);
+        pass_entry[id] = entry;
+        wait_done();
+        ring_check();
+        if (flagged)
+          ring_write_update(1'b0, 1'b1, 1'b1);
+      end
   endtask
 
   // lane_enable low with passes in flight, inactive traffic while low, and
@@ -567,6 +595,8 @@ module rtu_lane_tb;
     ring_check();
     ring_write_update(1'b0, 1'b1, 1'b1);
     ring_check();
+
+    test_flags();
   endtask
 
   // Core reset in a pass and with results in flight, flags cleared by it.
@@ -626,6 +656,8 @@ module rtu_lane_tb;
     load_pool(BOX_CORNER, "tests/cases/box_corner.hex", 1'b0);
     load_pool(TRI_RANDOM, "tests/cases/triangle_random.hex", 1'b1);
     load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
+    load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
+    load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
 
     // both resets are synchronous at the tile
     ring_rst_n = 1'b0;

@@ -12,8 +12,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.arith import from_float, negate, sub, dot, ONE                            # noqa: E402
-from model.queries import box_query, triangle_query, BOX_REGISTERS, TRIANGLE_REGISTERS  # noqa: E402
+from model.arith import from_float, negate, sub, dot, ONE, RD, RU                    # noqa: E402
+from model.arith import is_nan, is_infinity, is_zero                                 # noqa: E402
+from model.queries import box_query, triangle_query, plane_distance                  # noqa: E402
+from model.queries import BOX_REGISTERS, TRIANGLE_REGISTERS                          # noqa: E402
 from model.generate import random_box, random_triangle                              # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -48,6 +50,9 @@ KIND_BENIGN = 17
 KIND_TRANSLATION = 18
 KIND_SORT = 19
 KIND_PARALLEL = 20
+KIND_KNIFE_EDGE = 21
+KIND_TINY_VERTEX = 22
+KIND_HALFWAY = 23
 
 
 def f32(value):
@@ -276,6 +281,95 @@ def box_sort_orders():
     return records
 
 
+def neighbour(bits, upward):
+    # Next value in the order the comparators use; zeros go to the smallest normal.
+    if is_zero(bits):
+        return 0x00800000 if upward else 0x80800000
+    if (bits >> 31) == 0:
+        return bits + 1 if upward else bits - 1
+    return bits - 1 if upward else bits + 1
+
+
+def scaled(rng, low, high):
+    # Random significand at a random binary exponent in [low, high].
+    return from_float(rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(low, high)) | (rng.getrandbits(1) << 31)
+
+
+def carry_into_bit_6(plane, origin, inverse):
+    # Equal exponents and products that differ in their last bits, as the dot
+    # product's window holds them (three zero bits below the larger product):
+    # a carry leaves bits 3..2 and bits 5..4 generate none, so the carry into
+    # bit 6 hangs on the propagate of bits 5..4.
+    if (plane ^ origin) & 0x7F800000:
+        return False
+    mask = (1 << 52) - 1
+    significand = lambda bits: (bits & 0x7FFFFF) | 0x800000
+    larger = (significand(plane) * significand(inverse)) << 3
+    addend = ~((significand(origin) * significand(inverse)) << 3) & mask
+    generate = larger & addend
+    propagate = larger ^ addend
+    carry_out_3 = (generate >> 3) & 1
+    generate_5_4 = ((generate >> 5) & 1) | (((propagate >> 5) & 1) & ((generate >> 4) & 1))
+    return carry_out_3 == 1 and generate_5_4 == 0
+
+
+def edge_distances(rng, family):
+    # Plane, origin and inverse direction of one slab plane.
+    inverse = scaled(rng, -2, 2)
+    if family == "near":
+        origin = scaled(rng, -8, 8)
+        gap = rng.randint(1, 30)
+        plane = from_float(from_float_value(origin) + rng.choice([1.0, -1.0]) * 2.0 ** (gap - 23) *
+                           abs(from_float_value(origin)))
+        if rng.random() < 0.5:
+            plane = plane & 0xFFFFF000
+    elif family == "far":
+        gap = rng.randint(60, 140)
+        large = scaled(rng, -4, 4)
+        small = scaled(rng, -4 - gap, -4 - gap)
+        plane, origin = (large, small) if rng.random() < 0.5 else (small, large)
+    elif family == "cancel":
+        while True:
+            inverse = scaled(rng, -2, 2) | 1
+            plane = scaled(rng, -6, 6) | 1
+            origin = plane + rng.choice([-5, -3, -1, 1, 3, 5])
+            if carry_into_bit_6(plane, origin, inverse):
+                break
+    else:
+        origin = from_float(float(rng.randint(-64, 64)) * 2.0 ** rng.randint(-4, 4))
+        plane = from_float(float(rng.randint(-64, 64)) * 2.0 ** rng.randint(-4, 4))
+        inverse = from_float(float(rng.randint(1, 255)) * 2.0 ** rng.randint(-8, 0)) | (rng.getrandbits(1) << 31)
+    return plane, origin, inverse
+
+
+def box_knife_edge(rng, family):
+    # One child's slab plane decides the hit: t_max (near plane) or t_min (far
+    # plane) sits on its distance or one step past it, so that an error of one
+    # unit in the last place turns the hit bit over. The other planes of that
+    # child lie 1e30 away.
+    while True:
+        plane, origin_value, inverse_value = edge_distances(rng, family)
+        near = rng.random() < 0.5
+        t, _, _ = plane_distance(plane, origin_value, inverse_value, near)
+        if not (is_nan(t) or is_infinity(t)):
+            break
+    axis = rng.randrange(3)
+    origin = [f32(rng.uniform(-4.0, 4.0)) for _ in range(3)]
+    inverse = [f32(rng.choice([1.0, -1.0]) * rng.uniform(0.5, 2.0)) for _ in range(3)]
+    origin[axis] = origin_value
+    inverse[axis] = inverse_value
+    negative = inverse_value >> 31
+    children = [plain_child(rng) for _ in range(4)]
+    child = rng.randrange(4)
+    planes = [f32(-1e30), f32(1e30)] * 3
+    planes[2 * axis + (negative if near else 1 - negative)] = plane
+    children[child] = planes
+    past = rng.random() < 0.5
+    if near:
+        return box_words(origin, inverse, 0xFF800000, neighbour(t, False) if past else t, children)
+    return box_words(origin, inverse, neighbour(t, True) if past else t, 0x7F800000, children)
+
+
 def box_benign(rng):
     ray = plain_ray(rng)
     origin, inverse = ray_words(*ray)
@@ -346,6 +440,35 @@ def triangle_exact(rng, kind):
             permutation = (permutation & 0x0F) | (3 << 4)
         permutation |= rng.getrandbits(26) << 6
     return triangle_words([f32(value) for value in origin], shear, permutation, limit, vertices)
+
+
+def triangle_tiny_vertex(rng):
+    # Ray along z through the origin and a vertex at x = a, where a has a
+    # single exponent field bit set; a reaches V and W as it is, so reading a
+    # as zero anywhere shows. a sits on the vertex or, negated, on the origin.
+    field = 1 << rng.randrange(8)
+    a = (field << 23) | rng.choice([0, rng.getrandbits(23)])
+    on_origin = rng.random() < 0.5
+    origin = [a ^ 0x80000000 if on_origin else 0, 0, 0]
+    depth = f32(float(rng.randint(1, 20)))
+    vertices = [[0 if on_origin else a, 0, depth], [0, f32(1.0), depth], [f32(-1.0), f32(-1.0), depth]]
+    if rng.random() < 0.5:
+        vertices = [vertices[0], vertices[2], vertices[1]]
+    return triangle_words(origin, [0, 0, f32(1.0)], 0 | (1 << 2) | (2 << 4), f32(64.0), vertices)
+
+
+def triangle_halfway(rng):
+    # Integer vertices around an origin a power of two off the grid, so that
+    # vertex minus origin falls halfway between two floats and the sticky bit
+    # decides the rounding.
+    while True:
+        words = triangle_exact(rng, KIND_BENIGN)
+        for axis in range(3):
+            step = rng.choice([0.0, 2.0 ** -24, 2.0 ** -23, 2.0 ** -22, 2.0 ** -21, 2.0 ** -20])
+            words[axis] = f32(from_float_value(words[axis]) + rng.choice([1.0, -1.0]) * step)
+        results, _ = triangle_query(words)
+        if results[1] != 0:
+            return words
 
 
 def triangle_overflow(rng):
@@ -478,6 +601,16 @@ def main():
             (KIND_NAN, triangle_nan, 12),
             (KIND_TRANSLATION, triangle_translation, 12),
         ], 404),
+        "box_edge.hex": (0, [
+            (KIND_KNIFE_EDGE, lambda rng: box_knife_edge(rng, "near"), 32),
+            (KIND_KNIFE_EDGE, lambda rng: box_knife_edge(rng, "far"), 24),
+            (KIND_KNIFE_EDGE, lambda rng: box_knife_edge(rng, "cancel"), 24),
+            (KIND_KNIFE_EDGE, lambda rng: box_knife_edge(rng, "exact"), 16),
+        ], 505),
+        "triangle_edge.hex": (1, [
+            (KIND_TINY_VERTEX, triangle_tiny_vertex, 32),
+            (KIND_HALFWAY, triangle_halfway, 48),
+        ], 606),
     }
 
     for name, (op, makers, seed) in pools.items():
