@@ -600,20 +600,19 @@ synchronizes the segment's own update toggle and clears the tile's flags.
 =====================
 
 The lane's timing constants live in the RTL package ``rtu_pkg``, which the
-lane, the top and the testbench all read. The values below were copied from
-the package when this document was written. The package is authoritative
-where they differ.
+lane, the top and the testbench all read. The values below are those of the
+package at commit afbc417. The package is authoritative where they differ.
 
 ====================  =====  =========================================================
 Constant              Value  Meaning
 ====================  =====  =========================================================
-``LANE_BOX_LATENCY``  10     tile cycles from beat 31 at the pins to ``out_valid``
-``LANE_TRI_LATENCY``  33     tile cycles from beat 16 at the pins to the first ``out_valid``
+``LANE_BOX_LATENCY``  11     tile cycles from beat 31 at the pins to ``out_valid``
+``LANE_TRI_LATENCY``  34     tile cycles from beat 16 at the pins to the first ``out_valid``
 ``TRI_IDLE``          3      idle cycles between triangle passes on the 20-cycle grid
 ``GAP_BOX_TO_TRI``    0      least idle cycles from a box pass to a triangle pass
 ``GAP_TRI_TO_BOX``    19     least idle cycles from a triangle pass to a box pass
-``GAP_TRI_TO_TRI``    15     least idle cycles for a triangle pass that misses the grid
+``GAP_TRI_TO_TRI``    16     least idle cycles for a triangle pass that misses the grid
 ====================  =====  =========================================================
 
-With these values a box result leaves 16 cycles after the last operand beat,
-within the limit of 19, and the first triangle result beat 39 cycles after it.
+With these values a box result leaves 17 cycles after the last operand beat,
+within the limit of 19, and the first triangle result beat 40 cycles after it.
