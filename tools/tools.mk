@@ -7,6 +7,7 @@
 #   SYNTH_RUN  script.tcl     synthesis Tcl script
 #   PNR_RUN    script.tcl     OpenROAD Tcl script in batch, $(THREADS) threads
 #   SIM_RUN    files..        simulator, compile and run
+#   sim_run, sim_netlist       file list, top and seed, for RTL or a netlist
 #   EQUIV_RUN  netlist        equivalence of a netlist against the level's RTL
 #
 #   Environment of every stage, passed by make:
@@ -34,6 +35,11 @@ SYNTH_RUN  = gatesyn
 PNR_RUN    = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN    = poppy sim
 EQUIV_RUN  = python3 tools/equiv.py
+
+# Simulator runs of the project's own checks: file list, top module, seed.
+# A netlist runs with the kit's cell models and no specify blocks.
+sim_run     = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+sim_netlist = $(SIM_RUN) --threads $(THREADS) --build-threads $(THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
 
 # ============================================================================
 # Versions
