@@ -78,6 +78,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 # ============================================================================
 
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # The placement stage writes its DEF and netlist beside the database.
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
