@@ -1,0 +1,75 @@
+# ==============================================================================
+# checks.mk : the project's own netlist, layout and reset checks
+# ==============================================================================
+
+PYTHON      ?= python3
+CHECKS_DIR  := $(BUILD)/checks
+
+# Placed views until the flow writes its final ones
+CHECK_STAGE ?= 3_place
+
+.PHONY: checks test-checks
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+scan_dir = $(CHECKS_DIR)/scan/$(1)
+
+.PHONY: scan-shift scan-shift-rtu_lane scan-shift-rtu_top test-scan-shift
+scan-shift: scan-shift-rtu_lane scan-shift-rtu_top
+
+scan-shift-rtu_lane:
+	$(PYTHON) scripts/scan_shift.py --level rtu_lane --out $(call scan_dir,rtu_lane) \
+	  --netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v --chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_lane)/files.f,scan_shift_tb,1)"
+
+# Column chains run through the south and the north tile, each as its netlist.
+scan-shift-rtu_top:
+	$(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,rtu_top) \
+	  --netlist $(BUILD)/rtu_top/$(CHECK_STAGE).v --chains $(BUILD)/rtu_top/scan_chains.txt \
+	  --tile-netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_top)/files.f,scan_shift_tb,1)"
+
+# The tile's chain 1 cut in the middle must fail, and only that chain.
+test-scan-shift:
+	$(PYTHON) tests/checks/break_chain.py --netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v \
+	  --chains $(BUILD)/rtu_lane/scan_chains.txt --chain 1 --position 500 \
+	  --out $(call scan_dir,broken)/rtu_lane.v
+	@! $(PYTHON) scripts/scan_shift.py --level rtu_lane --out $(call scan_dir,broken) \
+	  --netlist $(call scan_dir,broken)/rtu_lane.v --chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --simulate "$(call sim_netlist,$(call scan_dir,broken)/files.f,scan_shift_tb,1)" \
+	  > $(call scan_dir,broken)/check.log
+	@grep -q "^chain 1: .* bits wrong" $(call scan_dir,broken)/check.log
+	@grep -q "^chain 0: .* as expected" $(call scan_dir,broken)/check.log
+	@echo "scan shift: the cut chain fails as it should"
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+reset_dir   = $(CHECKS_DIR)/reset/$(1)
+reset_bench = $(if $(filter rtu_top,$(1)),top_reset_tb,lane_reset_tb)
+
+.PHONY: reset-sim reset-sim-rtu_lane reset-sim-rtu_top test-reset-sim
+reset-sim: reset-sim-rtu_lane reset-sim-rtu_top
+
+reset-sim-rtu_lane reset-sim-rtu_top: reset-sim-%:
+	$(PYTHON) scripts/reset_sim.py --level $* --out $(call reset_dir,$*) \
+	  --simulate "$(call sim_run,$(call reset_dir,$*)/files.f,$(call reset_bench,$*),1)"
+
+# The tile's schedule token and its ring toggle, each without its reset,
+# must fail the core and the ring run.
+test-reset-sim:
+	$(PYTHON) tests/checks/drop_reset.py rtl/rtu_sequencer.sv $(call reset_dir,no_reset)/rtu_sequencer.sv
+	@! $(PYTHON) scripts/reset_sim.py --level rtu_lane --out $(call reset_dir,no_reset) \
+	  --replace rtl/rtu_sequencer.sv=$(call reset_dir,no_reset)/rtu_sequencer.sv \
+	  --simulate "$(call sim_run,$(call reset_dir,no_reset)/files.f,lane_reset_tb,1)" \
+	  > $(call reset_dir,no_reset)/check.log
+	@grep -q "^rtu_lane core: RESET FAIL core" $(call reset_dir,no_reset)/check.log
+	$(PYTHON) tests/checks/drop_reset.py rtl/rtu_lane_ring.sv $(call reset_dir,no_ring_reset)/rtu_lane_ring.sv \
+	  --occurrence 2
+	@! $(PYTHON) scripts/reset_sim.py --level rtu_lane --out $(call reset_dir,no_ring_reset) \
+	  --replace rtl/rtu_lane_ring.sv=$(call reset_dir,no_ring_reset)/rtu_lane_ring.sv \
+	  --simulate "$(call sim_run,$(call reset_dir,no_ring_reset)/files.f,lane_reset_tb,1)" \
+	  > $(call reset_dir,no_ring_reset)/check.log
+	@grep -q "^rtu_lane ring: RESET FAIL ring" $(call reset_dir,no_ring_reset)/check.log
+	@echo "reset: both registers without reset fail as they should"
