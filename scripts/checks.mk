@@ -73,3 +73,19 @@ test-reset-sim:
 	  > $(call reset_dir,no_ring_reset)/check.log
 	@grep -q "^rtu_lane ring: RESET FAIL ring" $(call reset_dir,no_ring_reset)/check.log
 	@echo "reset: both registers without reset fail as they should"
+
+# ------------------------------------------------------------------------------
+# Tile utilization, channels and threshold mix
+# ------------------------------------------------------------------------------
+.PHONY: layout-figures
+layout-figures:
+	$(PYTHON) scripts/layout_figures.py --top-def $(BUILD)/rtu_top/$(CHECK_STAGE).def \
+	  --tile-def $(BUILD)/rtu_lane/$(CHECK_STAGE).def --lef $(LEF_TECH) $(LEF_CELLS) \
+	  $(BUILD)/rtu_lane/rtu_lane.lef --out $(CHECKS_DIR)/layout/figures.txt
+
+# ------------------------------------------------------------------------------
+# Negative tests
+# ------------------------------------------------------------------------------
+# The unit tests need no build, the others the placed tile.
+test-checks: test-scan-shift test-reset-sim
+	$(PYTHON) -m unittest discover -s tests/checks -t .

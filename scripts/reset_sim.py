@@ -39,7 +39,7 @@ def file_list(level, replacements, flow_home):
     models = [Path(flow_home, "platforms/asap7/verilog/stdcell", name) for name in KIT_MODELS]
     bench = ROOT / "tests" / "reset" / f"{BENCHES[level]}.sv"
     for path in [*map(Path, files), *models, bench]:
-        if not path.is_file():
+        if not (ROOT / path).is_file():
             raise CheckError(f"{path}: missing")
     return [*files, *map(str, models), str(bench)]
 
