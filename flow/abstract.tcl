@@ -7,25 +7,39 @@ source [file join [file dirname [info script]] common.tcl]
 # Views are written one corner per session: with both corners loaded the fast
 # view takes the slow clock-to-output and hides hold misses at the top.
 set corner $::env(CORNER)
+set stage  $::env(VIEW_STAGE)
+set tag    [string tolower $corner]
 
 read_kit_lefs
 read_corner_libraries $corner
-read_db $build_dir/3_place.odb
+read_db $build_dir/$stage.odb
 source $kit_dir/setRC.tcl
 
 # The timing model must not carry the port driver, which the top adds again.
 set sdc_in  [open $::env(SDC_FUNC)]
-set sdc_out [open $build_dir/abstract_[string tolower $corner].sdc w]
+set sdc_out [open $build_dir/abstract_$tag.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} { puts $sdc_out $line }
 }
 close $sdc_in
 close $sdc_out
-read_sdc $build_dir/abstract_[string tolower $corner].sdc
 
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_[string tolower $corner] \
-  $build_dir/${design}_[string tolower $corner].lib
+# Behind a built tree the model carries its insertion, and port budgets count
+# from the mean arrival at the registers.
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $build_dir/abstract_$tag.sdc
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
+if {[string match 6_* $stage]} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${design}_$tag $build_dir/${design}_$tag.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : floorplan, placement and tile views of both levels
+# flow.mk : physical stages and tile views of both levels
 # ==============================================================================
 
 BUILD        ?= build
@@ -23,22 +23,33 @@ stage_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v 
             SDC_FUNC=$(SDC_DIR)/$(1).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
             $(if $(filter $(TOP),$(1)),TILE_VIEWS=$(TILE_VIEWS))
 
+# Jobs share the machine, so each one can be held to a set of cores (CPU_SET=4-7).
+CPU_SET ?=
+pin_cpus = $(if $(CPU_SET),taskset -c $(CPU_SET))
+
 # Stage script, log beside the database; the log's end shows on failure.
 define run_stage
 	@echo "$(notdir $(basename $(2))) of $(1)"
-	@$(call stage_env,$(1)) $(3) $(pnr_run) $(4) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-	@grep -E '^(wns|tns|worst slack|scan |clock gates|Design area)' $(2) || true
+	@$(call stage_env,$(1)) $(3) $(pin_cpus) $(pnr_run) $(4) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@grep -E '^(wns|tns|worst slack|scan |clock gates|Design area|antenna|.* worst slack|.* tns )' $(2) || true
 endef
 
-.PHONY: floorplan place views picture $(foreach level,$(TILE) $(TOP),floorplan-$(level) \
-        place-$(level) check-floorplan-$(level)) views-$(TILE)
+LEVEL_STAGES := floorplan place cts grt route antenna final gds
 
-floorplan: floorplan-$(TILE) floorplan-$(TOP)
-place: place-$(TILE) place-$(TOP)
+.PHONY: $(LEVEL_STAGES) views picture $(foreach level,$(TILE) $(TOP),check-floorplan-$(level) \
+        $(foreach stage,$(LEVEL_STAGES),$(stage)-$(level))) views-$(TILE)
+
+$(foreach stage,$(LEVEL_STAGES),$(eval $(stage): $(stage)-$(TILE) $(stage)-$(TOP)))
 views: views-$(TILE)
 
 floorplan-$(TILE) floorplan-$(TOP): floorplan-%: $(BUILD)/%/2_floorplan.odb
 place-$(TILE) place-$(TOP): place-%: $(BUILD)/%/3_place.odb
+cts-$(TILE) cts-$(TOP): cts-%: $(BUILD)/%/4_cts.odb
+grt-$(TILE) grt-$(TOP): grt-%: $(BUILD)/%/5_1_grt.odb
+route-$(TILE) route-$(TOP): route-%: $(BUILD)/%/5_2_route.odb
+antenna-$(TILE) antenna-$(TOP): antenna-%: $(BUILD)/%/5_route.odb
+final-$(TILE) final-$(TOP): final-%: $(BUILD)/%/6_final.odb
+gds-$(TILE) gds-$(TOP): gds-%: $(BUILD)/%/6_final.gds
 views-$(TILE): $(TILE_VIEWS).lef $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_tt.lib
 
 # ------------------------------------------------------------------------------
@@ -68,20 +79,70 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/pins.tcl $(TILE_VIEWS)_ss.lib flow/pdn_to
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_DIR)/%.func.sdc
 	$(call run_stage,$*,$(BUILD)/$*/3_place.log,,flow/place.tcl)
 
-.PRECIOUS: $(BUILD)/%/floorplan.json $(BUILD)/%/pins.tcl $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ------------------------------------------------------------------------------
+ROUTE_TCL := flow/common.tcl flow/settings.tcl
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb flow/cts.tcl $(ROUTE_TCL)
+	$(call run_stage,$(TILE),$(TILE_DIR)/4_cts.log,,flow/cts.tcl)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_VIEWS)_ff.lib flow/cts.tcl flow/clock_top.tcl $(ROUTE_TCL)
+	$(call run_stage,$(TOP),$(TOP_DIR)/4_cts.log,,flow/cts.tcl)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(ROUTE_TCL)
+	$(call run_stage,$*,$(BUILD)/$*/5_1_grt.log,,flow/global_route.tcl)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl $(ROUTE_TCL)
+	$(call run_stage,$*,$(BUILD)/$*/5_2_route.log,,flow/detail_route.tcl)
+	@grep -E 'Number of violations' $(BUILD)/$*/5_2_route.log | tail -1
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_2_route.odb flow/antenna.tcl $(ROUTE_TCL)
+	$(call run_stage,$*,$(BUILD)/$*/5_3_antenna.log,,flow/antenna.tcl)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(ROUTE_TCL)
+	$(call run_stage,$*,$(BUILD)/$*/6_final.log,,flow/final.tcl)
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
+	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+.PRECIOUS: $(BUILD)/%/floorplan.json $(BUILD)/%/pins.tcl $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+           $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb \
+           $(BUILD)/%/6_final.odb
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_GDS      := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PY   ?= $(or $(PYTHON_EXE),python3)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/gds_merge.py
+	$(KLAYOUT_PY) flow/gds_merge.py --def $(TILE_DIR)/6_final.def --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_LEFS) --gds $(KIT_GDS) --top $(TILE) --out $@
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/gds_merge.py
+	$(KLAYOUT_PY) flow/gds_merge.py --def $(TOP_DIR)/6_final.def --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_LEFS) $(TILE_VIEWS).lef --gds $(KIT_GDS) $(TILE_DIR)/6_final.gds \
+	  --top $(TOP) --out $@
 
 # ------------------------------------------------------------------------------
 # Tile views, one corner a session
 # ------------------------------------------------------------------------------
-$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(TILE_DIR)/3_place.odb flow/abstract.tcl
-	$(call run_stage,$(TILE),$(TILE_DIR)/views_ss.log,CORNER=SS,flow/abstract.tcl)
+# From the routed tile by default; VIEW_STAGE=3_place gives early views.
+VIEW_STAGE ?= 6_final
+VIEW_DB    := $(TILE_DIR)/$(VIEW_STAGE).odb
 
-$(TILE_VIEWS)_ff.lib: $(TILE_DIR)/3_place.odb flow/abstract.tcl
-	$(call run_stage,$(TILE),$(TILE_DIR)/views_ff.log,CORNER=FF,flow/abstract.tcl)
+$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(VIEW_DB) flow/abstract.tcl
+	$(call run_stage,$(TILE),$(TILE_DIR)/views_ss.log,CORNER=SS VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
+
+$(TILE_VIEWS)_ff.lib: $(VIEW_DB) flow/abstract.tcl
+	$(call run_stage,$(TILE),$(TILE_DIR)/views_ff.log,CORNER=FF VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
 
 # Typical view for the power figures of the top
-$(TILE_VIEWS)_tt.lib: $(TILE_DIR)/3_place.odb flow/abstract.tcl
-	$(call run_stage,$(TILE),$(TILE_DIR)/views_tt.log,CORNER=TT,flow/abstract.tcl)
+$(TILE_VIEWS)_tt.lib: $(VIEW_DB) flow/abstract.tcl
+	$(call run_stage,$(TILE),$(TILE_DIR)/views_tt.log,CORNER=TT VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
 
 # ------------------------------------------------------------------------------
 # Picture and floorplan check

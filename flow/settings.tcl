@@ -33,3 +33,43 @@ set place_density(rtu_top)  0.50
 # tree and the routed wires to come
 set setup_margin(rtu_lane) 20
 set setup_margin(rtu_top)  20
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair after it
+# ------------------------------------------------------------------------------
+# Clock cells are LVT, so that the tree is no slower than the flops it feeds.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root    BUFx16f_ASAP7_75t_L
+
+# Skew bound of the tree builder: the tile's share of the skew budget is 30 ps.
+set clock_skew(rtu_lane) 25
+set clock_skew(rtu_top)  25
+
+set hold_margin(rtu_lane) 25
+set hold_margin(rtu_top)  25
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Global routing keeps a quarter of every layer for the detailed router's pin
+# access and vias.
+set route_adjustment(rtu_lane) {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set route_adjustment(rtu_top)  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+set top_route_layer(rtu_lane) M5
+set top_route_layer(rtu_top)  M7
+
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Setup slack kept in hand on global routes; detailed routes come out faster
+set route_setup_margin(rtu_lane) 10
+set route_setup_margin(rtu_top)  10
+
+# ------------------------------------------------------------------------------
+# Clock trunk and H-tree of the top
+# ------------------------------------------------------------------------------
+set clock_tree_cell   BUFx16f_ASAP7_75t_L
+set clock_pin_cell    BUFx8_ASAP7_75t_L
+set clock_trunk_step  65
+# Tile clock pins closer than this in x face one channel
+set clock_channel_gap 20

@@ -20,6 +20,31 @@ def   = "build/rtu_lane/$stage.def"
 gds   = "build/rtu_lane/6_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+# The top feeds a tile only through its via stacks from M8 onto the M5
+# straps, so the tile is fed at those points. They are the stack points of
+# a south-row tile, whose strap ends beyond the last stack are the longer.
+
+[power]
+sources.VDD = [
+  ["M5", 2.862, 9.584], ["M5", 8.262, 9.584], ["M5", 13.662, 9.584], ["M5", 19.062, 9.584], ["M5", 24.462, 9.584], ["M5", 29.862, 9.584], ["M5", 35.262, 9.584], ["M5", 40.662, 9.584],
+  ["M5", 2.862, 20.384], ["M5", 8.262, 20.384], ["M5", 13.662, 20.384], ["M5", 19.062, 20.384], ["M5", 24.462, 20.384], ["M5", 29.862, 20.384], ["M5", 35.262, 20.384], ["M5", 40.662, 20.384],
+  ["M5", 2.862, 31.184], ["M5", 8.262, 31.184], ["M5", 13.662, 31.184], ["M5", 19.062, 31.184], ["M5", 24.462, 31.184], ["M5", 29.862, 31.184], ["M5", 35.262, 31.184], ["M5", 40.662, 31.184],
+  ["M5", 2.862, 41.984], ["M5", 8.262, 41.984], ["M5", 13.662, 41.984], ["M5", 19.062, 41.984], ["M5", 24.462, 41.984], ["M5", 29.862, 41.984], ["M5", 35.262, 41.984], ["M5", 40.662, 41.984],
+  ["M5", 2.862, 52.784], ["M5", 8.262, 52.784], ["M5", 13.662, 52.784], ["M5", 19.062, 52.784], ["M5", 24.462, 52.784], ["M5", 29.862, 52.784], ["M5", 35.262, 52.784], ["M5", 40.662, 52.784],
+  ["M5", 2.862, 63.584], ["M5", 8.262, 63.584], ["M5", 13.662, 63.584], ["M5", 19.062, 63.584], ["M5", 24.462, 63.584], ["M5", 29.862, 63.584], ["M5", 35.262, 63.584], ["M5", 40.662, 63.584]
+]
+sources.VSS = [
+  ["M5", 2.43, 6.984], ["M5", 7.83, 6.984], ["M5", 13.23, 6.984], ["M5", 18.63, 6.984], ["M5", 24.03, 6.984], ["M5", 29.43, 6.984], ["M5", 34.83, 6.984], ["M5", 40.23, 6.984],
+  ["M5", 2.43, 17.784], ["M5", 7.83, 17.784], ["M5", 13.23, 17.784], ["M5", 18.63, 17.784], ["M5", 24.03, 17.784], ["M5", 29.43, 17.784], ["M5", 34.83, 17.784], ["M5", 40.23, 17.784],
+  ["M5", 2.43, 28.584], ["M5", 7.83, 28.584], ["M5", 13.23, 28.584], ["M5", 18.63, 28.584], ["M5", 24.03, 28.584], ["M5", 29.43, 28.584], ["M5", 34.83, 28.584], ["M5", 40.23, 28.584],
+  ["M5", 2.43, 39.384], ["M5", 7.83, 39.384], ["M5", 13.23, 39.384], ["M5", 18.63, 39.384], ["M5", 24.03, 39.384], ["M5", 29.43, 39.384], ["M5", 34.83, 39.384], ["M5", 40.23, 39.384],
+  ["M5", 2.43, 50.184], ["M5", 7.83, 50.184], ["M5", 13.23, 50.184], ["M5", 18.63, 50.184], ["M5", 24.03, 50.184], ["M5", 29.43, 50.184], ["M5", 34.83, 50.184], ["M5", 40.23, 50.184],
+  ["M5", 2.43, 60.984], ["M5", 7.83, 60.984], ["M5", 13.23, 60.984], ["M5", 18.63, 60.984], ["M5", 24.03, 60.984], ["M5", 29.43, 60.984], ["M5", 34.83, 60.984], ["M5", 40.23, 60.984]
+]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -1,0 +1,20 @@
+# ==============================================================================
+# detail_route.tcl : detailed routing to a clean layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings.tcl
+
+read_kit_lefs
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_tile_lefs
+}
+read_repair_corners
+read_db $build_dir/5_1_grt.odb
+setup_tree_timing
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
+  -bottom_routing_layer M1 -top_routing_layer $top_route_layer($design) -verbose 1
+
+write_stage 5_2_route
