@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. specification.rst  Peccary-RTU plan, floorplan and clocking
+.. specification.rst  Peccary-RTU design, floorplan and clocking
 .. ===========================================================================
 
 =========================
@@ -10,9 +10,11 @@ Peccary-RTU is the ray-query intersection unit of one shader core of a mobile
 GPU. It takes box and triangle queries from 32-thread waves, computes them in
 sixteen identical lane tiles and writes the results back to the register file
 in thread order. The block is an ASAP7 hard macro clocked at 937.5 MHz
-(1066.6 ps). It holds about 436,000 placed cells and no memory macros. What is
-seen at the ports is specified in Peccary-RTU Interface, and the findings of
-Peccary-RTU Design Review are cited here by their numbers (R1 to R12).
+(1066.6 ps), with no memory macros. Placed with its tiles it holds about
+251,000 cells (run placed-main), about half the 436,000 of the plan (section
+10.1). What is seen at the ports is specified in Peccary-RTU Interface, and
+the findings of Peccary-RTU Design Review are cited here by their numbers (R1
+to R12).
 
 
 1. Design
@@ -36,8 +38,8 @@ Resets              ``core_rst_n``, ``ring_rst_n``, both active low
 Modes               ``func``, ``shift``
 Port prefixes       ``iss_`` issue, ``opd_`` operand, ``res_`` result,
                     ``ring_`` ring, ``scan_`` scan
-Size parameter      ``LANES`` of ``rtu_top``, 16 planned, 14 or 12 allowed,
-                    in two rows of LANES/2
+Size parameter      ``LANES`` of ``rtu_top``, 16 as built, 14 or 12
+                    allowed, in two rows of LANES/2
 Lane constants      package ``rtu_pkg`` (Peccary-RTU Interface, section 12)
 Wrappers            ``rtu_clock_gate``, ``rtu_sync``, ``rtu_reset_sync``
 ==================  ==========================================================
@@ -65,7 +67,8 @@ Vt mix                   SLVT at most 32% and RVT at least 30% of the cells
                          after recovery, in every tile and at the top
 Routing layers           tiles M1 to M5, top up to M7, M8 and M9 for power
 Static IR drop           2% per rail, 0.5% in a tile and 1.5% at the top
-Cells                    about 26,000 per tile and 20,000 for the top
+Cells                    52,000 per tile and 40,000 for the top's own
+                         logic at most (section 10.1)
 Scan chains              one clock each, 2,500 flops at most
 =======================  =====================================================
 
@@ -167,14 +170,17 @@ Port registers             operand, issue and result ports, registered at the
                            pins, ready outputs registered
 Issue sequencer            holds up to two issued queries whose streams have
                            not finished, counts beats and passes, drives
-                           ``opd_ready`` and ``opd_replay``
+                           ``opd_ready`` and ``opd_replay``, and counts
+                           ``opd_mask`` straight from the pins
 Pass planner               maps the k-th active thread not yet served to the
                            k-th enabled lane by prefix counts, from the mask
                            of the query's first beat
 Compaction network         two register stages from 32 thread words to the
                            lane buses, the second driving the tiles
 Pass descriptor queue      thread map, write mask, tag and destination of each
-                           pass, popped when its results arrive (R5)
+                           pass, popped when its results arrive (R5), with
+                           the head's map registered as one route bit per
+                           thread and lane
 Expansion network          two register stages from the lane results to the
                            32 thread positions of the write port
 Write-port reservation     delays a pass start so that result beats of
@@ -183,7 +189,9 @@ Lane vector                captures the sixteen held disable bits as one word
                            and applies it between queries
 Sticky flags               four protocol flags on ``core_clk``
 Ring segment               four bits on ``ring_clk``
-Reset                      ``rtu_reset_sync`` and the reset pipeline
+Reset                      ``rtu_reset_sync`` and the reset pipeline, which
+                           releases the top's control 3 cycles after the pin
+                           and the tiles one cycle later
 =========================  ===================================================
 
 3.2 Lane tile
@@ -198,12 +206,16 @@ in the same cycle. The units and their register stages are listed below.
 Unit                    Function                                        Stages
 ======================  ==============================================  ======
 Input register          every core input registered at the tile edge    1
-Operand staging         two query contexts and the triangle's
-                        intermediate values
+Operand staging         the words of beats 0 to 7, shared by a box
+                        and a triangle, a copy of the triangle's t
+                        limit, the translated and sheared vertices,
+                        and the operand registers of both units         1
 ``rtu_dot``             a·b + c·d with one rounding (RNE, RD or RU)     4
 Compare-select          running entry maximum and exit minimum of       1
                         each child
-``rtu_addcmp``          addition, subtraction and compare               2
+Hit test                plain comparator of each child's entry and      1
+                        exit
+``rtu_addcmp``          addition and subtraction, triangle only         2
 ``rtu_sort4``           four (entry, child) pairs, ties by child        2
                         index
 Sequencer               static schedule, period 32 for a box and 20
@@ -216,8 +228,10 @@ Ring segment            disable, invalid and overflow bits on
 A box uses one dot product for each of its 24 slab planes, issued as the plane
 word arrives. The sign of the axis's inverse direction tells which plane is
 near, so each plane distance updates either the child's entry or its exit in
-the compare-select stage. The adder-comparator then does only the four hit
-compares, which keeps the box within its latency (R1).
+the compare-select stage. Once a child's last plane has been applied, a
+plain comparator tests its entry against its exit, and the adder-comparator
+takes no part in a box. This keeps the box within its
+latency (R1).
 
 A triangle uses the adder-comparator for the nine translations and the two
 determinant sums. It uses the dot-product unit for the nine shear and scale
@@ -263,7 +277,7 @@ are listed in Peccary-RTU Interface, section 8.
 
 The box latency is counted in core cycles from the cycle that accepts the last
 operand beat of a pass (cycle 0) to the cycle in which ``res_valid`` carries
-its result. The budget below gives the planned stages.
+its result. The stages of the built design are listed below.
 
 ================================================  ======  ====================
 Stage                                             Cycles  Result in cycle
@@ -271,9 +285,10 @@ Stage                                             Cycles  Result in cycle
 Operand pin register                              1       1
 Compaction, two stages                            2       3
 Tile input register                               1       4
-Dot product of the last plane                     4       8
-Entry or exit update, compare-select              1       9
-Hit compare, adder-comparator                     2       11
+Dot-product operand register                      1       5
+Dot product of the last plane                     4       9
+Entry or exit update, compare-select              1       10
+Child hit test                                    1       11
 Sorting network                                   2       13
 Tile result register                              1       14
 Expansion, two stages                             2       16
@@ -281,10 +296,11 @@ Result pin register                               1       17
 ================================================  ======  ====================
 
 The tile's part, from beat 31 at its pins in cycle 3 to ``out_valid`` at its
-pins, is the package constant ``LANE_BOX_LATENCY``, planned at 11. The top
+pins, is the package constant ``LANE_BOX_LATENCY``, which is 11. The top
 adds exactly 3 cycles ahead of the tile and 3 behind it, so the box latency is
-``LANE_BOX_LATENCY`` + 6. The limit of 19 cycles therefore holds while
-``LANE_BOX_LATENCY`` is 13 or less, and the plan keeps 2 cycles of margin.
+``LANE_BOX_LATENCY`` + 6 = 17 cycles. The workload run of the top's testbench
+measures 17 cycles at commit 34c24a8. The limit of 19 cycles holds while
+``LANE_BOX_LATENCY`` is 13 or less, which leaves 2 cycles of margin.
 A pass start delayed by the write-port reservation does not change this
 latency, because it is counted from the last beat.
 
@@ -306,7 +322,9 @@ schedule and are given in Peccary-RTU Interface, section 12.
 A box pass is 32 beats and box passes follow each other with no idle cycle. A
 pass serves one thread in every enabled lane. Sixteen lanes therefore complete
 16 box nodes in 32 cycles, one every 2 cycles, and 16 triangles in 20 cycles,
-one every 1.25 cycles.
+one every 1.25 cycles. The workload run of the top's testbench measures
+2.0000 cycles per box node and 1.2500 per triangle with sixteen lanes at
+commit 34c24a8.
 
 A 32-thread wave takes ceil(32/E) passes with E enabled lanes. With fewer than
 sixteen lanes a full wave takes three passes, so its rate falls below the
@@ -421,59 +439,89 @@ tells a hit beyond the t limit from a miss.
 6.1 Tile size
 -------------
 
-The tile is sized from its estimated cell count at the target utilization.
-The derivation below uses the average cell of 0.13 um², and its figures are
-estimates until the trial synthesis gives the real cell area. The outline is
-fixed at RTL freeze.
+The tile is sized from its synthesized cell area at the target utilization.
+The floorplan step counts each flop as the scan flop that replaces it, divides
+the cell area by 58%, takes the core width for an aspect of 100 : 58 and
+rounds both sides up to the grid. The figures below are those of run
+placed-main (commit afbc417).
 
 ======================================  ======================================
-Step                                    Estimate
+Step                                    placed-main
 ======================================  ======================================
-Cells                                   26,000
-Cell area, at 0.13 um² per cell         3,380 um²
-Well taps, five per row                 about 55 um²
-Core area at 58% utilization            5,920 um²
-Core at an aspect of 100 : 58           58.16 × 102.06 um
-Outline, 1.08 um margin on every side   60.32 × 104.22 um
+Cells, synthesized                      11,028
+Cell area with scan flops               1,582.1 um² (0.143 um² per cell)
+Core area at 58% utilization            2,727.7 um²
+Core width at an aspect of 100 : 58     39.78 um, rounded up to 740 sites,
+                                        39.96 um
+Core height                             68.26 um, rounded up to 68.58 um and
+                                        grown to 69.66 um to leave room for
+                                        about 1,030 well taps
+Outline, 1.08 um margin on every side   42.12 × 71.82 um
 ======================================  ======================================
 
-The margin keeps the pins and the via stacks that land on the tile clear of
-the tile's rows.
+The width is also held at 0.054 k um with k = 4 modulo 8, which sets it 0.024
+um off the 0.048 um M5 track grid. A tile mirrored about the vertical axis
+then keeps its M5 pins on the top's tracks. The margin keeps the pins and the
+via stacks that land on the tile clear of the tile's rows. The floorplan check
+counts 57.5% utilization at the floorplan, taps included, and 59.6% after
+placement (placed-main).
+
+The outline follows the netlist, so it moves with every synthesis. At
+first-placement (commit 750edfa) the tile had 11,466 cells and an outline of
+42.552 × 72.360 um. The plan's estimate of 26,000 cells at 0.13 um² each gave
+60.32 × 104.22 um.
 
 6.2 Block outline
 -----------------
 
 The tiles stand in two rows of eight with channels of at most 10 um between
-them, and the top's strip runs along the full south edge. Tile column c holds lane c in
-the south row and lane c + 8 in the north row. Cells of the top are placed only
-in the strip and the channels.
+them, and the top's strip runs along the full south edge. Tile column c holds
+lane c in the south row and lane c + 8 in the north row. The tiles stand flush
+with the west and east edges, and cells of the top are placed only in the
+strip and the channels. Tile origins lie on the site grid and the M5 track
+grid in x and on the M4 track grid in y. The steps are rounded down, so no
+channel is wider than 10 um. The outline of placed-main is derived below.
 
 =============================  ===============================================
-Item                           Estimate
+Item                           placed-main
 =============================  ===============================================
-Array width                    8 × 60.32 + 7 × 9.99 = 552.5 um
-Strip height                   50.2 um (186 rows)
-South row                      from 50.2 to 154.4 um
-Row channel                    9.99 um (37 rows)
-North row                      from 164.4 to 268.7 um
-Die                            552.6 × 268.7 um, 2.06 : 1, 0.148 mm²
+Column step                    42.12 + 10 um rounded down to the 0.432 um grid
+                               (8 sites, 9 M5 tracks), 51.84 um
+Column channel                 51.84 − 42.12 = 9.72 um
+Array and die width            7 × 51.84 + 42.12 = 405.00 um
+Strip height                   50 um rounded up to the 0.048 um M4 track
+                               grid, 50.016 um
+South row                      from 50.016 to 121.836 um
+North row                      from 131.808 to 203.628 um, its origin
+                               rounded down to the M4 track grid
+Row channel                    9.972 um
+Die height                     203.628 um rounded up to a 0.27 um row,
+                               203.85 um
+Die                            405.00 × 203.85 um, 1.99 : 1, 0.083 mm²
 =============================  ===============================================
 
-The strip's height is set by its horizontal routes, not by its cells. The top's
-cells, about 2,600 um² at 0.13 um² each, would fill a tenth of the strip. The
-compaction network moves an operand word sideways whenever a thread's lane
-lies in another column, and the expansion network moves the results back.
-At the middle of the die at most eight lane words cross in each direction,
-because each half holds eight lanes. A network that carries each word across
-a vertical cut at most once therefore needs about 512 wires there for the
-operands and 512 for the results, 1,024 in all.
+At first-placement the larger tile gave a die of 408.456 × 204.930 um, with
+the same 9.72 um column channels and 9.96 um between the rows. The plan's
+estimate was 552.6 × 268.7 um.
 
-A 50.2 um strip has 1,046 M4 and 785 M6 tracks. At 60% use that is about
-1,100 wires. The top may also route M6 over the south row of tiles, which
-adds about 980 wires at the same use. The strip holds networks built as
-one-hot selections gathered first within each column and then across
-columns. A log shifter laid out in thread order would need about 1,570
-crossing wires per network and does not fit.
+The strip's height is set by its horizontal routes, not by its cells. The
+top's own cells take 5,266 um² at synthesis (38,532 cells with scan flops)
+and about 8,500 um² after placement, which is the placed design area of
+placed-main less the sixteen tiles. That is about a quarter of the 34,160 um²
+outside the tiles. The compaction network moves an operand word sideways
+whenever a thread's lane lies in another column, and the expansion network
+moves the results back. At the middle of the die at most eight lane words
+cross in each direction, because each half holds eight lanes. A network that
+carries each word across a vertical cut at most once therefore needs about 512
+wires there for the operands and 512 for the results, 1,024 in all.
+
+A 50.016 um strip has 1,042 M4 and 781 M6 tracks. At 60% use that is about
+1,090 wires. The top may also route M6 over the south row of tiles, which adds
+about 670 wires at the same use. Both networks are built as one-hot AND-OR
+selections, 32 ways into each lane bus and 16 ways into each thread word, and
+the placement is free to gather them by column. A log shifter laid out in
+thread order would need about 1,570 crossing wires per network and would not
+fit. These wire counts are estimates, because the top has not been routed yet.
 
 6.3 Pins
 --------
@@ -486,39 +534,48 @@ edges. The pin counts and pitches per edge are given below.
 =====  =====  =========================================  =====  ==============
 Edge   Pins   Ports                                      Layer  Pitch
 =====  =====  =========================================  =====  ==============
-South  2,133  ``opd_data``, ``opd_mask``, ``res_data``,  M5     0.26 um mean,
-              ``res_mask`` (2,112), stream and write            0.22 um under
-              port control (21)                                 a column
+South  2,133  ``opd_data``, ``res_data``, ``res_mask``   M5     0.158 um mean
+              (2,080) below the columns, ``opd_mask``           under a column
+              and stream control (36) in the channel
+              of columns 0 and 1, write-port control
+              (17) in the channel of columns 1 and 2
 West   27     ``core_clk``, ``core_rst_n``, issue        M6     about 1 um
               (19), ring (6)
-North  48     tile chains, six above each column         M7     middle 24 um
-                                                                of a column
+North  48     tile chains, six above each column         M7     middle 40% of
+                                                                a column
 East   13     ``scan_en``, the top's chains 24 to 29     M6     within the
                                                                 strip
 =====  =====  =========================================  =====  ==============
 
 The operand and result bits of threads c, c + 8, c + 16 and c + 24 are pinned
 below column c, each data bit beside its result bit. A full wave then moves
-data only north and south, and only sparse masks move data sideways. The 264
-pins of a column stand within its 59 um at about 0.22 um each, so that every
-pin has more than four M5 tracks after the strip's power straps are kept
-clear. The stream control pins stand in the channel between columns 0 and 1,
-and the write-port control pins in the channel between columns 1 and 2.
+data only north and south, and only sparse masks move data sideways. The 260
+pins of a column stand within 41.12 um. After the strip's power straps are
+kept clear, 776 M5 tracks remain there, about three per pin.
+
+``opd_mask`` does not stand with its threads. The issue sequencer counts the
+mask straight from the pins in the cycle that accepts a query's first beat,
+because ``opd_replay`` must be valid in the next cycle. The 32 mask pins
+therefore stand in the channel between columns 0 and 1, next to the sequencer
+in the strip, with ``opd_valid``, ``opd_ready``, ``opd_last`` and
+``opd_replay``. The write-port control pins (``res_valid``, ``res_tag`` and
+``res_reg``) stand in the channel between columns 1 and 2.
 
 6.4 Tile pins and orientation
 -----------------------------
 
 The lane bus, the result bus, ``lane_enable``, ``core_rst_n`` and the scan
 inputs sit on the tile's south edge on M5, each data bit beside its result
-bit, at about 0.65 um per pin. The scan outputs and ``scan_en`` sit on the
-north edge. ``core_clk`` sits on the east side at mid-height on M4. The ring
-and ``ring_clk`` enter on the west side, and the ring leaves on the east side
-with ``ring_disable``. Tiles in odd columns are mirrored about the vertical
-axis, so the clock pins of columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face
-a shared clock channel. The mirroring puts the ring pins of odd columns on the
-far side, so the top's ring hop to them crosses the tile on M6 or M7, which
-costs nothing at 100 MHz. A north-row tile is reached by M6 and M7 over the
-south-row tile of its column.
+bit. The 78 pins there share the middle 84% of the width, about 0.45 um per
+pin. The scan outputs and ``scan_en`` sit on the north edge. ``core_clk`` sits
+on the east side at mid-height on M4. The ring and ``ring_clk`` enter on the
+west side, and the ring leaves on the east side with ``ring_disable``. Tiles
+in odd columns are mirrored about the vertical axis, so the clock pins of
+columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face a shared clock channel.
+The mirroring puts the ring pins of odd columns on the far side, so the top's
+ring hop to them crosses the tile on M6 or M7, which costs nothing at
+100 MHz. A north-row tile is reached by M6 and M7 over the south-row tile of
+its column.
 
 
 7. Timing Budgets
@@ -539,7 +596,12 @@ Ports                        Input       Output      Left inside the block
 ``iss_*``                    585 ps      585 ps      449.6 ps
 ``res_*``                                427 ps      607.6 ps
 ``ring_*``                   4.5 ns      4.5 ns      5,468 ps
+``scan_*``, core chains      355 ps      355 ps      679.6 ps
+``scan_*``, ring chains      3,333 ps    3,333 ps    6,635 ps
 ===========================  ==========  ==========  =========================
+
+In ``func`` mode the scan ports take the budgets of the tile's chain ports
+(section 7.2).
 
 7.2 Tile ports
 --------------
@@ -575,6 +637,9 @@ Tile ports                                       Input     Output    Clock
 
 8.1 Structure
 -------------
+
+This section gives the planned clock tree. No clock tree has been measured
+against these limits yet, so its figures are estimates.
 
 ``core_clk`` enters at the south-west corner. A trunk on M6 and M7 with
 double-width wires runs to the centre of the array. From there a balanced
@@ -615,9 +680,10 @@ Pin to any flop                          530 ps at most  70 ps in all
 The derated insertion is 1.05 × 530 = 557 ps, 38 ps below the limit. The
 shortest branch below the root is 60 + 200 = 260 ps, so the derated skew is
 1.05 × 70 + 0.10 × 260 = 99.5 ps. The skew shares are therefore at the limit
-and no share may grow. The H-tree below its root runs about 260 um, so its
-70 ps needs strong buffers on double-width M7. A tile tree shorter than
-200 ps leaves room in the skew budget.
+and no share may grow. On the outline of section 6.2 the H-tree runs about
+200 um from its root to the farthest tile clock pin, so its 70 ps needs strong
+buffers on double-width M7. A tile tree shorter than 200 ps leaves room in the
+skew budget.
 
 
 9. Power Grid and IR Drop
@@ -635,16 +701,19 @@ Level  Layer   Use                               Width and pitch
 tile   M1, M2  rails along the cell rows         0.018 um, 0.54 um per net
 tile   M5      straps, also the supply pins      0.216 um, a pair every 5.4 um
 top    M1, M2  rails in the strip and channels   0.018 um, 0.54 um per net
-top    M5      straps in the strip and           0.216 um, one pair centred in
-               channels                          each column channel
+top    M5      straps in the strip and           0.216 um, a pair every
+               channels                          10.368 um, one in the middle
+                                                 of each column channel
 top    M8      horizontal mesh, via stacks       1.6 um, 10.8 um
                down to the M5 straps
 top    M9      vertical mesh, supply pins        1.6 um, 21.6 um
 =====  ======  ================================  ==============================
 
-The tile's M5 straps connect to its M2 rails directly. The tile has no M4
-straps, because the grid builder cannot reach the M2 rails beneath an M4
-strap.
+The tile's M5 straps connect to its M2 rails directly through via stacks.
+The tile has no M4 straps, because the grid builder could not join the M2
+rails to M4 straps above them. The column step of 51.84 um holds exactly five
+strap pitches of the strip, so every column channel has its pair at the same
+place.
 
 9.2 IR drop
 -----------
@@ -658,9 +727,9 @@ falls in the tile's share. The top's sign-off is fed at source areas on its
 M9 straps at a pitch that stands for the chip's upper grid.
 
 The stack pitch is the M8 pitch of 10.8 um. The estimate below uses a current
-density of 2.2 uA/um² (about 13 mA and 9 mW per tile) and the kit's M5
-resistance of 0.46 ohm per square. The sign-off run replaces it with the
-workload's power.
+density of 2.2 uA/um² (about 6.7 mA and 4.7 mW for a 42.12 × 71.82 um tile)
+and the kit's M5 resistance of 0.46 ohm per square. The sign-off run replaces
+it with the workload's power.
 
 ======================================================  ======================
 Quantity                                                Estimate
@@ -686,16 +755,41 @@ a strap pair every 10.8 um instead of 5.4 um would double the strap figures.
 10.1 Size and lane count
 ------------------------
 
-The planned size is sixteen tiles of about 26,000 cells and a top of about
-20,000. ``LANES`` stays 16 unless the trial synthesis puts another allowed
-count nearer the planned 436,000 cells, and the tile is first made as small as
-its function allows. The specification's cell ceilings of 52,000 per tile and
-40,000 for the top guard against a broken netlist, and the project's own cell
-count in the run records holds the planned size (R12). With fewer lanes the
-array has LANES/2 columns and the die narrows by 70.3 um per column removed.
-The south-edge pins then stand closer. At 12 lanes a column carries the pins
-of up to six threads, 396 pins in 59 um, about 0.15 um or three M5 tracks
-apiece, which is placeable but tight.
+The plan sized the block at sixteen tiles of about 26,000 cells and a top of
+about 20,000, 436,000 cells in all. The built block is about half that size.
+The counts are compared with the plan below, with the run that gave each.
+
+==============================  ========  ========  ==========================
+Level                           Plan      Built     Run
+==============================  ========  ========  ==========================
+Tile, synthesized               26,000    11,028    placed-main
+Tile, placed                              11,533    placed-main
+Top's own logic, synthesized    20,000    38,532    placed-main
+Top's own logic, placed                   66,715    placed-main
+Block, flat synthesis           436,000   217,217   trial-synthesis, at
+                                                    afbc417
+Block, placed with its tiles              251,000   placed-main
+==============================  ========  ========  ==========================
+
+The tile holds what its static schedules need and no more: one dot-product
+unit, one adder-comparator, a plain comparator for the hit tests, the sorting
+network and the eight staging words that a box and a triangle share. Nothing
+was added to bring the count up to the plan. The top holds nearly twice its
+planned count, mostly in the 32-way AND-OR networks of the compaction (about
+17,400 cells) and the expansion (about 16,000 cells). The specification's
+ceilings of 52,000 cells per tile and 40,000 for the top guard against a
+broken netlist (R12). The tile lies far below its ceiling, and the top's
+38,532 synthesized cells leave it about 4% below its own.
+
+``LANES`` stays 16. The flat syntheses of trial-synthesis give 164,698 cells
+at 12 lanes, 189,484 at 14 and 217,217 at 16, so 16 is the allowed count
+nearest the planned 436,000, and only at 16 lanes does a full wave take two
+passes. With fewer lanes the array has LANES/2 columns and the die narrows by
+51.84 um per column removed. At 12 lanes a column carries the pins of up to
+six threads, 390 pins in 41.12 um with 776 free M5 tracks. That is fewer than
+the two tracks per pin that the pin placement asks for, so 12 lanes would need
+a wider pin span or a second pin layer. This is an estimate, and no count
+other than 16 was placed.
 
 10.2 Vt mix
 -----------
@@ -708,12 +802,19 @@ cells at the top. Clock buffers and clock gates count toward the mix but are
 not swapped. The run records give the mix and the slow-corner WNS and TNS
 before and after recovery.
 
+No recovery stage has run yet. The placed levels already lie within the
+limits: the layout figures check at commit 3099144 counts 10.8% SLVT and 69.8%
+RVT cells in the tile and 0.7% SLVT and 87.3% RVT at the top.
+
 10.3 Scan
 ---------
 
-Flops are swapped to scan flops after the floorplan and stitched by location
-after the first global placement. No chain mixes clocks, so no lockup latch is
-needed, and no chain holds more than 2,500 flops. The chains are listed below.
+Flops are swapped to scan flops at the floorplan and stitched by location
+after global placement. Each clock's flops are split into equal shares from
+west to east, and each share is ordered in bands of eight rows that run
+alternately east and west. A synchronizer's first stage never ends a chain.
+No chain mixes clocks, so no lockup latch is needed, and no chain holds more
+than 2,500 flops. The chains are listed below.
 
 =====================  =============  =======================================
 Chains                 Clock          Path
@@ -725,9 +826,26 @@ Chains                 Clock          Path
 =====================  =============  =======================================
 
 A column chain passes two tiles, so a tile's core chain may hold at most 1,250
-flops and a tile at most 2,500 core flops. That is about a tenth of its
-estimated 26,000 cells. A tile with more core flops needs a third core chain,
-which changes the scan ports. The top's five core chains hold up to 12,500
-flops. In RTL the tiles' and the top's own scan outputs are tied low, and the
-flow stitches the chains. A scan shift simulation through every chain is one
-of the project's own checks.
+flops and a tile at most 2,500 core flops. A tile with more core flops needs a
+third core chain, which changes the scan ports. The top's five core chains
+hold up to 12,500 flops. In RTL the tiles' and the top's own scan outputs are
+tied low, and the flow stitches the chains. The flop counts of placed-main,
+which the floorplan check reads back from the placed layouts, are given below.
+
+======================================  ==============  ======  ======
+Chain                                   Clock           Flops   Limit
+======================================  ==============  ======  ======
+Tile chain 0                            ``core_clk``    1,028   1,250
+Tile chain 1                            ``core_clk``    1,029   1,250
+Tile chain 2                            ``ring_clk``    11      1,250
+Column chain 3c, through two tiles      ``core_clk``    2,056   2,500
+Column chain 3c + 1, through two tiles  ``core_clk``    2,058   2,500
+Column chain 3c + 2, through two tiles  ``ring_clk``    22      2,500
+Top chains 24 to 28, each               ``core_clk``    1,446   2,500
+Top chain 29                            ``ring_clk``    17      2,500
+======================================  ==============  ======  ======
+
+A tile holds 2,068 flops, about a fifth of its 11,028 cells, and the top
+7,247. The scan shift check shifts a pattern through every chain of both
+placed levels and reads it back after the chain's length, with the inversion
+of each flop. It passed on both levels at commit 6b390ef.
