@@ -421,8 +421,10 @@ overflow          each      a dot product or addition of a pass in this lane
 ================  ========  ===================================================
 
 A plane distance of a box with an infinite inverse direction raises no flag.
-An enabled lane that serves no thread in a pass may still set its flags from
-that pass. A lane that is not enabled sets none.
+A lane sets its flags only from passes in which it serves a thread, so an
+enabled lane with no thread in a pass sets none from that pass, and a lane
+that is not enabled sets none at all. The triangle flags cover all of its 26
+operations, D included.
 
 To clear flags, the ring master shifts a frame with 1 at the positions of the
 flags to clear and then updates. A 0 leaves its flag alone. Every update also
@@ -584,8 +586,9 @@ A box pass gives one cycle of ``out_valid`` ``LANE_BOX_LATENCY`` cycles after
 the cycle in which beat 31 is at the tile's pins. A triangle pass gives four
 consecutive cycles of ``out_valid``, holding T, det, U and V, starting
 ``LANE_TRI_LATENCY`` cycles after the cycle in which beat 16 is at the pins.
-When ``in_active`` is 0, the pass's ``out_valid`` and ``out_data`` are not
-used by the top and are not specified.
+The tile takes no beat of a pass whose ``in_active`` is 0, so such a pass
+uses none of its units and sets no flag. Its ``out_valid`` and ``out_data``
+are not used by the top and are not specified.
 
 ``lane_enable`` changes only between queries, while ``opd_ready`` is 0. When
 it is 0 and the tile's last pass has left, the tile stops its core clock, and
@@ -616,3 +619,5 @@ Constant              Value  Meaning
 
 With these values a box result leaves 17 cycles after the last operand beat,
 within the limit of 19, and the first triangle result beat 40 cycles after it.
+The workload run of the top's testbench measures the box figure at 17 cycles
+at commit 34c24a8.
