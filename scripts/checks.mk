@@ -9,6 +9,7 @@ CHECKS_DIR  := $(BUILD)/checks
 CHECK_STAGE ?= 3_place
 
 .PHONY: checks test-checks
+checks: scan-shift reset-sim layout-figures clock-tree flat-timing
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -82,6 +83,23 @@ layout-figures:
 	$(PYTHON) scripts/layout_figures.py --top-def $(BUILD)/rtu_top/$(CHECK_STAGE).def \
 	  --tile-def $(BUILD)/rtu_lane/$(CHECK_STAGE).def --lef $(LEF_TECH) $(LEF_CELLS) \
 	  $(BUILD)/rtu_lane/rtu_lane.lef --out $(CHECKS_DIR)/layout/figures.txt
+
+# ------------------------------------------------------------------------------
+# Clock tree and flat timing
+# ------------------------------------------------------------------------------
+# Both read each level's database and estimate its wires, unless extracted
+# parasitics are given (TOP_SPEF, TILE_SPEF) with the stage's netlists.
+CLOCK_STAGE ?= 4_cts
+
+.PHONY: clock-tree flat-timing
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py --build $(BUILD) --stage $(CLOCK_STAGE) \
+	  --out $(CHECKS_DIR)/clock --run "$(PNR_RUN)"
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --stage $(CHECK_STAGE) \
+	  --out $(CHECKS_DIR)/flat --run "$(PNR_RUN)" \
+	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 
 # ------------------------------------------------------------------------------
 # Negative tests

@@ -1,0 +1,53 @@
+# ==============================================================================
+# flat_timing.tcl : top and tile netlists timed as one design
+# ==============================================================================
+
+set view $::env(VIEW)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+# No LEF is read, so the design links from Liberty alone and keeps the tile
+# as a level of hierarchy that a SPEF can be read into.
+foreach library $::env(LIBRARIES) {
+  read_liberty $library
+}
+if {$view eq "views"} {
+  read_liberty $::env(TILE_LIBERTY)
+} else {
+  read_verilog $::env(TILE_NETLIST)
+}
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(TOP)
+
+read_sdc $::env(SDC)
+if {$::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells -filter "ref_name == $::env(TILE)" *]
+if {$view eq "flat"} {
+  foreach tile $tiles {
+    read_spef -path [string map {\[ \\\[ \] \\\]} [get_full_name $tile]] $::env(TILE_SPEF)
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+puts "figure tiles [llength $tiles]"
+puts "figure setup_wns [format %.2f [sta::worst_slack -max]]"
+puts "figure setup_tns [format %.2f [sta::total_negative_slack -max]]"
+puts "figure hold_wns [format %.2f [sta::worst_slack -min]]"
+puts "figure hold_tns [format %.2f [sta::total_negative_slack -min]]"
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $::env(REPORT).setup
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $::env(REPORT).hold
+report_parasitic_annotation > $::env(REPORT).parasitics
+puts "figure done 1"
