@@ -12,16 +12,24 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
 
+set tiles [get_cells -filter "ref_name == $::env(TILE)" *]
+
+proc read_parasitics {} {
+  global tiles
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [string map {\[ \\\[ \] \\\]} [get_full_name $tile]] $::env(TILE_SPEF)
+  }
+}
+
 # The functional constraints give the clock, its driving cell and the 5%
-# derates. The tree is timed as built.
+# derates. Their loads are timed right only after the parasitics are read
+# again.
+read_parasitics
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-
-read_spef $::env(TOP_SPEF)
-set tiles [get_cells -filter "ref_name == $::env(TILE)" *]
-foreach tile $tiles {
-  read_spef -path [string map {\[ \\\[ \] \\\]} [get_full_name $tile]] $::env(TILE_SPEF)
-}
+read_parasitics
 puts "tiles [llength $tiles]"
 
 # ------------------------------------------------------------------------------

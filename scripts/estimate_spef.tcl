@@ -19,12 +19,15 @@ foreach library $::env(LIB_SLOW) {
 }
 
 read_db $::env(DATABASE)
-read_sdc $::env(SDC)
-source $kit_dir/setRC.tcl
 
 # A database after the clock tree has its clock nets timed as built.
 if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
+source $kit_dir/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(SPEF)
 write_verilog $::env(NETLIST)

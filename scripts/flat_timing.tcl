@@ -20,21 +20,33 @@ if {$view eq "views"} {
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP)
 
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------------------
+set tiles [get_cells -filter "ref_name == $::env(TILE)" *]
+
+proc read_parasitics {} {
+  global tiles view
+  read_spef $::env(TOP_SPEF)
+  if {$view eq "flat"} {
+    foreach tile $tiles {
+      read_spef -path [string map {\[ \\\[ \] \\\]} [get_full_name $tile]] $::env(TILE_SPEF)
+    }
+  }
+}
+
+# Once the tree is built the port budgets count from the mean clock arrival,
+# which the constraints find from the wires read before them. The loads that
+# they set are timed right only after the parasitics are read again.
+read_parasitics
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-read_spef $::env(TOP_SPEF)
-set tiles [get_cells -filter "ref_name == $::env(TILE)" *]
-if {$view eq "flat"} {
-  foreach tile $tiles {
-    read_spef -path [string map {\[ \\\[ \] \\\]} [get_full_name $tile]] $::env(TILE_SPEF)
-  }
-}
+read_parasitics
 
 # ------------------------------------------------------------------------------
 # Figures
