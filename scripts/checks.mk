@@ -78,11 +78,14 @@ test-reset-sim:
 # ------------------------------------------------------------------------------
 # Tile utilization, channels and threshold mix
 # ------------------------------------------------------------------------------
+# The utilization target sizes the tile's core, so it is judged on the placed
+# tile, before the tree and hold repair add their buffers. The threshold mix
+# is judged at the stage checked, after recovery once the flow has it.
 .PHONY: layout-figures
 layout-figures:
 	$(PYTHON) scripts/layout_figures.py --top-def $(BUILD)/rtu_top/$(CHECK_STAGE).def \
-	  --tile-def $(BUILD)/rtu_lane/$(CHECK_STAGE).def --lef $(LEF_TECH) $(LEF_CELLS) \
-	  $(BUILD)/rtu_lane/rtu_lane.lef --out $(CHECKS_DIR)/layout/figures.txt
+	  --tile-def $(BUILD)/rtu_lane/$(CHECK_STAGE).def --placed-tile-def $(BUILD)/rtu_lane/3_place.def \
+	  --lef $(LEF_TECH) $(LEF_CELLS) $(BUILD)/rtu_lane/rtu_lane.lef --out $(CHECKS_DIR)/layout/figures.txt
 
 # ------------------------------------------------------------------------------
 # Clock tree and flat timing

@@ -181,19 +181,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--placed-tile-def", help="tile DEF for the utilization; default --tile-def")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    tile_units, tile_rows, tile_components = read_def(args.tile_def)
+    _, _, tile_components = read_def(args.tile_def)
     top_units, _, top_components = read_def(args.top_def)
     misses = []
     lines = []
 
-    cells, core = utilization(tile_units, tile_rows, tile_components, sizes)
+    placed = args.placed_tile_def or args.tile_def
+    cells, core = utilization(*read_def(placed), sizes)
     ratio = cells / core
-    lines.append("Tile utilization, placed cells and taps over the rows")
+    lines.append(f"Tile utilization, cells and taps over the rows, {Path(placed).name}")
     lines.append(f"  {'rtu_lane':<44} {cells:10.1f} um2 {core:10.1f} um2 {100 * ratio:6.1f} %")
     if abs(ratio - UTILIZATION_TARGET) > UTILIZATION_BAND:
         misses.append(("utilization_rtu_lane",
@@ -201,7 +203,7 @@ def main():
                        f"within {100 * UTILIZATION_BAND:.0f} points"))
 
     lines.append("")
-    lines.append("Channels between tiles")
+    lines.append(f"Channels between tiles, {Path(args.top_def).name}")
     widest = None
     for name, gap in channels(top_units, top_components, sizes):
         verdict = "ok" if 0 < gap <= CHANNEL_MAX else "MISS"
@@ -212,7 +214,7 @@ def main():
         misses.append(("channels", f"channel {widest[0]} is {widest[1]:.2f} um, at most {CHANNEL_MAX:.0f} um"))
 
     lines.append("")
-    lines.append("Threshold mix, cells by library flavour, taps and fill left out")
+    lines.append(f"Threshold mix, cells by library flavour, taps and fill left out, {Path(args.tile_def).name}")
     for level, components in (("rtu_lane", tile_components), ("rtu_top", top_components)):
         counts, total = threshold_mix(components, level)
         shares = {flavour: count / total for flavour, count in counts.items()}
