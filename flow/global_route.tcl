@@ -30,8 +30,10 @@ report_stage grt_before_repair
 # ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
+# Slew and load were repaired behind the tree. A repair of them here would
+# buffer nets over the tiles against crosstalk, which no limit asks for, and
+# those buffers crowd the strip.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $route_setup_margin($design)
 repair_timing -hold -hold_margin $hold_margin($design)
 detailed_placement

@@ -46,15 +46,15 @@ set clock_skew(rtu_lane) 25
 set clock_skew(rtu_top)  25
 
 set hold_margin(rtu_lane) 25
-set hold_margin(rtu_top)  25
+set hold_margin(rtu_top)  10
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # Global routing keeps a quarter of every layer for the detailed router's pin
-# access and vias.
+# access and vias. The top's M6 and M7 reach no cell pin and keep a tenth.
 set route_adjustment(rtu_lane) {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
-set route_adjustment(rtu_top)  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_adjustment(rtu_top)  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 
 set top_route_layer(rtu_lane) M5
 set top_route_layer(rtu_top)  M7
@@ -70,6 +70,6 @@ set route_setup_margin(rtu_top)  10
 # ------------------------------------------------------------------------------
 set clock_tree_cell   BUFx16f_ASAP7_75t_L
 set clock_pin_cell    BUFx8_ASAP7_75t_L
-set clock_trunk_step  65
+set clock_trunk_step  110
 # Tile clock pins closer than this in x face one channel
 set clock_channel_gap 20
