@@ -13,7 +13,7 @@ module rtu_top_tb;
   // ==========================================================================
 
   localparam int MAX_QUERIES    = 512;
-  localparam int MAX_ENTRIES    = 1024;
+  localparam int MAX_ENTRIES    = 2048;
   localparam int POOL_WORDS     = 16384;
   localparam int MAX_RING       = 64;
   localparam int MAX_ERRORS     = 10;
@@ -26,6 +26,8 @@ module rtu_top_tb;
   localparam int BOX_CORNER     = 1;
   localparam int TRI_RANDOM     = 2;
   localparam int TRI_CORNER     = 3;
+  localparam int BOX_EDGE       = 4;
+  localparam int TRI_EDGE       = 5;
 
   // ==========================================================================
   // Clocks and the design
@@ -127,8 +129,8 @@ module rtu_top_tb;
   bit          entry_overflow [MAX_ENTRIES];
   int          entry_kind     [MAX_ENTRIES];
   int          entry_count = 0;
-  int          pool_first [4];
-  int          pool_size  [4];
+  int          pool_first [6];
+  int          pool_size  [6];
 
   task automatic load_pool(input int pool, input string path, input bit op);
     int index;
@@ -158,6 +160,8 @@ module rtu_top_tb;
       entry_count++;
     end
     pool_size[pool] = entry_count - pool_first[pool];
+    if (index < POOL_WORDS && pool_words[index][31] === 1'b1)
+      fail($sformatf("entry table full while reading %s", path));
     if (pool_size[pool] == 0)
       fail($sformatf("no records read from %s", path));
   endtask
@@ -175,6 +179,18 @@ module rtu_top_tb;
         return entry;
     end
     return -1;
+  endfunction
+
+  // Returns an entry of the pool whose result is not all zeros, so that a
+  // lane that lost its operands shows.
+  function automatic int pick_hit(input int pool);
+    int start = below(pool_size[pool]);
+    for (int step = 0; step < pool_size[pool]; step++) begin
+      int entry = pool_first[pool] + (start + step) % pool_size[pool];
+      if ((entry_result[entry][0] | entry_result[entry][1] | entry_result[entry][2] | entry_result[entry][3]) != 0)
+        return entry;
+    end
+    return pool_first[pool];
   endfunction
 
   // ==========================================================================
@@ -1004,6 +1020,15 @@ module rtu_top_tb;
     end
     for (int wave = 0; wave < 12; wave++)
       void'(add_query(wave[0], next_random(), wave[0] ? TRI_CORNER : BOX_CORNER, below(3), below(3)));
+
+    // Rounding edge records decide on one unit in the last place, so each
+    // fills a whole wave and passes through every lane.
+    for (int pool = BOX_EDGE; pool <= TRI_EDGE; pool++)
+      for (int entry = pool_first[pool]; entry < pool_first[pool] + pool_size[pool]; entry++) begin
+        id = add_query(pool == TRI_EDGE, 32'hFFFF_FFFF, pool);
+        for (int thread = 0; thread < 32; thread++)
+          query_entry[id][thread] = entry;
+      end
     wait_done();
     ring_check("after corners");
   endtask
@@ -1084,6 +1109,16 @@ module rtu_top_tb;
     wait_done();
     ring_check("after the refused vector");
 
+    // One lane at a time takes every thread of a full wave in turn, which
+    // the lanes above the first three otherwise never see for thread 0..2.
+    for (int lane = 0; lane < lanes; lane++) begin
+      ring_write_update(all_lanes() & ~(16'h1 << lane), 4'h0, '0, '0);
+      id = add_query(1'b1, 32'hFFFF_FFFF, TRI_RANDOM);
+      for (int thread = 0; thread < 32; thread++)
+        query_entry[id][thread] = pick_hit(TRI_RANDOM);
+      wait_done();
+    end
+
     // all lanes back, no_lane cleared
     ring_write_update('0, 4'b1000, '0, '0);
     for (int wave = 0; wave < 4; wave++)
@@ -1153,6 +1188,28 @@ module rtu_top_tb;
     ring_check("with flags set again");
     ring_write_update('0, 4'b1111, all_lanes(), all_lanes());
     ring_check("after clearing everything");
+
+    // The clear bits stay held after an update and the toggle now stands at
+    // 1, so flags set from here on must stay set until the next update.
+    ring_write_update('0, 4'b1111, all_lanes(), all_lanes());
+    orphan_request = 1'b1;
+    while (orphan_request)
+      @(negedge core_clk);
+    expect_orphan = 1'b1;
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
+    query_mask_beat[id]  = 9;
+    query_other_mask[id] = 32'h00FF_00FF;
+    query_last_beat[id]  = 30;
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = thread < 16 ? invalid_entry : overflow_entry;
+    id = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = thread < 16 ? overflow_entry : invalid_entry;
+    wait_done();
+    expect_mask_change  = 1'b1;
+    expect_length_error = 1'b1;
+    ring_check("with flags set after an update that held every clear bit");
   endtask
 
   // Core reset alone in mid-traffic, a ring update while it is low, and the
@@ -1296,6 +1353,8 @@ module rtu_top_tb;
     load_pool(BOX_CORNER, "tests/cases/box_corner.hex", 1'b0);
     load_pool(TRI_RANDOM, "tests/cases/triangle_random.hex", 1'b1);
     load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
+    load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
+    load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
 
     // both resets, then the ring length
     ring_rst_n = 1'b0;
