@@ -41,6 +41,9 @@ if {[string match 6_* $stage]} {
 }
 write_timing_model -library_name ${design}_$tag $build_dir/${design}_$tag.lib
 
+# The tile's shapes are kept within 1.5 um of its edge and the rest is closed.
+# Pins of the outer columns lie on the die's edge, where the top can reach
+# them only from above, past the tile's own wires.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -edge_detail 1.5 $build_dir/$design.lef
 }

@@ -17,4 +17,13 @@ set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
   -bottom_routing_layer M1 -top_routing_layer $top_route_layer($design) -verbose 1
 
+# ------------------------------------------------------------------------------
+# Hold on extracted wires
+# ------------------------------------------------------------------------------
+# Clock wires as routed move the port registers off the mean arrival that the
+# input budgets count from, which can cost a few picoseconds of hold.
+repair_routed_timing -hold_margin $route_hold_margin($design) \
+  -extract_args "-ext_model_file $kit_dir/rcx_patterns.rules" \
+  -route_args "-bottom_routing_layer M1 -top_routing_layer $top_route_layer($design)"
+
 write_stage 5_2_route

@@ -106,6 +106,12 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(ROUTE_TCL)
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
 	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
 
+# Insertion and skew of the routed trees, with the tiles' own trees at the top
+.PHONY: $(foreach level,$(TILE) $(TOP),clock-report-$(level))
+clock-report-$(TILE) clock-report-$(TOP): clock-report-%: $(BUILD)/%/6_final.odb flow/clock_report.tcl
+	$(call run_stage,$*,$(BUILD)/$*/6_clock_report.log,,flow/clock_report.tcl)
+	@grep -A12 -E '^clock tree at' $(BUILD)/$*/6_clock_report.log
+
 .PRECIOUS: $(BUILD)/%/floorplan.json $(BUILD)/%/pins.tcl $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
            $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb \
            $(BUILD)/%/6_final.odb
@@ -162,3 +168,11 @@ check-floorplan-$(TILE): $(TILE_DIR)/3_place.odb
 
 check-floorplan-$(TOP): $(TOP_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --build $(TOP_DIR) --lef $(KIT_LEFS) $(TILE_VIEWS).lef
+
+# ------------------------------------------------------------------------------
+# Sign-off inputs
+# ------------------------------------------------------------------------------
+# A whole sign-off run of one level at a time: the tile, then the top.
+signoff-$(TILE): $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.def
+signoff-$(TOP): $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def views-$(TILE)
+.NOTPARALLEL: signoff

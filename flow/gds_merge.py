@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -27,10 +28,10 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
 
-    # LEF paths are given whole, because those of the technology file count
-    # from the folder of the DEF and would be lost without an error.
+    # LEF paths are made absolute, because the reader counts relative ones
+    # from the folder of the DEF and loses them with a warning only.
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
 
     # The cells' own layouts replace their LEF abstracts.

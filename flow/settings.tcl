@@ -65,6 +65,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set route_setup_margin(rtu_lane) 10
 set route_setup_margin(rtu_top)  10
 
+set route_hold_margin(rtu_lane) 5
+set route_hold_margin(rtu_top)  5
+
 # ------------------------------------------------------------------------------
 # Clock trunk and H-tree of the top
 # ------------------------------------------------------------------------------
