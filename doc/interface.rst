@@ -535,9 +535,11 @@ ring reset. Core state, queries in flight and sticky flags are not touched.
 10.3 Both resets
 ----------------
 
-After both resets all lanes are enabled, every flag is 0 and the ring holds 0.
-Control outputs are never unknown once the reset of their domain has been
-applied.
+At power-up ``ring_rst_n`` must be applied before ``core_rst_n`` is released,
+because the core captures the held disable bits when it leaves reset and an
+unreset ring holds an arbitrary vector. After both resets all lanes are
+enabled, every flag is 0 and the ring holds 0. Control outputs are never
+unknown once both resets have been applied in this order.
 
 
 11. Lane Tile

@@ -135,16 +135,26 @@ module rtu_expansion #(
     end
   end
 
+  // The gate opens in reset too, so that the tag and register outputs are
+  // known before the first result beat.
   rtu_clock_gate pin_gate (
     .clock       (clock),
-    .enable      (thread_valid),
+    .enable      (thread_valid | !reset_n),
     .test_enable (scan_en),
     .gated_clock (pin_clock)
   );
 
   always_ff @(posedge pin_clock) begin
-    res_tag  <= thread_tag;
-    res_reg  <= thread_reg;
+    if (!reset_n) begin
+      res_tag <= '0;
+      res_reg <= '0;
+    end else begin
+      res_tag <= thread_tag;
+      res_reg <= thread_reg;
+    end
+  end
+
+  always_ff @(posedge pin_clock) begin
     res_data <= thread_data;
   end
 

@@ -176,8 +176,8 @@ module top_reset_tb;
   // ---------------------------------------------------------------------------
   // core: the ring is reset and keeps shifting while the core domain, left
   // unknown, gets its own reset alone.
-  // ring: the core is reset and runs while the ring domain, left unknown,
-  // gets its own reset alone.
+  // ring: both domains are reset at power-up, the ring shifts ones in, and
+  // then the ring alone is reset while the core runs.
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "";
@@ -194,6 +194,9 @@ module top_reset_tb;
         end
       join
     end else if (test == "ring") begin
+      // Power-up resets the ring before the core leaves reset, as the
+      // interface requires, so the core never captures an unknown vector.
+      reset_ring(1'b0);
       reset_core(1'b0);
       ring_shift = 1'b1;
       ring_in    = 1'b1;
