@@ -39,6 +39,19 @@ puts "clock gates moved to LVT: $swapped"
 # Inputs that reach logic before a register get a buffer of their own, so that
 # the driver outside sees one pin.
 buffer_ports -inputs
+
+# Outputs driven straight from a tile pin get one too.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} { continue }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set name port_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name $name -net_name $name
+    }
+  }
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
