@@ -35,7 +35,7 @@ if {$stage ne "3_place"} {
 }
 
 if {[string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

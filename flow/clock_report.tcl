@@ -11,7 +11,9 @@ if {[info exists ::env(TILE_VIEWS)]} {
 read_repair_corners
 read_db $build_dir/6_final.odb
 setup_tree_timing
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+# Port budgets against the mean arrival on extracted wires
+setup_tree_timing
 
 # Latencies with the derates of the SDC; a tile's registers count with the
 # tree inside it, as its timing model states.

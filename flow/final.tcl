@@ -33,7 +33,9 @@ write_verilog $build_dir/6_final.v
 # ------------------------------------------------------------------------------
 # Routed timing
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+# Port budgets against the mean arrival on extracted wires
+setup_tree_timing
 report_stage final
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   > $build_dir/6_final_timing.rpt
