@@ -65,7 +65,11 @@ def main():
         if index.cell_index() != top.cell_index():
             layout.delete_cell_rec(index.cell_index())
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file,
+    # which the sign-off of the top compares against the tile's own run.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds_merge: {args.out}, {len(list(top.called_cells()))} cells below {args.top}")
 
 
