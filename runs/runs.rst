@@ -13,6 +13,10 @@ ideal clocks until the clock tree is built. At synthesis the WNS is the
 synthesis tool's own estimate of the layout, and the area is the cell area. A dash means that the run did
 not reach the stage that gives the figure. Area is the placed design area
 reported by the placement stage (at the top it includes the sixteen tiles).
+Hold is the worst hold slack at FF in ps, on extracted wires. Overflow is the
+global route's at the end of its run (at the top, tracks over the reduced
+capacity of the edges, every edge keeping free tracks), and DRC the router's violations after
+fill.
 
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 | Run              | Commit  | Level    | Stage      | WNS (ps) | TNS (ps)  | Hold | Overflow | DRC | Area (um2)|
@@ -39,9 +43,15 @@ reported by the placement stage (at the top it includes the sixteen tiles).
 | placed-main      | afbc417 | rtu_lane | placement  | +79.19   | 0         | −    | −        | −   | 1,659     |
 |                  |         | rtu_top  | placement  | +33.47   | 0         | −    | −        | −   | 56,909    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| first-route      | 325a14a | rtu_lane | GDS        | +41.3    | 0         | +22.0| 0        | 0   | 1,819     |
+|                  | e3f7dc5 | rtu_top  | GDS        | +48.8    | 0         | +0.9 | 502 adj. | 0   | 57,937    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| top-rebuild      | 6cb5d3e | rtu_top  | GDS        | +28.6    | 0         | +10.7| −        | 2   | 57,901    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
 - trial_synthesis.rst: the first cell counts and the choice of LANES
 - first_placement.rst: the first placement of both levels on the floorplan
 - placed_closure.rst: closure-r0 to closure-r4 and placed-main
+- first_route.rst: first-route and top-rebuild, with the sign-off runs on them
