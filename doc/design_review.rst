@@ -94,10 +94,10 @@ gained records.
 |         | ring master.                                 |           | has left reset.                              | rtu_top_tb pass at 34c24a8.          |
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
 | R10     | A top tree of 380 ps and a tile tree of 180  | serious   | Nominal insertion stays under 566 ps, split  | Clock insertion and skew script over |
-|         | ps give 560 ps, or 588 ps with the 5%        |           | as 300 ps for the top tree and at most 230   | all tiles and the top (planned).     |
-|         | derate, against 595 ps. A tile tree of 240   |           | ps in a tile. Skew is shared as 30 ps in a   |                                      |
-|         | ps gives 651 ps, and Vt recovery of the      |           | tile, 30 ps in the top's own tree and 10 ps  |                                      |
-|         | clock buffers adds more. A separate 450 ps   |           | in the H-tree. The top's registers are fed   |                                      |
+|         | ps give 560 ps, or 588 ps with the 5%        |           | as 300 ps for the top tree and at most 230   | all tiles and the top, run on the    |
+|         | derate, against 595 ps. A tile tree of 240   |           | ps in a tile. Skew is shared as 30 ps in a   | routed top of first-route: insertion |
+|         | ps gives 651 ps, and Vt recovery of the      |           | tile, 30 ps in the top's own tree and 10 ps  | 510.1 ps meets 595 ps, skew 169.0 ps |
+|         | clock buffers adds more. A separate 450 ps   |           | in the H-tree. The top's registers are fed   | misses 100 ps (open, in pending).    |
 |         | branch for the top's registers costs 45 ps   |           | from the H-tree's channel nodes, and clock   |                                      |
 |         | of skew to the derate alone.                 |           | cells are SLVT or LVT and left out of Vt     |                                      |
 |         |                                              |           | recovery. The specification's derivation     |                                      |
@@ -105,11 +105,11 @@ gained records.
 |         |                                              |           | 99.5 ps, so no share may grow.               |                                      |
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
 | R11     | The tile's sign-off fed its M5 straps over   | serious   | The tile's sign-off configuration gives the  | IR drop in the sign-off of rtu_lane  |
-|         | their full length, while the top feeds them  |           | top's via-stack positions as its power       | and rtu_top (planned).               |
-|         | only at via stacks, so the drop along a      |           | sources, so the strap drop falls in the      |                                      |
-|         | strap between stacks was counted at neither  |           | tile's share. The stack pitch is 10.8 um on  |                                      |
-|         | level. With 0.12 um straps, stacks 20 um     |           | 0.216 um straps, which the specification     |                                      |
-|         | apart and 2.2 uA/um², that drop was          |           | estimates at 1.6 mV at worst. The top is fed |                                      |
+|         | their full length, while the top feeds them  |           | top's via-stack positions as its power       | fed at the via-stack points: 0.16%   |
+|         | only at via stacks, so the drop along a      |           | sources, so the strap drop falls in the      | against 0.5%, passing (run           |
+|         | strap between stacks was counted at neither  |           | tile's share. The stack pitch is 10.8 um on  | signoff_rtu_lane). The top's run     |
+|         | level. With 0.12 um straps, stacks 20 um     |           | 0.216 um straps, which the specification     | read 0.48% against 1.5% (first-route,|
+|         | apart and 2.2 uA/um², that drop was          |           | estimates at 1.6 mV at worst. The top is fed | an estimate).                        |
 |         | estimated at about 4.7 mV, 0.67% of 0.7 V    |           | at source areas on M9.                       |                                      |
 |         | and more than the tile's 0.5%.               |           |                                              |                                      |
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+

@@ -55,3 +55,5 @@ The records below give the cause and the fix of each decisive run:
 - first_placement.rst: the first placement of both levels on the floorplan
 - placed_closure.rst: closure-r0 to closure-r4 and placed-main
 - first_route.rst: first-route and top-rebuild, with the sign-off runs on them
+- signoff_rtu_lane.rst: the tile's whole sign-off run, SIGNOFF PASS
+- rtl_freeze.rst: the RTL freeze and the die outline
