@@ -56,4 +56,5 @@ The records below give the cause and the fix of each decisive run:
 - placed_closure.rst: closure-r0 to closure-r4 and placed-main
 - first_route.rst: first-route and top-rebuild, with the sign-off runs on them
 - signoff_rtu_lane.rst: the tile's whole sign-off run, SIGNOFF PASS
+- top_eco_attempt.rst: the failed ECO on the two router violations of top-rebuild
 - rtl_freeze.rst: the RTL freeze and the die outline
