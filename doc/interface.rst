@@ -111,8 +111,11 @@ One beat carries one register index for all 32 threads. A box query has 32
 registers (indices 0 to 31) and a triangle query 17 (0 to 16), in the order of
 section 5. The registers of a pass arrive in index order on consecutive
 cycles, so ``opd_valid`` stays 1 from the first beat of a pass to its last,
-and ``opd_ready`` never falls inside a pass. A gap inside a pass is not
-allowed, and its outcome is not specified.
+and ``opd_ready`` never falls inside a pass. A gap inside a pass (a cycle
+with ``opd_valid`` at 0 after beat 0 and before the last beat) is not allowed:
+the top sets ``length_error`` in each such cycle, keeps counting the beats
+that do arrive, and the results of that pass are not specified. A late
+beat 0, after the idle cycles of section 4.4, is no gap.
 
 Operand streams follow the order of issue. The first beat after a finished
 stream belongs to the oldest held query whose stream has not started. Beat 0
@@ -411,7 +414,8 @@ Flag              Segment   Set when
                             query's first beat (the first beat's mask is used)
 ``length_error``  top       ``opd_last`` is 1 on a beat that is not the last of
                             its pass, or 0 on the last beat (the top keeps its
-                            own count, and the pass ends after 32 or 17 beats)
+                            own count, and the pass ends after 32 or 17 beats),
+                            or a pass has a gap (section 4.1)
 ``no_lane``       top       a captured disable word has no enabled lane
 invalid           each      a dot product or addition of a pass in this lane
                   tile      gave a NaN from non-NaN inputs
@@ -512,7 +516,10 @@ resource, or states that their order is free.
 When ``core_rst_n`` rises, the ready outputs stay 0 until every pipeline stage
 has left reset and rise within 16 cycles. Before they rise, the applied vector
 starts as all lanes enabled and the top captures the held disable bits once,
-as after an update. A held word with no enabled lane is refused, all lanes stay
+as after an update, whatever the number of updates before or during the
+reset. The update toggle of every segment is followed through the core reset
+without acting on it, so leaving the reset is never taken for an update or a
+clear. A held word with no enabled lane is refused, all lanes stay
 enabled and ``no_lane`` is set. An issue or beat is accepted in the first cycle
 in which the matching ready output is 1.
 
@@ -525,12 +532,17 @@ The reset clears ``sh``, ``disable_held``, ``clear_held`` and the update
 toggle in every segment, so ``ring_out`` is 0 after it. The ring takes a
 command, such as a shift, in the first cycle in which ``ring_rst_n`` is 1.
 
-If a segment's toggle was 1, the reset flips it to 0, and the core side sees
-one more update. For the top this applies the all-enabled vector between
-queries, and in every segment it clears nothing. If the toggle was 0, the
-applied vector stays as it was, although the ring now holds 0 in every disable
-bit. A ring master puts the vector in a known state by writing it after a
-ring reset. Core state, queries in flight and sticky flags are not touched.
+A ring reset alone changes nothing in the core. The top synchronizes
+``ring_rst_n`` into the core domain, and while it sees the reset and for two
+core cycles after, it follows its update toggle without acting on it, so the
+toggle's fall from 1 to 0 is no update: the applied vector stays in force and
+no flag is cleared, whatever the number of updates before the reset. A tile's
+toggle falls together with its held clear bits, so its edge clears nothing.
+The ring then holds 0 in every disable bit, which the core does not apply
+until the next update: a ring master writes the vector that it wants with
+the first update after a ring reset. An update command may come in the first
+ring cycle after the reset. Core state, queries in flight and sticky flags are
+not touched.
 
 10.3 Both resets
 ----------------

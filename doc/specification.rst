@@ -113,13 +113,17 @@ Datapath registers have no reset and load only when their stage is valid.
 A core reset drops every query in flight, clears the sticky flags and keeps
 ``iss_ready`` and ``opd_ready`` low until every pipeline stage has left
 reset. Before the ready outputs rise, the top captures the held lane disable
-vector once, as after a ring update. The ring keeps shifting during a core
-reset.
+vector once, as after a ring update. The update toggles are followed through
+the reset without acting on them, so a core reset after any number of
+updates neither loses the held vector nor makes a clear. The ring keeps
+shifting during a core reset.
 
 A ring reset clears the ring segments, the held disable and clear bits and the
 update toggles. It leaves the core state, the queries in flight and the sticky
-flags alone. When a toggle was 1, the core side sees one more update, which
-applies the all-enabled vector between queries and clears nothing. The
+flags alone. The top synchronizes ``ring_rst_n`` into the core domain and
+ignores the toggle change that the reset makes, so the applied vector stays
+in force until the next update, and a tile's toggle falls with its held clear
+bits, so it clears nothing. The
 cycle-level behaviour of both resets is given in Peccary-RTU Interface,
 section 10.
 
@@ -129,8 +133,12 @@ section 10.
 Clock gates are instances of ``rtu_clock_gate``, which wraps the kit's
 ``ICGx1_ASAP7_75t_R``. Its enable comes from unit activity, and its test
 enable from ``scan_en``. Synthesis may also infer gates from register
-enables. A tile stops its whole core clock only when ``lane_enable`` is low
-and its last pass has left, and never while the core domain is in reset.
+enables. A tile stops its control and datapath clocks only when
+``lane_enable`` is low and its last pass has left, and never while the core
+domain is in reset. The tile's sticky flags, its update-toggle synchronizer
+and edge detector run on the ungated ``core_clk``, and ``lane_enable`` enters
+the tile's clock gate straight from the top's applied-vector register, so a
+flag of a disabled lane is cleared by the ring as in an enabled one.
 
 2.5 Clock-domain crossings
 --------------------------
@@ -148,6 +156,7 @@ held bits               ring to core      sampled only after the    1,000 ps
                                           synchronized toggle
                                           changes
 ``core_rst_n``          pin to core       ``rtu_reset_sync``        1,000 ps
+``ring_rst_n``          pin to core       ``rtu_sync``, two flops   1,000 ps
 ======================  ================  ========================  ==========
 
 Hold is not checked between the two clocks, because they have no phase

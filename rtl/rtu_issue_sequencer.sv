@@ -129,7 +129,9 @@ module rtu_issue_sequencer
   assign final_beat   = taken && at_last;
   assign finish       = final_beat && pending == '0;
   assign mask_change  = taken && !query_start && beat_mask != query_mask;
-  assign length_error = taken && beat_last != at_last;
+  // A cycle with no beat inside a pass is a gap, which the stream does not
+  // allow: it counts as a length error like a misplaced opd_last.
+  assign length_error = (taken && beat_last != at_last) || (!beat_valid && count != 6'd0);
 
   // Ranks of the threads not yet served, for the map of a new pass. The
   // choice between the first beat's mask and the remaining threads comes

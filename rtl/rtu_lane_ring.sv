@@ -31,23 +31,30 @@ module rtu_lane_ring (
   logic       toggle_seen;
   logic       clear_event;
 
+  // The toggle synchronizer runs through a core reset, and toggle_seen follows
+  // it during the reset, so that leaving a core reset is never taken for a
+  // clear, whatever the number of ring updates before it. A ring reset sets
+  // the toggle and clear_held to 0 together, so the edge that it can make
+  // carries no clear bit.
   rtu_sync #(.WIDTH(1)) toggle_sync (
     .clock    (core_clk),
-    .reset_n  (core_rst_n),
+    .reset_n  (1'b1),
     .data_in  (toggle),
     .data_out (toggle_synced)
   );
 
-  assign clear_event = toggle_synced != toggle_seen;
+  assign clear_event = core_rst_n && toggle_synced != toggle_seen;
+
+  always_ff @(posedge core_clk) begin
+    toggle_seen <= toggle_synced;
+  end
 
   // clear_held is stable for two core cycles before the toggle edge arrives
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      toggle_seen <= 1'b0;
-      sticky      <= 2'b00;
+      sticky <= 2'b00;
     end else begin
-      toggle_seen <= toggle_synced;
-      sticky      <= {set_overflow, set_invalid} | (sticky & ~({2{clear_event}} & clear_held));
+      sticky <= {set_overflow, set_invalid} | (sticky & ~({2{clear_event}} & clear_held));
     end
   end
 

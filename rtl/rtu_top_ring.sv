@@ -43,7 +43,32 @@ module rtu_top_ring (
     .data_out (toggle_synced)
   );
 
-  assign update = core_rst_n && toggle_synced != toggle_seen;
+  // A ring reset sets every toggle to 0, which the core would take for an
+  // update when the toggle was 1. The ring reset is synchronized into the
+  // core, and while it is seen there and for two cycles after, toggle_seen
+  // follows the toggle without an update, so that a ring reset alone leaves
+  // the applied vector and the flags as they are. The reset's toggle change
+  // passes the synchronizer within that window, and the first update command
+  // after the reset, one ring cycle later, passes it after the window.
+  logic       ring_run_synced;
+  logic [1:0] ring_quiet;
+  logic       quiet;
+
+  rtu_sync #(
+    .WIDTH (1)
+  ) ring_reset_sync (
+    .clock    (core_clk),
+    .reset_n  (1'b1),
+    .data_in  (ring_rst_n),
+    .data_out (ring_run_synced)
+  );
+
+  always_ff @(posedge core_clk) begin
+    ring_quiet <= ring_run_synced ? {ring_quiet[0], 1'b0} : 2'b11;
+  end
+
+  assign quiet  = !ring_run_synced || ring_quiet != 2'b00;
+  assign update = core_rst_n && !quiet && toggle_synced != toggle_seen;
 
   always_ff @(posedge core_clk) begin
     toggle_seen <= toggle_synced;

@@ -140,6 +140,12 @@ from   = ["top_ring.sticky"]
 reason = "the top's sticky flag levels reach the ring through rtu_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+to     = ["top_ring.ring_reset_sync.first"]
+reason = "the ring reset level reaches the core through rtu_sync, so that the core ignores the toggle change that a ring reset makes"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["top_ring.clear_held"]
 reason = "the held clear bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"
