@@ -60,7 +60,8 @@
       "+test=enable",
       "+test=ring",
       "+test=core_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=slab_infinite"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,7 +74,13 @@
       "+test=errors",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=slab_infinite",
+      "+test=reset_toggles",
+      "+test=ring_reset_alone",
+      "+test=late_start",
+      "+test=pass_gap",
+      "+test=disabled_clear"
     ]
   },
   "spec": "doc/specification.rst",

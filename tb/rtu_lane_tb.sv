@@ -25,6 +25,7 @@ module rtu_lane_tb;
   localparam int TRI_CORNER    = 3;
   localparam int BOX_EDGE      = 4;
   localparam int TRI_EDGE      = 5;
+  localparam int BOX_SLAB      = 6;
 
   // expectation of one output cycle
   localparam int SLOT_IDLE     = 0;
@@ -117,8 +118,8 @@ module rtu_lane_tb;
   bit          entry_overflow [MAX_ENTRIES];
   int          entry_kind     [MAX_ENTRIES];
   int          entry_count = 0;
-  int          pool_first [6];
-  int          pool_size  [6];
+  int          pool_first [7];
+  int          pool_size  [7];
 
   task automatic load_pool(input int pool, input string path, input bit op);
     int index;
@@ -630,6 +631,24 @@ module rtu_lane_tb;
     ring_check();
   endtask
 
+  // Slabs with an infinite inverse direction, every record once back to
+  // back, then each again after a triangle and after an idle pass.
+  task automatic test_slab_infinite();
+    int id;
+    for (int entry = pool_first[BOX_SLAB]; entry < pool_first[BOX_SLAB] + pool_size[BOX_SLAB]; entry++) begin
+      id = add_pass(1'b0, 1'b1, BOX_SLAB);
+      pass_entry[id] = entry;
+    end
+    for (int entry = pool_first[BOX_SLAB]; entry < pool_first[BOX_SLAB] + pool_size[BOX_SLAB]; entry++) begin
+      id = add_pass(entry[0], 1'b1, entry[0] ? TRI_RANDOM : BOX_RANDOM);
+      id = add_pass(1'b0, 1'b1, BOX_SLAB);
+      pass_entry[id] = entry;
+      id = add_pass(1'b0, 1'b0, BOX_RANDOM);
+    end
+    wait_done();
+    ring_check();
+  endtask
+
   task automatic test_random();
     int id;
     for (int index = 0; index < 80; index++) begin
@@ -658,6 +677,7 @@ module rtu_lane_tb;
     load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
     load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
     load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
+    load_pool(BOX_SLAB, "tests/cases/box_slab.hex", 1'b0);
 
     // both resets are synchronous at the tile
     ring_rst_n = 1'b0;
@@ -679,6 +699,7 @@ module rtu_lane_tb;
       "ring":       test_ring();
       "core_reset": test_core_reset();
       "random":     test_random();
+      "slab_infinite": test_slab_infinite();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

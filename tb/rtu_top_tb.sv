@@ -28,6 +28,10 @@ module rtu_top_tb;
   localparam int TRI_CORNER     = 3;
   localparam int BOX_EDGE       = 4;
   localparam int TRI_EDGE       = 5;
+  localparam int BOX_SLAB       = 6;
+
+  // An unchecked query is closed this many cycles after its last beat.
+  localparam int UNCHECKED_WINDOW = LANE_TRI_LATENCY + 40;
 
   // ==========================================================================
   // Clocks and the design
@@ -129,8 +133,8 @@ module rtu_top_tb;
   bit          entry_overflow [MAX_ENTRIES];
   int          entry_kind     [MAX_ENTRIES];
   int          entry_count = 0;
-  int          pool_first [6];
-  int          pool_size  [6];
+  int          pool_first [7];
+  int          pool_size  [7];
 
   task automatic load_pool(input int pool, input string path, input bit op);
     int index;
@@ -208,6 +212,11 @@ module rtu_top_tb;
   int          query_mask_beat   [MAX_QUERIES];
   logic [31:0] query_other_mask  [MAX_QUERIES];
   int          query_last_beat   [MAX_QUERIES];
+  int          query_hole_beat   [MAX_QUERIES];
+  int          query_hole_cycles [MAX_QUERIES];
+  bit          query_unchecked   [MAX_QUERIES];
+  longint      query_issue_cycle [MAX_QUERIES];
+  longint      query_release     [MAX_QUERIES];
 
   // progress of each query
   bit          query_issued      [MAX_QUERIES];
@@ -248,6 +257,11 @@ module rtu_top_tb;
     query_mask_beat[id]  = -1;
     query_other_mask[id] = mask;
     query_last_beat[id]  = -1;
+    query_hole_beat[id]   = -1;
+    query_hole_cycles[id] = 0;
+    query_unchecked[id]   = 1'b0;
+    query_issue_cycle[id] = -1;
+    query_release[id]     = -1;
     for (int thread = 0; thread < 32; thread++)
       query_entry[id][thread] = pick(pool);
     return id;
@@ -266,9 +280,11 @@ module rtu_top_tb;
   bit          expect_mask_change = 1'b0;
   bit          expect_length_error = 1'b0;
   bit          expect_no_lane = 1'b0;
+  bit          strict_flags = 1'b0;
   bit          lane_invalid   [16];
   bit          lane_overflow  [16];
   bit          lane_uncertain [16];
+  bit          lane_unspecified [16];
 
   function automatic logic [15:0] all_lanes();
     return 16'((32'h1 << lanes) - 1);
@@ -284,6 +300,7 @@ module rtu_top_tb;
       lane_invalid[lane]   = 1'b0;
       lane_overflow[lane]  = 1'b0;
       lane_uncertain[lane] = 1'b0;
+      lane_unspecified[lane] = 1'b0;
     end
   endtask
 
@@ -312,8 +329,13 @@ module rtu_top_tb;
           int entry = query_entry[id][threads[index]];
           pass_served[id][pass][threads[index]] = 1'b1;
           used[enabled[slot]] = 1'b1;
-          lane_invalid[enabled[slot]]  |= entry_invalid[entry];
-          lane_overflow[enabled[slot]] |= entry_overflow[entry];
+          // A pass whose results are not specified may raise either flag.
+          if (query_unchecked[id])
+            lane_unspecified[enabled[slot]] = 1'b1;
+          else begin
+            lane_invalid[enabled[slot]]  |= entry_invalid[entry];
+            lane_overflow[enabled[slot]] |= entry_overflow[entry];
+          end
         end
       end
       for (int lane = 0; lane < lanes; lane++)
@@ -328,6 +350,10 @@ module rtu_top_tb;
 
   bit     scheduler_on   = 1'b0;
   bit     check_gaps     = 1'b1;
+  bit     exact_late     = 1'b0;
+  bit     check_ready_trace = 1'b0;
+  int     hole_left      = 0;
+  int     unchecked_open = 0;
   int     issue_next     = 0;
   int     issue_wait     = -1;
   int     held           = 0;
@@ -405,6 +431,13 @@ module rtu_top_tb;
       if (beat0_offered > due && idle < GAP_TRI_TO_TRI)
         fail($sformatf("late triangle pass started %0d idle cycles after a triangle pass, below %0d", idle,
                        GAP_TRI_TO_TRI));
+      if (exact_late && beat0_offered > due) begin
+        longint allowed = previous_end + 1 + GAP_TRI_TO_TRI;
+        longint want = beat0_offered > allowed ? beat0_offered : allowed;
+        if (start != want)
+          fail($sformatf("triangle pass offered at idle cycle %0d started at idle cycle %0d, expected %0d",
+                         beat0_offered - previous_end - 1, idle, want - previous_end - 1));
+      end
     end
     if (previous_op == 1'b0 && op == 1'b1 && idle < GAP_BOX_TO_TRI)
       fail($sformatf("triangle pass %0d idle cycles after a box pass, below %0d", idle, GAP_BOX_TO_TRI));
@@ -448,6 +481,12 @@ module rtu_top_tb;
     end
     if (id < 0) begin
       fail($sformatf("result beat with tag %0d, which no query holds (reg %0d mask %08x)", res_tag, res_reg, res_mask));
+      return;
+    end
+    if (query_unchecked[id]) begin
+      result_beats++;
+      query_received[id]++;
+      burst_query = -1;
       return;
     end
 
@@ -533,6 +572,40 @@ module rtu_top_tb;
       fail("opd_replay high with no pass in progress");
   endtask
 
+  // opd_ready in each idle cycle after a triangle pass, when the next pass is
+  // known to the top: low until TRI_IDLE, high there for a triangle, then low
+  // until the later gap of the next type has passed.
+  task automatic check_ready_between_passes();
+    int     next;
+    longint idle;
+    bit     want;
+    if (!gap_known || previous_op != 1'b1 || core_in_reset)
+      return;
+    if (stream_query >= 0 && stream_beat != 0)
+      return;
+    next = stream_query >= 0 ? stream_query : stream_next;
+    if (next >= query_count || !query_issued[next] || query_issue_cycle[next] >= previous_end)
+      return;
+    idle = cycle - previous_end - 1;
+    if (query_op[next] == 1'b1)
+      want = idle == TRI_IDLE || idle >= GAP_TRI_TO_TRI;
+    else
+      want = idle >= GAP_TRI_TO_BOX;
+    if (opd_ready !== want)
+      fail($sformatf("opd_ready %b in idle cycle %0d after a triangle pass, next pass a %s (tag %0d), expected %b",
+                     opd_ready, idle, query_op[next] ? "triangle" : "box", query_tag[next], want));
+  endtask
+
+  // Queries whose results are not specified close after a fixed window.
+  task automatic close_unchecked();
+    for (int id = 0; id < query_count; id++)
+      if (query_unchecked[id] && !query_done[id] && query_release[id] >= 0 && cycle >= query_release[id]) begin
+        query_done[id] = 1'b1;
+        tag_owner[query_tag[id]] = -1;
+        unchecked_open--;
+      end
+  endtask
+
   // --------------------------------------------------------------------------
   // One scheduler step per core cycle, at the falling edge
   // --------------------------------------------------------------------------
@@ -543,6 +616,8 @@ module rtu_top_tb;
         query_dropped[id] = 1'b1;
         query_done[id] = 1'b1;
         tag_owner[query_tag[id]] = -1;
+        if (query_unchecked[id])
+          unchecked_open--;
       end
     for (int id = 0; id < query_count; id++)
       if (query_issued[id] && !query_streamed[id])
@@ -563,6 +638,10 @@ module rtu_top_tb;
 
     check_result_beat();
     check_status();
+    if (check_ready_trace)
+      check_ready_between_passes();
+    if (unchecked_open > 0)
+      close_unchecked();
 
     if (core_in_reset && cycle == reset_fall + RESULT_WINDOW + 1 && !reset_dropped) begin
       drop_queries();
@@ -609,6 +688,9 @@ module rtu_top_tb;
         if (iss_ready === 1'b1 && !core_in_reset) begin
           issuing = 1'b1;
           query_issued[issue_next] = 1'b1;
+          query_issue_cycle[issue_next] = cycle;
+          if (query_unchecked[issue_next])
+            unchecked_open++;
           tag_owner[query_tag[issue_next]] = issue_next;
           held++;
           last_progress = cycle;
@@ -630,11 +712,16 @@ module rtu_top_tb;
           stream_pass  = 0;
           stream_beat  = 0;
           beat0_offered = cycle;
+          hole_left    = query_hole_cycles[stream_next];
         end
       end
     end
 
-    if (stream_query >= 0) begin
+    // gap inside the first pass, before the hole beat
+    if (stream_query >= 0 && stream_pass == 0 && stream_beat == query_hole_beat[stream_query] && hole_left > 0) begin
+      hole_left--;
+      last_progress = cycle;
+    end else if (stream_query >= 0) begin
       int id = stream_query;
       int last = registers_of(query_op[id]) - 1;
       opd_valid = 1'b1;
@@ -697,6 +784,8 @@ module rtu_top_tb;
             beat0_offered = cycle + 1;
           end else begin
             query_streamed[id] = 1'b1;
+            if (query_unchecked[id])
+              query_release[id] = cycle + UNCHECKED_WINDOW;
             held--;
             stream_query = -1;
             stream_next++;
@@ -838,6 +927,7 @@ module rtu_top_tb;
       if (pending_invalid_clear[lane]) lane_invalid[lane] = 1'b0;
       if (pending_overflow_clear[lane]) lane_overflow[lane] = 1'b0;
       if (pending_invalid_clear[lane] && pending_overflow_clear[lane]) lane_uncertain[lane] = 1'b0;
+      if (pending_invalid_clear[lane] && pending_overflow_clear[lane]) lane_unspecified[lane] = 1'b0;
     end
     gap_known     = 1'b0;
     vector_change = 1'b1;
@@ -868,13 +958,14 @@ module rtu_top_tb;
                        top_want[bit_index]));
     for (int lane = 0; lane < lanes; lane++) begin
       int position = lane_position(lane);
+      bit loose = (lane_uncertain[lane] && !strict_flags) || lane_unspecified[lane];
       if (ring_read[position] !== held_disable[lane])
         fail($sformatf("%s: lane %0d disable reads %0b, expected %0b", where, lane, ring_read[position],
                        held_disable[lane]));
-      if (ring_read[position + 1] !== lane_invalid[lane] && !(lane_uncertain[lane] && !lane_invalid[lane]))
+      if (ring_read[position + 1] !== lane_invalid[lane] && !(loose && !lane_invalid[lane]))
         fail($sformatf("%s: lane %0d invalid reads %0b, expected %0b", where, lane, ring_read[position + 1],
                        lane_invalid[lane]));
-      if (ring_read[position + 2] !== lane_overflow[lane] && !(lane_uncertain[lane] && !lane_overflow[lane]))
+      if (ring_read[position + 2] !== lane_overflow[lane] && !(loose && !lane_overflow[lane]))
         fail($sformatf("%s: lane %0d overflow reads %0b, expected %0b", where, lane, ring_read[position + 2],
                        lane_overflow[lane]));
     end
@@ -1263,27 +1354,37 @@ module rtu_top_tb;
     ring_check("after short core resets");
   endtask
 
-  // Ring reset in mid-traffic, with the first shift right after it. Query
-  // starts are held while the core may take the extra update.
-  task automatic ring_reset_pulse(input bit toggle_was_set);
-    hold_starts = 1'b1;
+  // Ring reset in mid-traffic, with the first shift right after it. The core
+  // keeps its applied vector and flags whatever the toggle stood at, so
+  // query starts go on through the reset.
+  task automatic ring_reset_pulse();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     ring_shift = 1'b0;
     ring_update = 1'b0;
     held_disable = '0;
-    fork
-      ring_pattern_check("after ring reset", 1'b1);
-      begin
-        @(posedge ring_clk);
-        repeat (24) @(negedge core_clk);
-        if (toggle_was_set)
-          applied_vector = all_lanes();
-        gap_known = 1'b0;
-        vector_change = 1'b1;
-        hold_starts = 1'b0;
-      end
-    join
+    ring_pattern_check("after ring reset", 1'b1);
+  endtask
+
+  // Ring reset with an update in the first ring cycle after it. The update
+  // writes the reset contents, so all lanes come back and nothing is cleared.
+  task automatic ring_reset_then_update();
+    hold_starts = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    held_disable = '0;
+    repeat (24) @(negedge core_clk);
+    applied_vector = all_lanes();
+    gap_known = 1'b0;
+    vector_change = 1'b1;
+    hold_starts = 1'b0;
   endtask
 
   task automatic test_ring_reset();
@@ -1293,13 +1394,13 @@ module rtu_top_tb;
       @(negedge core_clk);
     expect_orphan = 1'b1;
 
-    // toggle at 1: the reset reads as one more update, to all lanes
+    // toggle at 1: the two lanes stay off through the reset
     ring_write_update(16'b0100_0000_0000_0010, 4'h0, '0, '0);
     add_random_queries(14, 3);
     id = add_query(1'b0, 32'hFFFF_FFFF, BOX_RANDOM);
     add_random_queries(30, 2);
     wait_started(id);
-    ring_reset_pulse(1'b1);
+    ring_reset_pulse();
     wait_done();
     add_random_queries(6, 0);
     for (int wave = 0; wave < 4; wave++)
@@ -1307,18 +1408,322 @@ module rtu_top_tb;
     wait_done();
     ring_check("after the first ring reset");
 
-    // toggle at 0: the reset leaves the applied vector alone
+    // toggle at 0: the four lanes stay off as well
     ring_write_update(16'b0000_0011_0000_0000, 4'h0, '0, '0);
     ring_write_update(16'b0000_0000_1100_0000, 4'h0, '0, '0);
     add_random_queries(10, 3);
     id = add_query(1'b1, 32'hFFFF_FFFF, TRI_RANDOM);
     add_random_queries(30, 2);
     wait_started(id);
-    ring_reset_pulse(1'b0);
+    ring_reset_pulse();
     for (int wave = 0; wave < 4; wave++)
       void'(add_query(wave[0], 32'hFFFF_FFFF, wave[0] ? TRI_RANDOM : BOX_RANDOM));
     wait_done();
     ring_check("after the second ring reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Infinite slabs, domain resets, late and gapped passes
+  // --------------------------------------------------------------------------
+
+  // Full wave whose every thread raises invalid alone, so that each lane
+  // serving a thread sets its flag and a lane left out reads 0.
+  function automatic int add_invalid_wave();
+    int id = add_query(1'b0, 32'hFFFF_FFFF, BOX_CORNER);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = pick_flagged(BOX_CORNER, 1'b1, 1'b0);
+    return id;
+  endfunction
+
+  // Wave with no flag in any thread.
+  function automatic int add_clean_wave(input bit op, input logic [31:0] mask);
+    int pool = op ? TRI_RANDOM : BOX_RANDOM;
+    int id = add_query(op, mask, pool);
+    for (int thread = 0; thread < 32; thread++)
+      query_entry[id][thread] = pick_flagged(pool, 1'b0, 1'b0);
+    return id;
+  endfunction
+
+  // Box query whose wrong opd_last sets length_error, booked once it has run.
+  function automatic int add_length_error();
+    int id = add_clean_wave(1'b0, 32'h0000_00FF);
+    query_last_beat[id] = 12;
+    return id;
+  endfunction
+
+  task automatic wait_length_error();
+    wait_done();
+    expect_length_error = 1'b1;
+  endtask
+
+  // Slabs with r = +inf or -inf: each record in a full wave through every
+  // lane, then all records mixed across the threads of one wave.
+  task automatic test_slab_infinite();
+    int id;
+    int first = pool_first[BOX_SLAB];
+    strict_flags = 1'b1;
+    for (int entry = first; entry < first + pool_size[BOX_SLAB]; entry++) begin
+      id = add_query(1'b0, 32'hFFFF_FFFF, BOX_SLAB);
+      for (int thread = 0; thread < 32; thread++)
+        query_entry[id][thread] = entry;
+    end
+    for (int wave = 0; wave < 4; wave++) begin
+      id = add_query(1'b0, wave == 3 ? next_random() : 32'hFFFF_FFFF, BOX_SLAB);
+      for (int thread = 0; thread < 32; thread++)
+        query_entry[id][thread] = first + (thread * 5 + wave * 32) % pool_size[BOX_SLAB];
+      void'(add_clean_wave(1'b1, 32'h0000_FFFF));
+    end
+    wait_done();
+    ring_check("after infinite slabs");
+  endtask
+
+  // A core reset after an odd and after an even number of updates since the
+  // ring reset: lane 5 stays off, flags clear with the reset and no update is
+  // taken from it. Every update holds all clear bits, so a spurious one would
+  // clear the flags set after the reset.
+  task automatic core_reset_with_lane_5_off(input string where);
+    int id;
+    id = add_invalid_wave();
+    void'(add_length_error());
+    wait_length_error();
+    ring_check({where, ", before the core reset"});
+    core_reset_pulse(20);
+    ring_check({where, ", right after the core reset"});
+    id = add_invalid_wave();
+    void'(add_clean_wave(1'b1, 32'hFFFF_FFFF));
+    void'(add_length_error());
+    wait_length_error();
+    repeat (300) @(negedge core_clk);
+    ring_check({where, ", flags set after the core reset"});
+    if (query_passes[id] != 3)
+      fail($sformatf("bench: full wave planned in %0d passes with lane 5 off", query_passes[id]));
+  endtask
+
+  task automatic test_reset_toggles();
+    logic [15:0] lane_5 = 16'h1 << 5;
+    logic [15:0] lane_9 = 16'h1 << 9;
+    strict_flags = 1'b1;
+
+    // one update since the ring reset: toggles at 1
+    ring_write_update(lane_5, 4'hF, all_lanes(), all_lanes());
+    core_reset_with_lane_5_off("odd update count");
+
+    // the second update writes the same word: toggles back at 0
+    ring_write_update(lane_5, 4'hF, all_lanes(), all_lanes());
+    core_reset_with_lane_5_off("even update count");
+
+    // two updates while the core is held in reset, the second one applies
+    ring_write_update('0, 4'hF, all_lanes(), all_lanes());
+    void'(add_invalid_wave());
+    wait_done();
+    fork
+      core_reset_pulse(1400);
+      begin
+        repeat (30) @(negedge core_clk);
+        ring_image(lane_9, 4'hF, all_lanes(), all_lanes());
+        ring_exchange();
+        ring_command(1'b0, 1'b1);
+        held_disable = lane_9;
+        ring_image(lane_5, 4'hF, all_lanes(), all_lanes());
+        ring_exchange();
+        ring_command(1'b0, 1'b1);
+        held_disable = lane_5;
+        if (!core_in_reset)
+          fail("bench: the two updates did not fit inside the core reset");
+      end
+    join
+    ring_check("after two updates inside a core reset");
+    void'(add_invalid_wave());
+    void'(add_length_error());
+    wait_length_error();
+    repeat (300) @(negedge core_clk);
+    ring_check("flags set after two updates inside a core reset");
+
+    ring_write_update('0, 4'hF, all_lanes(), all_lanes());
+    void'(add_invalid_wave());
+    wait_done();
+    ring_check("after all lanes return");
+  endtask
+
+  // Ring reset alone with lane 5 off: the vector and every flag stay, the
+  // ring reads 0 disable bits, and the next update may come in the first ring
+  // cycle after the reset.
+  task automatic ring_reset_with_lane_5_off(input string where);
+    int id;
+    for (int wave = 0; wave < 6; wave++)
+      id = add_clean_wave(wave[0], 32'hFFFF_FFFF);
+    wait_started(id);
+    ring_reset_pulse();
+    ring_check({where, ", right after the ring reset"});
+    for (int wave = 0; wave < 4; wave++)
+      void'(add_clean_wave(wave[0], 32'hFFFF_FFFF));
+    id = add_invalid_wave();
+    wait_done();
+    if (query_passes[id] != 3)
+      fail($sformatf("bench: full wave planned in %0d passes with lane 5 off", query_passes[id]));
+    ring_check({where, ", traffic after the ring reset"});
+  endtask
+
+  task automatic test_ring_reset_alone();
+    int id;
+    logic [15:0] lane_5 = 16'h1 << 5;
+    strict_flags = 1'b1;
+
+    // a top flag and a tile flag set first
+    void'(add_length_error());
+    id = add_clean_wave(1'b0, 32'h0000_FFFF);
+    query_entry[id][6] = pick_flagged(BOX_CORNER, 1'b1, 1'b0);
+    wait_length_error();
+    ring_check("flags set before the ring resets");
+
+    // even update count: lane 9, then lane 5
+    ring_write_update(16'h1 << 9, 4'h0, '0, '0);
+    ring_write_update(lane_5, 4'h0, '0, '0);
+    ring_reset_with_lane_5_off("even update count");
+
+    // odd update count
+    ring_write_update(lane_5, 4'h0, '0, '0);
+    ring_reset_with_lane_5_off("odd update count");
+
+    // update in the first ring cycle after a reset, with the toggle at 0
+    // before the reset and then at 1
+    ring_reset_then_update();
+    ring_check("update right after a ring reset, toggle at 0");
+    id = add_invalid_wave();
+    wait_done();
+    ring_check("lane 5 back after the update right after a ring reset");
+    ring_write_update(lane_5, 4'h0, lane_5, '0);
+    ring_reset_then_update();
+    ring_check("update right after a ring reset, toggle at 1");
+    id = add_invalid_wave();
+    wait_done();
+    if (query_passes[id] != 2)
+      fail($sformatf("bench: full wave planned in %0d passes with every lane on", query_passes[id]));
+    ring_check("lane 5 back after the second update right after a ring reset");
+  endtask
+
+  // Single-pass triangles whose beat 0 comes at every idle cycle from 0 to
+  // past GAP_TRI_TO_TRI, each after an on-time triangle, then late
+  // two-pass triangles and a box after each kind.
+  task automatic test_late_start();
+    int id;
+    exact_late = 1'b1;
+    check_ready_trace = 1'b1;
+    for (int offset = 0; offset <= GAP_TRI_TO_TRI + 6; offset++) begin
+      void'(add_clean_wave(1'b1, 32'h0000_FFFF));
+      id = add_clean_wave(1'b1, offset[0] ? 32'hFFFF_0000 : 32'h0F0F_0F0F);
+      query_stream_gap[id] = offset;
+    end
+    for (int offset = TRI_IDLE + 1; offset <= TRI_IDLE + 9; offset++) begin
+      id = add_clean_wave(1'b1, 32'hFFFF_FFFF);
+      query_stream_gap[id] = offset;
+    end
+    for (int offset = TRI_IDLE; offset <= TRI_IDLE + 9; offset += 3) begin
+      id = add_clean_wave(1'b1, 32'h00FF_00FF);
+      query_stream_gap[id] = offset;
+      void'(add_clean_wave(1'b0, 32'h0000_FFFF));
+      void'(add_clean_wave(1'b1, 32'hFFFF_FFFF));
+    end
+    wait_done();
+    ring_check("after late triangle starts");
+  endtask
+
+  // A gap of 1 to 9 cycles inside a box pass, then inside a triangle pass.
+  // Each sets length_error, which the ring then clears. The results and lane
+  // flags of the gapped pass are not specified, those of the passes after it
+  // are checked, the next one included.
+  task automatic test_pass_gap();
+    int id;
+    strict_flags = 1'b1;
+    for (int step = 0; step < 18; step++) begin
+      bit op = step >= 9;
+      int length = 1 + step % 9;
+      int last = registers_of(op) - 1;
+      id = add_clean_wave(op, length == 5 ? 32'hFFFF_FFFF : 32'h0000_FFFF);
+      query_hole_beat[id]   = 1 + (length * 7) % last;
+      query_hole_cycles[id] = length;
+      query_unchecked[id]   = 1'b1;
+      void'(add_clean_wave(op, 32'hFFFF_FFFF));
+      void'(add_clean_wave(~op, 32'hFFFF_FFFF));
+      wait_done();
+      expect_length_error = 1'b1;
+      ring_check($sformatf("after a %0d-cycle gap before beat %0d of a %s pass", length, query_hole_beat[id],
+                           op ? "triangle" : "box"));
+      ring_write_update('0, 4'b0100, all_lanes(), all_lanes());
+      ring_check($sformatf("after clearing the %0d-cycle gap", length));
+    end
+
+    // gaps right after beat 0 and right before the last beat
+    for (int op = 0; op < 2; op++) begin
+      id = add_clean_wave(op[0], 32'h0000_0FFF);
+      query_hole_beat[id]   = 1;
+      query_hole_cycles[id] = 2;
+      query_unchecked[id]   = 1'b1;
+      id = add_clean_wave(op[0], 32'h0000_0FFF);
+      query_hole_beat[id]   = registers_of(op[0]) - 1;
+      query_hole_cycles[id] = 9;
+      query_unchecked[id]   = 1'b1;
+      for (int wave = 0; wave < 3; wave++)
+        void'(add_clean_wave(wave[0], 32'hFFFF_FFFF));
+    end
+    wait_done();
+    expect_length_error = 1'b1;
+    ring_check("after gaps at the ends of a pass");
+    ring_write_update('0, 4'b0100, all_lanes(), all_lanes());
+    for (int wave = 0; wave < 4; wave++)
+      void'(add_clean_wave(wave[0], 32'hFFFF_FFFF));
+    wait_done();
+    ring_check("after the last clear and clean traffic");
+  endtask
+
+  // Lane 5 sets invalid and overflow, is disabled until its clocks stop, and
+  // its flags are cleared there by one or two updates.
+  task automatic set_lane_5_flags();
+    int id;
+    id = add_clean_wave(1'b0, 32'hFFFF_FFFF);
+    query_entry[id][5] = pick_flagged(BOX_CORNER, 1'b1, 1'b0);
+    id = add_clean_wave(1'b0, 32'h0000_FFFF);
+    query_entry[id][5] = pick_flagged(BOX_CORNER, 1'b0, 1'b1);
+    wait_done();
+    if (!lane_invalid[5] || !lane_overflow[5])
+      fail("bench: lane 5 flags not booked");
+    ring_check("lane 5 flags set");
+  endtask
+
+  task automatic test_disabled_clear();
+    logic [15:0] lane_5 = 16'h1 << 5;
+    strict_flags = 1'b1;
+
+    // one clear while disabled
+    set_lane_5_flags();
+    ring_write_update(lane_5, 4'h0, '0, '0);
+    repeat (400) @(negedge core_clk);
+    ring_write_update(lane_5, 4'h0, lane_5, lane_5);
+    ring_check("one clear in disabled lane 5");
+
+    // two clears while disabled, then enabled with no traffic
+    ring_write_update('0, 4'h0, '0, '0);
+    set_lane_5_flags();
+    ring_write_update(lane_5, 4'h0, '0, '0);
+    repeat (400) @(negedge core_clk);
+    ring_write_update(lane_5, 4'h0, lane_5, lane_5);
+    ring_write_update(lane_5, 4'h0, lane_5, lane_5);
+    ring_check("two clears in disabled lane 5");
+    ring_write_update('0, 4'h0, '0, '0);
+    repeat (200) @(negedge core_clk);
+    ring_check("lane 5 enabled again after two clears");
+
+    // the same, then clean traffic through lane 5
+    set_lane_5_flags();
+    ring_write_update(lane_5, 4'h0, '0, '0);
+    repeat (400) @(negedge core_clk);
+    ring_write_update(lane_5, 4'h0, lane_5, lane_5);
+    ring_write_update(lane_5, 4'h0, lane_5, lane_5);
+    ring_write_update('0, 4'h0, '0, '0);
+    for (int wave = 0; wave < 6; wave++)
+      void'(add_clean_wave(wave[0], 32'hFFFF_FFFF));
+    wait_done();
+    ring_check("clean traffic through lane 5 after two clears");
   endtask
 
   // ==========================================================================
@@ -1355,6 +1760,7 @@ module rtu_top_tb;
     load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
     load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
     load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
+    load_pool(BOX_SLAB, "tests/cases/box_slab.hex", 1'b0);
 
     // both resets, then the ring length
     ring_rst_n = 1'b0;
@@ -1378,6 +1784,12 @@ module rtu_top_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "random":     test_random();
+      "slab_infinite":    test_slab_infinite();
+      "reset_toggles":    test_reset_toggles();
+      "ring_reset_alone": test_ring_reset_alone();
+      "late_start":       test_late_start();
+      "pass_gap":         test_pass_gap();
+      "disabled_clear":   test_disabled_clear();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

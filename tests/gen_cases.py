@@ -53,6 +53,8 @@ KIND_PARALLEL = 20
 KIND_KNIFE_EDGE = 21
 KIND_TINY_VERTEX = 22
 KIND_HALFWAY = 23
+KIND_SLAB_EXAMPLE = 24
+KIND_SLAB_INFINITE = 25
 
 
 def f32(value):
@@ -278,6 +280,54 @@ def box_sort_orders():
             children.append([low, high, f32(-1.0 if entry is None else (entry or 0.0) - 1.0), high,
                              f32(-1.0 if entry is None else (entry or 0.0) - 1.0), high])
         records.append(box_words([f32(0.0)] * 3, [f32(1.0)] * 3, f32(-10.0), f32(1000.0), children))
+    return records
+
+
+def box_slab_example():
+    # Origin x = 0 with direction x = -0, so r_x = -inf. Child 0 spans x -1 to 1
+    # and holds the origin on every axis: its x entry is -inf and its x exit
+    # +inf, so it is hit at t_min. Child 1 lies ahead in y and z, child 2 above
+    # the origin in x and child 3 below it.
+    children = [
+        [f32(-1.0), f32(1.0), f32(-1.0), f32(1.0), f32(-1.0), f32(1.0)],
+        [f32(-1.0), f32(1.0), f32(2.0), f32(3.0), f32(2.0), f32(3.0)],
+        [f32(1.0), f32(2.0), f32(-1.0), f32(1.0), f32(-1.0), f32(1.0)],
+        [f32(-2.0), f32(-1.0), f32(1.0), f32(2.0), f32(1.0), f32(2.0)],
+    ]
+    return [box_words([f32(0.0)] * 3, [0xFF800000, f32(1.0), f32(1.0)], f32(0.0), 0x7F800000, children)]
+
+
+def box_slab_infinite():
+    # r = +inf and -inf on each axis in turn, with the origin inside, below,
+    # above and on the planes of the children's slabs on that axis. The other
+    # two axes give each child its own entry, with a tie, so that the order of
+    # the hit children is checked as well.
+    slabs = [(-1.0, 1.0), (-1.0, 1.0), (-5.0, 5.0), (2.0, 4.0)]
+    positions = [0.0, -0.0, 0.5, -3.0, 3.0, 1.0, -1.0, 2.0]
+    entries = [(3.0, 1.0), (1.0, 1.0), (2.0, 4.0), (1.0, 0.5)]
+    records = []
+    for axis, infinity, position in itertools.product(range(3), (0x7F800000, 0xFF800000), positions):
+        turn = len(records)
+        others = [(axis + 1) % 3, (axis + 2) % 3]
+        origin = [f32(0.25)] * 3
+        origin[axis] = f32(position)
+        inverse = [f32(1.0)] * 3
+        inverse[axis] = infinity
+        inverse[others[1]] = f32(-0.5)
+        children = []
+        for child in range(4):
+            planes = [0] * 6
+            low, high = slabs[child]
+            planes[2 * axis] = f32(low)
+            planes[2 * axis + 1] = f32(high)
+            forward, backward = entries[(child + turn) % 4]
+            planes[2 * others[0]] = f32(0.25 + forward)
+            planes[2 * others[0] + 1] = f32(0.25 + forward + 20.0)
+            planes[2 * others[1]] = f32(0.25 - 2.0 * (backward + 20.0))
+            planes[2 * others[1] + 1] = f32(0.25 - 2.0 * backward)
+            children.append(planes)
+        t_max = 0x7F800000 if turn % 2 == 0 else f32(100.0)
+        records.append(box_words(origin, inverse, f32(0.0), t_max, children))
     return records
 
 
@@ -611,6 +661,10 @@ def main():
             (KIND_TINY_VERTEX, triangle_tiny_vertex, 32),
             (KIND_HALFWAY, triangle_halfway, 48),
         ], 606),
+        "box_slab.hex": (0, [
+            (KIND_SLAB_EXAMPLE, box_slab_example, 0),
+            (KIND_SLAB_INFINITE, box_slab_infinite, 0),
+        ], 707),
     }
 
     for name, (op, makers, seed) in pools.items():

@@ -112,6 +112,25 @@ class BoxQueryTest(unittest.TestCase):
         self.assertEqual(detail["planes"][6], (14, POSITIVE_INFINITY, False))
         self.assertEqual(detail["planes"][7], (15, NEGATIVE_INFINITY, True))
 
+    def test_origin_inside_slab_with_negative_zero_direction(self):
+        # Direction x = -0 gives r_x = -inf, so the max plane is near. From o_x = 0
+        # the near plane x = 1 gives -inf and the far plane x = -1 gives +inf, so
+        # child 0 keeps entry t_min 0 and exit 1 from y and z, and is hit. Child 1
+        # enters at 2 in y and z. Child 2 (x 1 to 2) lies above the origin: both x
+        # planes give -inf and its exit is -inf. Child 3 (x -2 to -1) lies below:
+        # both give +inf and its entry is +inf. Order 0, 1, mask 0b0011, count 2.
+        children = [cube(-1.0, 1.0), (-1.0, 1.0, 2.0, 3.0, 2.0, 3.0),
+                    (1.0, 2.0, -1.0, 1.0, -1.0, 1.0), (-2.0, -1.0, 1.0, 2.0, 1.0, 2.0)]
+        words = box_words((0.0, 0.0, 0.0), (NEGATIVE_INFINITY, 1.0, 1.0), 0.0, POSITIVE_INFINITY, children)
+        self.assertEqual(box_query(words), (0x2304, (False, False)))
+        detail = box_detail(words)
+        self.assertEqual(detail["planes"][0], (8, POSITIVE_INFINITY, False))
+        self.assertEqual(detail["planes"][1], (9, NEGATIVE_INFINITY, True))
+        self.assertEqual(detail["entries"][0], POSITIVE_ZERO)
+        self.assertEqual(detail["exits"][0], from_float(1.0))
+        self.assertEqual(detail["exits"][2], NEGATIVE_INFINITY)
+        self.assertEqual(detail["entries"][3], POSITIVE_INFINITY)
+
     def test_zero_inverse_direction(self):
         # r_x = +0 makes every x distance a zero: -0 (RD) or +0 (RU) for a positive plane,
         # so exit is at most +0 and only entry 0 can hit. Children 0 and 1 hit with entry 0.
