@@ -114,8 +114,12 @@ cycles, so ``opd_valid`` stays 1 from the first beat of a pass to its last,
 and ``opd_ready`` never falls inside a pass. A gap inside a pass (a cycle
 with ``opd_valid`` at 0 after beat 0 and before the last beat) is not allowed:
 the top sets ``length_error`` in each such cycle, keeps counting the beats
-that do arrive, and the results of that pass are not specified. A late
-beat 0, after the idle cycles of section 4.4, is no gap.
+that do arrive, and keeps ``opd_ready`` at 1 until the last beat. The results
+and lane flags of that pass are not specified. Because the gap moves the
+pass's last beat off the lanes' 20-cycle triangle grid, a triangle pass that
+follows it waits at least ``GAP_TRI_TO_TRI`` idle cycles (section 4.4), and
+every later pass is served as usual. A late beat 0, after the idle cycles of
+section 4.4, is no gap.
 
 Operand streams follow the order of issue. The first beat after a finished
 stream belongs to the oldest held query whose stream has not started. Beat 0
@@ -181,7 +185,8 @@ box         box         none, beat 0 is accepted in the first cycle in which
                         it is offered
 box         triangle    at least ``GAP_BOX_TO_TRI``
 triangle    triangle    exactly ``TRI_IDLE`` when beat 0 is offered by then,
-                        otherwise at least ``GAP_TRI_TO_TRI``
+                        otherwise at least ``GAP_TRI_TO_TRI``, and at least
+                        ``GAP_TRI_TO_TRI`` after a pass with a gap
 triangle    box         at least ``GAP_TRI_TO_BOX``
 ==========  ==========  ======================================================
 

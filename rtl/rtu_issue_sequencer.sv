@@ -131,7 +131,10 @@ module rtu_issue_sequencer
   assign mask_change  = taken && !query_start && beat_mask != query_mask;
   // A cycle with no beat inside a pass is a gap, which the stream does not
   // allow: it counts as a length error like a misplaced opd_last.
-  assign length_error = (taken && beat_last != at_last) || (!beat_valid && count != 6'd0);
+  logic pass_gap;
+
+  assign pass_gap     = !beat_valid && count != 6'd0;
+  assign length_error = (taken && beat_last != at_last) || pass_gap;
 
   // Ranks of the threads not yet served, for the map of a new pass. The
   // choice between the first beat's mask and the remaining threads comes
@@ -290,10 +293,24 @@ module rtu_issue_sequencer
     end
   end
 
+  // A gap inside a pass moves its last beat off the lane's 20-cycle grid, so
+  // the next triangle pass waits as one that missed the grid.
+  logic grid_lost;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      grid_lost <= 1'b0;
+    end else if (map_load) begin
+      grid_lost <= 1'b0;
+    end else if (pass_gap) begin
+      grid_lost <= 1'b1;
+    end
+  end
+
   function automatic logic gap_met(input logic before_tri, input logic after_tri,
-                                   input logic [IDLE_WIDTH-1:0] cycles);
+                                   input logic [IDLE_WIDTH-1:0] cycles, input logic off_grid);
     if (before_tri && after_tri) begin
-      gap_met = cycles == IDLE_WIDTH'(TRI_IDLE) || cycles >= IDLE_WIDTH'(GAP_TRI_TO_TRI);
+      gap_met = (cycles == IDLE_WIDTH'(TRI_IDLE) && !off_grid) || cycles >= IDLE_WIDTH'(GAP_TRI_TO_TRI);
     end else if (before_tri) begin
       gap_met = cycles >= IDLE_WIDTH'(TRI_BOX_IDLE);
     end else if (after_tri) begin
@@ -332,7 +349,7 @@ module rtu_issue_sequencer
   assign in_pass         = count_next != 6'd0;
   assign next_last_index = query_tri_next ? 6'(TRI_BEATS - 1) : 6'(BOX_BEATS - 1);
   assign one_left        = in_pass && count_next == next_last_index;
-  assign closing         = one_left && opd_ready;
+  assign closing         = one_left && accept;
   assign replay_follows  = pending != '0;
 
   // next pass and the idle cycles before it
@@ -352,8 +369,8 @@ module rtu_issue_sequencer
 
   // Results leave in pass order: a start waits until its slots lie beyond
   // every reserved one.
-  assign box_free = gap_met(before_tri, 1'b0, idle_cycles) && slots[SLOTS-1:BOX_SLOT+1] == '0;
-  assign tri_free = gap_met(before_tri, 1'b1, idle_cycles) && slots[SLOTS-1:TRI_SLOT+1] == '0;
+  assign box_free = gap_met(before_tri, 1'b0, idle_cycles, grid_lost) && slots[SLOTS-1:BOX_SLOT+1] == '0;
+  assign tri_free = gap_met(before_tri, 1'b1, idle_cycles, grid_lost) && slots[SLOTS-1:TRI_SLOT+1] == '0;
 
   always_comb begin
     if (!next_known) begin
