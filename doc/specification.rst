@@ -647,8 +647,8 @@ Tile ports                                       Input     Output    Clock
 8.1 Structure
 -------------
 
-This section gives the planned clock tree. No clock tree has been measured
-against these limits yet, so its figures are estimates.
+This section gives the clock tree as the flow builds it. Section 8.2 gives
+the budget that it was planned against.
 
 ``core_clk`` enters at the south-west corner. A trunk on M6 and M7 with
 double-width wires runs to the centre of the array. From there a balanced
@@ -658,6 +658,16 @@ Buffers stand only in the channels and the strip. The top's own registers are
 fed from the channel nodes, so they share the trunk and most of the H-tree
 with the tiles, and on-chip variation adds little skew between them.
 ``ring_clk`` is a plain tree.
+
+Each channel node drives six buffers of equal input load: one for each of its
+four tile pins, one for the top's free registers and one for the top's clock
+gates, of which every gate that serves registers under several nodes has a
+copy under each. The tree builder then builds a tree below each free leaf and
+each gate. Those trees come out at different delays, because each is built
+alone, so every branch (a tile pin, a free leaf or a gate) is padded with
+buffers at its root until the mean late arrival of its registers meets the
+latest branch. A tile's registers count 158 ps behind its clock pin, their
+mean late arrival in the flat timing of both levels at SS.
 
 Clock buffers and clock gates are SLVT or LVT cells and are left out of Vt
 recovery, because a recovered clock cell adds delay and variation to the

@@ -161,7 +161,11 @@ foreach group $channels point $node_points {
   set inst [clock_buffer clock_node_${channel}_top $clock_tree_cell $point [output_net $node]]
   lappend tree_cells $inst
   lappend leaf_nets [output_net $inst]
-  lappend gate_nets [output_net $node]
+  # The clock gates hang on a buffer of their own, so that every node drives
+  # the same six inputs and the tile pins of all channels see one delay.
+  set inst [clock_buffer clock_node_${channel}_gates $clock_tree_cell $point [output_net $node]]
+  lappend tree_cells $inst
+  lappend gate_nets [output_net $inst]
   lappend leaf_points [lindex $point 0]
   incr channel
 }
@@ -248,7 +252,7 @@ foreach net [concat [lrange $trunk_nets 1 end] $htree_nets] {
 set_net_routing -layers M6-M7 [lmap net [concat [lrange $trunk_nets 1 end] $htree_nets] { $net getName }]
 set_net_routing -match_length 2 [lmap net $pin_nets { $net getName }]
 set_dont_touch [lmap inst $tree_cells { $inst getName }]
-set_dont_touch [lmap net [concat $trunk_nets $htree_nets $pin_nets] { $net getName }]
+set_dont_touch [lmap net [concat $trunk_nets $htree_nets $pin_nets $gate_nets] { $net getName }]
 
 # ------------------------------------------------------------------------------
 # Trees below the channel nodes, the clock gates and ring_clk
@@ -264,3 +268,5 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_skew($design) \
   -clk_nets [lmap net [concat $leaf_nets $gated_nets [list $ring_net]] { $net getName }]
+
+source $flow_dir/clock_balance.tcl

@@ -26,4 +26,9 @@ repair_routed_timing -hold_margin $route_hold_margin($design) \
   -extract_args "-ext_model_file $kit_dir/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer M1 -top_routing_layer $top_route_layer($design)"
 
+# The repair's own reroutes can leave a few markers where pins crowd.
+set markers [finish_route]
+puts "router violations after repair: $markers"
+detailed_route -check_only -output_drc $build_dir/5_2_route_drc.rpt
+
 write_stage 5_2_route

@@ -34,6 +34,8 @@ write_verilog $build_dir/6_final.v
 # Routed timing
 # ------------------------------------------------------------------------------
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+# Parasitics of the level, for timing across the hierarchy
+write_spef $build_dir/6_final.spef
 # Port budgets against the mean arrival on extracted wires
 setup_tree_timing
 report_stage final

@@ -103,7 +103,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_2_route.odb flow/antenna.tcl $(ROUTE_TCL)
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/6_final.log,,flow/final.tcl)
 
-$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
 
 # Insertion and skew of the routed trees, with the tiles' own trees at the top

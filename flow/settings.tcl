@@ -74,5 +74,14 @@ set route_hold_margin(rtu_top)  5
 set clock_tree_cell   BUFx16f_ASAP7_75t_L
 set clock_pin_cell    BUFx8_ASAP7_75t_L
 set clock_trunk_step  110
+
+# Branches of the top are padded to the latest register arrival. A tile's
+# registers count at their mean late arrival behind the tile pin, 158 ps in
+# the flat timing of both levels at SS with the 5% derate, where the tile's
+# view gives 111 to 136 ps for its own tree at a sharp edge.
+set tile_clock_latency      158.0
+set clock_pad_cell          BUFx2_ASAP7_75t_L
+set clock_balance_rounds    6
+set clock_balance_tolerance 6.0
 # Tile clock pins closer than this in x face one channel
 set clock_channel_gap 20
