@@ -125,10 +125,35 @@ $(addprefix crossings-,$(LEVELS)): crossings-%: $(BUILD)/%/3_place.def
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	$(SIGNOFF_RUN) signoff/$*.toml --early $(EARLY_$*)
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(SIGNOFF_RUN) signoff/$*.toml
+# SIGNOFF_FLAGS=--record renews the level's rows of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
-signoff: signoff-rtu_lane signoff-rtu_top
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF_RUN) signoff/$*.toml $(SIGNOFF_FLAGS)
+
+# The project's own checks on the final views of both levels
+FINAL_CHECKS := CHECK_STAGE=6_final CLOCK_STAGE=6_final \
+                TOP_SPEF=$(BUILD)/rtu_top/6_final.spef TILE_SPEF=$(BUILD)/rtu_lane/6_final.spef
+
+.PHONY: checks-final
+checks-final: $(BUILD)/rtu_top/6_final.spef $(BUILD)/rtu_lane/6_final.spef
+	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)
+
+# Both levels to GDS, the whole sign-off of the tile and then of the top, and
+# the own checks. Every step runs, and the last line counts them.
+SIGNOFF_STEPS ?= signoff-rtu_lane signoff-rtu_top checks-final
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ============================================================================
 # Tests

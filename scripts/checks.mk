@@ -97,7 +97,8 @@ CLOCK_STAGE ?= 4_cts
 .PHONY: clock-tree flat-timing
 clock-tree:
 	$(PYTHON) scripts/clock_tree.py --build $(BUILD) --stage $(CLOCK_STAGE) \
-	  --out $(CHECKS_DIR)/clock --run "$(PNR_RUN)"
+	  --out $(CHECKS_DIR)/clock --run "$(PNR_RUN)" \
+	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --stage $(CHECK_STAGE) \

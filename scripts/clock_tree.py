@@ -238,6 +238,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--top-netlist", help="netlist in place of one written from the database")
+    parser.add_argument("--top-spef", help="extracted parasitics, read with the stage's netlists; "
+                        "default: estimated from the database")
+    parser.add_argument("--tile-spef")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -250,7 +253,11 @@ def main():
 
     # Netlists and parasitics from the databases after the clock tree
     views = {}
+    extracted = {args.tile: args.tile_spef, args.top: args.top_spef}
     for level in (args.tile, args.top):
+        if extracted[level]:
+            views[level] = (require(build / level / f"{args.stage}.v"), require(extracted[level]))
+            continue
         netlist, spef = out / f"{level}.v", out / f"{level}.spef"
         environment = {"DATABASE": require(build / level / f"{args.stage}.odb"), "SPEF": spef,
                        "NETLIST": netlist, "SDC": require(ROOT / "constraints" / f"{level}.func.sdc"),
