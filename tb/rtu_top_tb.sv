@@ -90,17 +90,23 @@ module rtu_top_tb;
   int          errors    = 0;
   longint      cycle     = 0;
   bit          checking  = 1'b0;
+  bit          stop_at_limit = 1'b1;
   int unsigned random_state = 32'h1234_5678;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // A run that clears stop_at_limit goes on to its end past MAX_ERRORS, so
+  // that its per-cycle checks cover every cycle, and shows only the first.
   task automatic fail(input string message);
     errors++;
-    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
-    if (errors >= MAX_ERRORS) begin
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    if (errors == MAX_ERRORS && stop_at_limit) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
     end
+    if (errors == MAX_ERRORS && !stop_at_limit)
+      $display("BENCH FAIL %0d errors, later ones are counted and not shown", errors);
   endtask
 
   function automatic int unsigned next_random();
@@ -329,8 +335,8 @@ module rtu_top_tb;
           int entry = query_entry[id][threads[index]];
           pass_served[id][pass][threads[index]] = 1'b1;
           used[enabled[slot]] = 1'b1;
-          // A pass whose results are not specified may raise either flag.
-          if (query_unchecked[id])
+          // A pass with a gap may raise either flag.
+          if (query_unchecked[id] && pass == 0)
             lane_unspecified[enabled[slot]] = 1'b1;
           else begin
             lane_invalid[enabled[slot]]  |= entry_invalid[entry];
@@ -364,6 +370,8 @@ module rtu_top_tb;
   int     stream_beat    = 0;
   longint beat0_offered  = -1;
   bit     gap_known      = 1'b0;
+  bit     pass_gapped    = 1'b0;
+  bit     previous_gapped   = 1'b0;
   bit     vector_change  = 1'b0;
   bit     previous_op    = 1'b0;
   longint previous_end   = 0;
@@ -391,6 +399,9 @@ module rtu_top_tb;
   int     box_latency_max = 0;
   int     box_latency_min = 1000;
   int     result_beats   = 0;
+  int     ready_drops       = 0;
+  longint ready_drop_first  = -1;
+  longint ready_drop_last   = -1;
 
   // orphan beat request from the error test
   bit     orphan_request = 1'b0;
@@ -412,7 +423,8 @@ module rtu_top_tb;
   endfunction
 
   // Checks the gap between two passes against the pass rules.
-  task automatic check_pass_gap(input bit op, input longint start);
+  task automatic check_pass_gap(input int id, input longint start);
+    bit op = query_op[id];
     longint idle;
     longint earliest;
     if (!check_gaps || !gap_known)
@@ -424,7 +436,18 @@ module rtu_top_tb;
                      start - earliest));
     // A triangle offered in time keeps the 20-cycle grid; one offered later
     // must leave the grid by GAP_TRI_TO_TRI.
-    if (previous_op == 1'b1 && op == 1'b1) begin
+    if (previous_op == 1'b1 && op == 1'b1 && previous_gapped) begin
+      longint allowed = previous_end + 1 + GAP_TRI_TO_TRI;
+      longint want = beat0_offered > allowed ? beat0_offered : allowed;
+      if (idle < GAP_TRI_TO_TRI)
+        fail($sformatf("triangle pass started %0d idle cycles after a pass with a gap, below %0d", idle,
+                       GAP_TRI_TO_TRI));
+      // Ready is 1 once the gap has passed, unless beat 0 came with its own
+      // issue, when the top may wait for the larger gap.
+      else if (start != want && query_issue_cycle[id] < beat0_offered)
+        fail($sformatf("triangle pass offered at idle cycle %0d after a pass with a gap started at idle cycle %0d, expected %0d",
+                       beat0_offered - previous_end - 1, idle, want - previous_end - 1));
+    end else if (previous_op == 1'b1 && op == 1'b1) begin
       longint due = previous_end + 1 + TRI_IDLE;
       if (beat0_offered <= due && start != due)
         fail($sformatf("triangle pass started %0d idle cycles after a triangle pass, not %0d", idle, TRI_IDLE));
@@ -536,6 +559,37 @@ module rtu_top_tb;
     end
   endtask
 
+  // The passes that follow a gapped pass of the same query are served as
+  // usual. Their beats are found by their fixed latency, because the number
+  // of beats that the gapped pass writes is not known.
+  task automatic check_after_gap();
+    for (int id = 0; id < query_count; id++) begin
+      if (!query_unchecked[id] || !query_issued[id] || query_done[id])
+        continue;
+      for (int pass = 1; pass < query_passes[id] && pass_ended[id][pass]; pass++) begin
+        longint offset = cycle - pass_end_cycle[id][pass] - 6 -
+                         (query_op[id] ? LANE_TRI_LATENCY : LANE_BOX_LATENCY);
+        if (offset >= 0 && offset < results_of(query_op[id])) begin
+          logic [7:0]    want_reg  = query_dst[id] + 8'(offset);
+          logic [1023:0] want_data = expected_data(id, pass, int'(offset));
+          if (res_valid !== 1'b1 || res_tag !== query_tag[id] || res_reg !== want_reg ||
+              res_mask !== pass_served[id][pass])
+            fail($sformatf("tag %0d pass %0d beat %0d after a gapped pass: valid %b tag %0d reg %0d mask %08x, expected tag %0d reg %0d mask %08x",
+                           query_tag[id], pass, offset, res_valid, res_tag, res_reg, res_mask,
+                           query_tag[id], want_reg, pass_served[id][pass]));
+          else if (res_data !== want_data)
+            for (int thread = 0; thread < 32; thread++)
+              if (res_data[32 * thread +: 32] !== want_data[32 * thread +: 32]) begin
+                fail($sformatf("tag %0d pass %0d beat %0d after a gapped pass, thread %0d: data %08x, expected %08x",
+                               query_tag[id], pass, offset, thread, res_data[32 * thread +: 32],
+                               want_data[32 * thread +: 32]));
+                break;
+              end
+        end
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Status outputs
   // --------------------------------------------------------------------------
@@ -563,6 +617,16 @@ module rtu_top_tb;
     if (cycle <= reset_fall + RESULT_WINDOW)
       return;
 
+    // ready inside a pass, gap cycles included
+    if (mid_pass && opd_ready !== 1'b1) begin
+      ready_drops++;
+      if (ready_drop_first < 0)
+        ready_drop_first = cycle;
+      ready_drop_last = cycle;
+      fail($sformatf("opd_ready %b inside a pass (tag %0d pass %0d%s, beat %0d)", opd_ready,
+                     query_tag[stream_query], stream_pass, pass_gapped ? ", gapped" : "", stream_beat));
+    end
+
     if (mid_pass) begin
       bit want = stream_pass < query_passes[stream_query] - 1;
       if (opd_replay !== want)
@@ -587,13 +651,16 @@ module rtu_top_tb;
     if (next >= query_count || !query_issued[next] || query_issue_cycle[next] >= previous_end)
       return;
     idle = cycle - previous_end - 1;
-    if (query_op[next] == 1'b1)
+    if (query_op[next] == 1'b1 && previous_gapped)
+      want = idle >= GAP_TRI_TO_TRI;
+    else if (query_op[next] == 1'b1)
       want = idle == TRI_IDLE || idle >= GAP_TRI_TO_TRI;
     else
       want = idle >= GAP_TRI_TO_BOX;
     if (opd_ready !== want)
-      fail($sformatf("opd_ready %b in idle cycle %0d after a triangle pass, next pass a %s (tag %0d), expected %b",
-                     opd_ready, idle, query_op[next] ? "triangle" : "box", query_tag[next], want));
+      fail($sformatf("opd_ready %b in idle cycle %0d after a triangle pass%s, next pass a %s (tag %0d), expected %b",
+                     opd_ready, idle, previous_gapped ? " with a gap" : "", query_op[next] ? "triangle" : "box",
+                     query_tag[next], want));
   endtask
 
   // Queries whose results are not specified close after a fixed window.
@@ -628,6 +695,7 @@ module rtu_top_tb;
     issue_wait   = -1;
     held         = 0;
     gap_known    = 1'b0;
+    pass_gapped  = 1'b0;
     burst_query  = -1;
   endtask
 
@@ -636,6 +704,8 @@ module rtu_top_tb;
     bit issue_candidate;
     bit stream_candidate;
 
+    if (unchecked_open > 0 && !core_in_reset)
+      check_after_gap();
     check_result_beat();
     check_status();
     if (check_ready_trace)
@@ -720,6 +790,7 @@ module rtu_top_tb;
     // gap inside the first pass, before the hole beat
     if (stream_query >= 0 && stream_pass == 0 && stream_beat == query_hole_beat[stream_query] && hole_left > 0) begin
       hole_left--;
+      pass_gapped = 1'b1;
       last_progress = cycle;
     end else if (stream_query >= 0) begin
       int id = stream_query;
@@ -729,10 +800,8 @@ module rtu_top_tb;
       opd_mask  = stream_beat == query_mask_beat[id] && stream_pass == 0 ? query_other_mask[id] : query_mask[id];
       opd_last  = (stream_beat == last) ^ (stream_beat == query_last_beat[id]);
 
-      if (opd_ready !== 1'b1 || core_in_reset) begin
-        if (stream_beat > 0 && !core_in_reset)
-          fail($sformatf("opd_ready low inside a pass (tag %0d beat %0d)", query_tag[id], stream_beat));
-      end else begin
+      // A low opd_ready inside a pass is failed by check_status.
+      if (opd_ready === 1'b1 && !core_in_reset) begin
         last_progress = cycle;
         if (stream_beat == 0) begin
           // The top may drop opd_ready once more while it applies a new
@@ -744,7 +813,8 @@ module rtu_top_tb;
               gap_known = 1'b0;
             vector_change = 1'b0;
           end
-          check_pass_gap(query_op[id], cycle);
+          check_pass_gap(id, cycle);
+          pass_gapped = 1'b0;
           if (query_op[id] == 1'b0 && measure_box) begin
             if (box_first_beat < 0) begin
               box_first_beat = cycle;
@@ -761,6 +831,8 @@ module rtu_top_tb;
           pass_ended[id][stream_pass] = 1'b1;
           pass_end_cycle[id][stream_pass] = cycle;
           gap_known   = 1'b1;
+          previous_gapped = pass_gapped;
+          pass_gapped = 1'b0;
           previous_op = query_op[id];
           previous_end = cycle;
           replay_skip = cycle + 1;
@@ -1631,10 +1703,14 @@ module rtu_top_tb;
   // A gap of 1 to 9 cycles inside a box pass, then inside a triangle pass.
   // Each sets length_error, which the ring then clears. The results and lane
   // flags of the gapped pass are not specified, those of the passes after it
-  // are checked, the next one included.
+  // are checked, the next one included. A triangle pass after a gapped
+  // triangle pass starts GAP_TRI_TO_TRI idle cycles after it, or when offered
+  // if later, and is offered from 0 to 22 idle cycles after it.
   task automatic test_pass_gap();
     int id;
     strict_flags = 1'b1;
+    stop_at_limit = 1'b0;
+    check_ready_trace = 1'b1;
     for (int step = 0; step < 18; step++) begin
       bit op = step >= 9;
       int length = 1 + step % 9;
@@ -1643,7 +1719,9 @@ module rtu_top_tb;
       query_hole_beat[id]   = 1 + (length * 7) % last;
       query_hole_cycles[id] = length;
       query_unchecked[id]   = 1'b1;
-      void'(add_clean_wave(op, 32'hFFFF_FFFF));
+      id = add_clean_wave(op, 32'hFFFF_FFFF);
+      if (op)
+        query_stream_gap[id] = (length * 5) % 23;
       void'(add_clean_wave(~op, 32'hFFFF_FFFF));
       wait_done();
       expect_length_error = 1'b1;
@@ -1813,6 +1891,11 @@ module rtu_top_tb;
         $display("FIGURE window_end_ns %0.1f", window_end);
       end
     end
+    if (ready_drops > 0)
+      $display("opd_ready low in %0d cycles inside passes, first at cycle %0d, last at cycle %0d", ready_drops,
+               ready_drop_first, ready_drop_last);
+    else
+      $display("opd_ready high in every cycle inside a pass");
     $display("FIGURE cycles %0d", cycle);
     $display("queries %0d, result beats %0d", query_count, result_beats);
     if (box_latency_max > 0)
