@@ -115,10 +115,13 @@ and ``opd_ready`` never falls inside a pass. A gap inside a pass (a cycle
 with ``opd_valid`` at 0 after beat 0 and before the last beat) is not allowed:
 the top sets ``length_error`` in each such cycle, keeps counting the beats
 that do arrive, and keeps ``opd_ready`` at 1 until the last beat. The results
-and lane flags of that pass are not specified. Because the gap moves the
-pass's last beat off the lanes' 20-cycle triangle grid, a triangle pass that
-follows it waits at least ``GAP_TRI_TO_TRI`` idle cycles (section 4.4), and
-every later pass is served as usual. A late beat 0, after the idle cycles of
+and lane flags of that pass are not specified. Because the gap moves a
+triangle pass's last beat off the lanes' 20-cycle triangle grid, the next
+pass, if it is a triangle pass, waits at least ``GAP_TRI_TO_TRI`` idle cycles
+after a gapped triangle pass (section 4.4), whatever the length of the gap.
+A pass that follows a gapped box pass keeps the spacing of section 4.4,
+because a box pass's plane distances follow its beats as they arrive. Every
+later pass is served as usual. A late beat 0, after the idle cycles of
 section 4.4, is no gap.
 
 Operand streams follow the order of issue. The first beat after a finished
@@ -186,7 +189,7 @@ box         box         none, beat 0 is accepted in the first cycle in which
 box         triangle    at least ``GAP_BOX_TO_TRI``
 triangle    triangle    exactly ``TRI_IDLE`` when beat 0 is offered by then,
                         otherwise at least ``GAP_TRI_TO_TRI``, and at least
-                        ``GAP_TRI_TO_TRI`` after a pass with a gap
+                        ``GAP_TRI_TO_TRI`` after a triangle pass with a gap
 triangle    box         at least ``GAP_TRI_TO_BOX``
 ==========  ==========  ======================================================
 
