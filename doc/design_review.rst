@@ -22,9 +22,9 @@ not exist yet. The testbench runs named are those of rtu_top_tb (workload,
 masks, corners, disable, errors, core_reset, ring_reset and random) and of
 rtu_lane_tb (workload, corners, inactive, enable, ring, core_reset and
 random). Every run of both passes at commit 34c24a8, the random run of
-rtu_top_tb with seeds 1, 2 and 3. No run has been added to either testbench
-since then, and at commit 1c560f5 the corners and ring runs of rtu_lane_tb
-gained records.
+rtu_top_tb with seeds 1, 2 and 3. At commit 1c560f5 the corners and ring
+runs of rtu_lane_tb gained records, and the runs added for the second review
+are listed in section 2.
 
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
 | Finding | Failing case                                 | Severity  | Fix, or the reason for none                  | Covered by                           |
@@ -138,3 +138,51 @@ south-edge pins to 0.158 um apart, about three free M5 tracks per pin, and
 place the operand mask pins beside the sequencer (Peccary-RTU Specification,
 section 6.3). The strip's routing capacity is still an estimate, because the
 top has not been routed.
+
+
+2. Second Review
+================
+
+A second review of the plan and the requirements raised the four cases
+below. Each was turned into a directed testbench run and run on the design as
+it then stood, and the design was changed where a run failed or where the
+behaviour had been left open. Findings are numbered on from the first review.
+
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| Finding   | Failing case                                 | Severity  | Fix, or the reason for none                  | Covered by                           |
++===========+==============================================+===========+==============================================+======================================+
+| R13       | A ray at origin x = 0 with direction x = −0  | serious   | None needed. The specification already signs | The slab_infinite runs of            |
+|           | has r_x = −∞. A child spanning x = −1 to 1   |           | t by sign(p − o) xor sign(r_k) (Peccary-RTU  | rtu_lane_tb and rtu_top_tb (the case |
+|           | contains the ray, but an infinite plane      |           | Specification, section 5.3), and the tile    | itself and 48 more, both infinities  |
+|           | distance signed by p − o alone gives entry   |           | and the model follow it.                     | on each axis, inside, on and outside |
+|           | +∞ and exit −∞, so the child misses.         |           |                                              | the slab) and a model test, passing  |
+|           |                                              |           |                                              | at c733fcd.                          |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R14       | Lane 5 is disabled by the second ring        | serious   | The top already captured the held disable    | The reset_toggles, ring_reset_alone  |
+|           | update, so every toggle is back at 0, and    |           | word once after every core reset. The tile's | and ring_reset runs of rtu_top_tb,   |
+|           | only the core is reset: a receiver that      |           | toggle synchronizer and edge detector now    | passing at c733fcd. ring_reset_alone |
+|           | restarts its toggle history at 0 sees no     |           | run through a core reset, as the top's did,  | fails on the RTL before 4d59704. A   |
+|           | edge and lane 5 serves again. A ring reset   |           | and the top synchronizes ring_rst_n and      | false clear in the tile right after  |
+|           | alone drops a toggle at 1 to 0, which reads  |           | ignores the toggle change that a ring reset  | a core reset cannot be seen at the   |
+|           | as an update nobody asked for.               |           | makes, so the applied vector and the flags   | ports, because the flags are still 0 |
+|           |                                              |           | stay (4d59704).                              | then.                                |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R15       | A triangle pass whose operands arrive late,  | serious   | A late beat 0 was already handled: a         | The late_start run of rtu_top_tb     |
+|           | by a late beat 0 or by a gap inside the      |           | triangle pass starts exactly TRI_IDLE after  | passes at c733fcd. The pass_gap run  |
+|           | pass, puts a translation on the adder in the |           | the last one or at least GAP_TRI_TO_TRI      | failed there, with zeros in the      |
+|           | cycle that the previous pass's determinant   |           | after it, held by opd_ready. A gap inside a  | triangle pass after a gapped one and |
+|           | sum holds, with no stall or start rule in    |           | pass is not allowed by the interface. It now | opd_ready low inside the gapped      |
+|           | the plan.                                    |           | sets length_error, keeps opd_ready high, and | pass, and passes at 2506568 with the |
+|           |                                              |           | the next triangle pass waits GAP_TRI_TO_TRI  | fix of a60c00b.                      |
+|           |                                              |           | (4d59704, a60c00b).                          |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R16       | Lane 5 raises a sticky error and is          | serious   | None needed. The tile's sticky flags, toggle | The disabled_clear run of rtu_top_tb |
+|           | disabled, so its clock stops. A clear that   |           | synchronizer and edge detector run on the    | (one and two clears while the lane   |
+|           | is synchronized on the gated clock is lost,  |           | ungated core_clk, and lane_enable reaches    | is disabled, then the lane enabled   |
+|           | a second clear restores the toggle, and the  |           | the tile's clock gate straight from the      | again), passing at c733fcd. A copy   |
+|           | old error reappears when the lane is enabled |           | top's register. The specification now says   | with the flags on the gated clock    |
+|           | again.                                       |           | so (section 2.4).                            | fails it.                            |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+
+The runs of both testbenches, the new ones included, pass at 2506568 (14 runs
+of rtu_top_tb and 8 of rtu_lane_tb, judged by the sign-off's bench check).
