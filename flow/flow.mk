@@ -153,7 +153,12 @@ $(TILE_VIEWS)_tt.lib: $(VIEW_DB) flow/abstract.tcl
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
 # ------------------------------------------------------------------------------
-picture: $(TOP_DIR)/3_place.png $(TILE_DIR)/3_place.png
+picture: $(TOP_DIR)/3_place.png $(TILE_DIR)/3_place.png $(TOP_DIR)/6_final.png
+
+# The routed top from its merged GDS, M4 to M7, below the power straps
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PY) scripts/gds_picture.py --gds $< \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --top $(TOP) --out $@ --width 1600 --show M4 M5 M6 M7
 
 $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py --def $(TILE_DIR)/3_place.def \
