@@ -117,7 +117,7 @@ $(addprefix design-,$(LEVELS)): design-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
-	$(SIGNOFF_RUN) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
+	$(SIGNOFF_RUN) signoff/$*.toml --only mutants,coverage --out $(BUILD)/signoff/$*.mutants
 
 $(addprefix crossings-,$(LEVELS)): crossings-%: $(BUILD)/%/3_place.def
 	$(SIGNOFF_RUN) signoff/$*.toml --only crossings -D stage=3_place --out $(BUILD)/signoff/$*.crossings
