@@ -71,16 +71,12 @@
       "+test=masks",
       "+test=corners",
       "+test=disable",
-      "+test=errors",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=flag_clears",
+      "+test=reset_domains",
+      "+test=ring_resets",
       "+test=random +seed=1",
       "+test=slab_infinite",
-      "+test=reset_toggles",
-      "+test=ring_reset_alone",
-      "+test=late_start",
-      "+test=pass_gap",
-      "+test=disabled_clear"
+      "+test=stream_gaps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -208,6 +208,7 @@ module rtu_top_tb;
   // ==========================================================================
 
   int          query_count = 0;
+  int          queries_before = 0;
   bit          query_op          [MAX_QUERIES];
   logic [7:0]  query_tag         [MAX_QUERIES];
   logic [7:0]  query_dst         [MAX_QUERIES];
@@ -1805,17 +1806,19 @@ module rtu_top_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence
+  // Parts of a run
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // Expectations, query table and scheduler go back to their values at time
+  // 0. The totals of the closing summary carry over.
+  task automatic clear_bench_state();
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
     for (int tag = 0; tag < 256; tag++)
       tag_owner[tag] = -1;
+    queries_before += query_count;
+    query_count = 0;
     for (int id = 0; id < MAX_QUERIES; id++) begin
       query_issued[id]   = 1'b0;
       query_started[id]  = 1'b0;
@@ -1832,15 +1835,63 @@ module rtu_top_tb;
     end
     clear_lane_flags();
 
-    load_pool(BOX_RANDOM, "tests/cases/box_random.hex", 1'b0);
-    load_pool(BOX_CORNER, "tests/cases/box_corner.hex", 1'b0);
-    load_pool(TRI_RANDOM, "tests/cases/triangle_random.hex", 1'b1);
-    load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
-    load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
-    load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
-    load_pool(BOX_SLAB, "tests/cases/box_slab.hex", 1'b0);
+    // expectations
+    stop_at_limit       = 1'b1;
+    applied_vector      = 16'hFFFF;
+    held_disable        = 16'h0;
+    hold_starts         = 1'b0;
+    expect_orphan       = 1'b0;
+    expect_mask_change  = 1'b0;
+    expect_length_error = 1'b0;
+    expect_no_lane      = 1'b0;
+    strict_flags        = 1'b0;
 
-    // both resets, then the ring length
+    // scheduler
+    check_gaps        = 1'b1;
+    exact_late        = 1'b0;
+    check_ready_trace = 1'b0;
+    hole_left         = 0;
+    unchecked_open    = 0;
+    issue_next        = 0;
+    issue_wait        = -1;
+    held              = 0;
+    stream_next       = 0;
+    stream_wait       = -1;
+    stream_query      = -1;
+    stream_pass       = 0;
+    stream_beat       = 0;
+    beat0_offered     = -1;
+    gap_known         = 1'b0;
+    pass_gapped       = 1'b0;
+    previous_gapped   = 1'b0;
+    vector_change     = 1'b0;
+    previous_op       = 1'b0;
+    previous_end      = 0;
+    replay_skip       = -1;
+    burst_query       = -1;
+    orphan_request    = 1'b0;
+    core_in_reset     = 1'b0;
+    reset_fall        = -100;
+    reset_dropped     = 1'b1;
+    measure_box       = 1'b0;
+    measure_tri       = 1'b0;
+  endtask
+
+  // Both domains in reset, then the ring length. Checking is off meanwhile,
+  // as at the start of the simulation.
+  task automatic start_part();
+    while (!all_done())
+      @(negedge core_clk);
+    checking     = 1'b0;
+    scheduler_on = 1'b0;
+    iss_valid    = 1'b0;
+    opd_valid    = 1'b0;
+    opd_last     = 1'b0;
+    ring_shift   = 1'b0;
+    ring_update  = 1'b0;
+    ring_in      = 1'b0;
+    clear_bench_state();
+
     ring_rst_n = 1'b0;
     core_rst_n = 1'b0;
     repeat (3) @(negedge ring_clk);
@@ -1852,23 +1903,67 @@ module rtu_top_tb;
     checking = 1'b1;
     last_progress = cycle;
     scheduler_on = 1'b1;
+  endtask
 
-    case (test_name)
-      "workload":   test_workload();
-      "masks":      test_masks();
-      "corners":    test_corners();
-      "disable":    test_disable();
-      "errors":     test_errors();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "random":     test_random();
+  task automatic run_part(input string name);
+    start_part();
+    case (name)
+      "workload":         test_workload();
+      "masks":            test_masks();
+      "corners":          test_corners();
+      "disable":          test_disable();
+      "errors":           test_errors();
+      "core_reset":       test_core_reset();
+      "ring_reset":       test_ring_reset();
+      "random":           test_random();
       "slab_infinite":    test_slab_infinite();
       "reset_toggles":    test_reset_toggles();
       "ring_reset_alone": test_ring_reset_alone();
       "late_start":       test_late_start();
       "pass_gap":         test_pass_gap();
       "disabled_clear":   test_disabled_clear();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+    $display("part %s done at cycle %0d, %0d errors so far", name, cycle, errors);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+
+    load_pool(BOX_RANDOM, "tests/cases/box_random.hex", 1'b0);
+    load_pool(BOX_CORNER, "tests/cases/box_corner.hex", 1'b0);
+    load_pool(TRI_RANDOM, "tests/cases/triangle_random.hex", 1'b1);
+    load_pool(TRI_CORNER, "tests/cases/triangle_corner.hex", 1'b1);
+    load_pool(BOX_EDGE, "tests/cases/box_edge.hex", 1'b0);
+    load_pool(TRI_EDGE, "tests/cases/triangle_edge.hex", 1'b1);
+    load_pool(BOX_SLAB, "tests/cases/box_slab.hex", 1'b0);
+
+    // A folded run takes its parts in turn, each from both resets. pass_gap
+    // comes first in its run, because it counts every failing cycle and a
+    // stop at MAX_ERRORS in an earlier part would cut that short.
+    case (test_name)
+      "reset_domains": begin
+        run_part("core_reset");
+        run_part("reset_toggles");
+      end
+      "ring_resets": begin
+        run_part("ring_reset");
+        run_part("ring_reset_alone");
+      end
+      "stream_gaps": begin
+        run_part("pass_gap");
+        run_part("late_start");
+      end
+      "flag_clears": begin
+        run_part("errors");
+        run_part("disabled_clear");
+      end
+      default: run_part(test_name);
     endcase
 
     if (test_name == "workload") begin
@@ -1897,7 +1992,7 @@ module rtu_top_tb;
     else
       $display("opd_ready high in every cycle inside a pass");
     $display("FIGURE cycles %0d", cycle);
-    $display("queries %0d, result beats %0d", query_count, result_beats);
+    $display("queries %0d, result beats %0d", queries_before + query_count, result_beats);
     if (box_latency_max > 0)
       $display("box latency %0d to %0d cycles", box_latency_min, box_latency_max);
     if (errors == 0)
