@@ -1931,6 +1931,8 @@ module rtu_top_tb;
   // Main sequence
   // ==========================================================================
 
+  string parts [$];
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1945,26 +1947,18 @@ module rtu_top_tb;
 
     // A folded run takes its parts in turn, each from both resets. pass_gap
     // comes first in its run, because it counts every failing cycle and a
-    // stop at MAX_ERRORS in an earlier part would cut that short.
+    // stop at MAX_ERRORS in an earlier part would cut that short. run_part is
+    // called from one place only, because the compiled bench inlines every
+    // call of it with all the tests.
     case (test_name)
-      "reset_domains": begin
-        run_part("core_reset");
-        run_part("reset_toggles");
-      end
-      "ring_resets": begin
-        run_part("ring_reset");
-        run_part("ring_reset_alone");
-      end
-      "stream_gaps": begin
-        run_part("pass_gap");
-        run_part("late_start");
-      end
-      "flag_clears": begin
-        run_part("errors");
-        run_part("disabled_clear");
-      end
-      default: run_part(test_name);
+      "reset_domains": parts = '{"core_reset", "reset_toggles"};
+      "ring_resets":   parts = '{"ring_reset", "ring_reset_alone"};
+      "stream_gaps":   parts = '{"pass_gap", "late_start"};
+      "flag_clears":   parts = '{"errors", "disabled_clear"};
+      default:         parts = '{test_name};
     endcase
+    foreach (parts[index])
+      run_part(parts[index]);
 
     if (test_name == "workload") begin
       $display("FIGURE lanes %0d", lanes);
