@@ -186,3 +186,9 @@ behaviour had been left open. Findings are numbered on from the first review.
 
 The runs of both testbenches, the new ones included, pass at 2506568 (14 runs
 of rtu_top_tb and 8 of rtu_lane_tb, judged by the sign-off's bench check).
+The sign-off allows at most 12 runs a level, so at 82f0de8 the top's runs
+were folded into ten: flag_clears (errors, then disabled_clear),
+reset_domains (core_reset, then reset_toggles), ring_resets (ring_reset,
+then ring_reset_alone) and stream_gaps (pass_gap, then late_start), each
+part starting from both resets with the bench's state cleared. Each folded
+run fails on the RTL copies that its parts failed on, and all ten pass.

@@ -53,3 +53,29 @@ The clock skew across both levels (169.0 ps against 100 ps) and the flat
 setup from the top's reset pipeline into the tiles (−79.3 ps on the placed
 design) are open. Both are expected to close in the layout, and a change of
 the RTL for either would need a report that shows the layout cannot.
+
+Both closed in the layout, with no change of the RTL: the balanced clock
+tree of ``clock_balance.rst`` gives 79.8 ps of skew and +40.3 ps of flat
+setup.
+
+4. Changes after the freeze
+===========================
+
+The RTL changed twice after the freeze, each time for a case of the second
+review (Peccary-RTU Design Review, section 2) and the failing runs that it
+called for. Neither change moves the outline.
+
++---------+-----------------------------------------+--------------------------------------+
+| Commit  | Change                                  | Reason                               |
++=========+=========================================+======================================+
+| 4d59704 | The top synchronizes ring_rst_n and     | Finding R14. The ring_reset_alone    |
+|         | ignores the toggle change of a ring     | run fails without it.                |
+|         | reset. The tile's update toggle is      |                                      |
+|         | followed through a core reset. A gap    |                                      |
+|         | inside a pass sets length_error.        |                                      |
++---------+-----------------------------------------+--------------------------------------+
+| a60c00b | opd_ready stays high through a gap      | Finding R15. The pass_gap run failed |
+|         | inside a pass, and a triangle pass      | with zeros in the pass after a       |
+|         | after a gapped one waits                | gapped triangle pass and with        |
+|         | GAP_TRI_TO_TRI idle cycles.             | opd_ready low inside a pass.         |
++---------+-----------------------------------------+--------------------------------------+
