@@ -43,7 +43,8 @@ write_timing_model -library_name ${design}_$tag $build_dir/${design}_$tag.lib
 
 # The tile's shapes are kept within 1.5 um of its edge and the rest is closed.
 # Pins of the outer columns lie on the die's edge, where the top can reach
-# them only from above, past the tile's own wires.
+# them only from above, past the tile's own wires. The pins then take their
+# own wires from the obstructions (abstract_pins.py).
 if {$corner eq "SS"} {
-  write_abstract_lef -edge_detail 1.5 $build_dir/$design.lef
+  write_abstract_lef -edge_detail 1.5 $build_dir/${design}_abstract.lef
 }

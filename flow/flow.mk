@@ -140,8 +140,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/gds_
 VIEW_STAGE ?= 6_final
 VIEW_DB    := $(TILE_DIR)/$(VIEW_STAGE).odb
 
-$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(VIEW_DB) flow/abstract.tcl
+# A pin's own wire near the edge is written as an obstruction, which puts a
+# false end-of-line keep-out between it and the top's wire on the pin, so the
+# pins take those shapes back.
+$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(VIEW_DB) flow/abstract.tcl flow/abstract_pins.py
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_ss.log,CORNER=SS VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
+	$(PYTHON) flow/abstract_pins.py --lef $(TILE_DIR)/$(TILE)_abstract.lef --margin 1.5 --out $(TILE_VIEWS).lef
 
 $(TILE_VIEWS)_ff.lib: $(VIEW_DB) flow/abstract.tcl
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_ff.log,CORNER=FF VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
