@@ -48,6 +48,15 @@ fill.
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 | top-rebuild      | 6cb5d3e | rtu_top  | GDS        | +28.6    | 0         | +10.7| −        | 2   | 57,901    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| balance-r1       | 4d59704 | rtu_top  | GDS        | +1.2     | 0         | +13.3| −        | 0   | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| balance-r2       | a60c00b | rtu_lane | GDS        | +40.4    | 0         | +23.0| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +55.6    | 0         | +9.7 | −        | 0   | 57,890    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| signoff-main     | ab61516 | both     | GDS        | as balance-r2, built again from a clean checkout         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| abstract-r3      | 12c1141 | rtu_top  | GDS        | +73.1    | 0         | +7.7 | −        | 3   | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -57,4 +66,8 @@ The records below give the cause and the fix of each decisive run:
 - first_route.rst: first-route and top-rebuild, with the sign-off runs on them
 - signoff_rtu_lane.rst: the tile's whole sign-off run, SIGNOFF PASS
 - top_eco_attempt.rst: the failed ECO on the two router violations of top-rebuild
-- rtl_freeze.rst: the RTL freeze and the die outline
+- rtl_freeze.rst: the RTL freeze, the die outline and the two later changes
+- clock_balance.rst: balance-r1 and balance-r2, the balanced top clock tree
+- signoff_main.rst: signoff-main, make signoff from a clean checkout, and
+  abstract-r3, the top rebuilt with the corrected tile abstract
+- mutants.rst: the surviving mutants of both levels and why each is invisible

@@ -1,15 +1,37 @@
 name,figure,value
 rtu_lane,bench_cycles,1852
-rtu_lane,cell_area_um2,1799.83
+rtu_lane,cell_area_um2,1802.18
 rtu_lane,core_area_um2,2783.61
 rtu_lane,die_area_um2,3025.06
 rtu_lane,excepted_endpoints,20
 rtu_lane,exceptions,10
-rtu_lane,hold_slack_ns,0.021259
+rtu_lane,hold_slack_ns,0.022575
 rtu_lane,max_delays_ns,1
 rtu_lane,period_ns,1.0666
-rtu_lane,power_mw,2.79222
-rtu_lane,setup_slack_ns,0.052685
-rtu_lane,synth_cells,11028
+rtu_lane,power_mw,2.85201
+rtu_lane,setup_slack_ns,0.051609
+rtu_lane,synth_cells,11065
 rtu_lane,timed_endpoints,8408
-rtu_lane,wire_length_um,50312.6
+rtu_lane,wire_length_um,50852.3
+rtu_top,bench_box_cycles_per_node,2
+rtu_top,bench_box_latency_cycles,17
+rtu_top,bench_cycles,3015
+rtu_top,bench_lanes,16
+rtu_top,bench_triangle_cycles_per_query,1.25
+rtu_top,bench_window_end_ns,2199.2
+rtu_top,bench_window_start_ns,1093.7
+rtu_top,box_cycles_per_node_at_16_lanes,2
+rtu_top,cell_area_um2,9204.15
+rtu_top,core_area_um2,82559.2
+rtu_top,die_area_um2,82559.2
+rtu_top,excepted_endpoints,110
+rtu_top,exceptions,16
+rtu_top,hold_slack_ns,0.009415
+rtu_top,max_delays_ns,6.5
+rtu_top,period_ns,1.0666
+rtu_top,power_mw,58.1657
+rtu_top,setup_slack_ns,0.076967
+rtu_top,synth_cells,38536
+rtu_top,timed_endpoints,32768
+rtu_top,triangle_cycles_per_query_at_16_lanes,1.25
+rtu_top,wire_length_um,890131
