@@ -29,3 +29,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline frozen with the RTL: 42.12 x 71.82 um, at 58% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3025.1

@@ -82,3 +82,8 @@ max = 1.25
 [[goal]]
 figure = "bench_box_latency_cycles"
 max = 19
+
+# Outline frozen with the RTL: 405.00 x 203.85 um, from 58% utilization in the tiles and 10 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 82560
