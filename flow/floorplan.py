@@ -41,6 +41,13 @@ GRID = {
     "m9_width": 1.6, "m9_spacing": 1.0, "m9_pitch": 21.6, "m9_offset": 5.0,
 }
 
+# The top's M6 and M7 straps join the M5 straps to the M8 mesh. M6 runs under
+# each M8 strap, so the tile keeps its feed points. Both take the widest width
+# of the layers' width tables, within the 0.64 um limit of the rules.
+TOP_STRAP_WIDTH = 0.544
+M7_PITCH = 21.6
+M7_OFFSET = 15.0
+
 
 def snap(value, step, up=True):
     count = value / step
@@ -176,9 +183,18 @@ def plan_top(args, sizes):
     first_channel = tile_width + CHANNEL / 2
     offset = round((first_channel - pair / 2) % pitch, 3)
 
+    # M6 under each M8 strap, centred on it (an offset is a strap's centre
+    # line); M7 pairs at the M9 pitch
+    top_straps = {
+        "m6_width": TOP_STRAP_WIDTH, "m6_pitch": GRID["m8_pitch"], "m6_offset": GRID["m8_offset"],
+        "m6_spacing": round(GRID["m8_spacing"] + GRID["m8_width"] - TOP_STRAP_WIDTH, 3),
+        "m7_width": TOP_STRAP_WIDTH, "m7_pitch": M7_PITCH,
+        "m7_offset": M7_OFFSET, "m7_spacing": TOP_STRAP_WIDTH,
+    }
+
     return {
         "level": "top",
-        "strip_grid": {"strip_m5_pitch": pitch, "strip_m5_offset": offset},
+        "strip_grid": dict({"strip_m5_pitch": pitch, "strip_m5_offset": offset}, **top_straps),
         "cell_area": round(area, 2),
         "cells": sum(own.values()),
         "tile": args.tile,
@@ -205,7 +221,16 @@ def write_tcl(plan, path):
         for slot in plan["slots"]:
             lines.append(f"  {{{slot['lane']} {slot['x']} {slot['y']} {slot['orient']}}}")
         lines.append("}")
-    Path(path).write_text("\n".join(lines) + "\n")
+    write_if_changed(path, "\n".join(lines) + "\n")
+
+
+# A file is rewritten only when its content changes, so that the stages after
+# it follow the content and not the date.
+def write_if_changed(path, text):
+    path = Path(path)
+    if path.exists() and path.read_text() == text:
+        return
+    path.write_text(text)
 
 
 def main():
@@ -230,7 +255,7 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
+    write_if_changed(out / "floorplan.json", json.dumps(plan, indent=2) + "\n")
     write_tcl(plan, out / "floorplan.tcl")
 
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn_top.tcl : strip rails, M8 and M9 mesh, stacks to tiles
+# pdn_top.tcl : strip rails, M6 to M9 straps, vias to tiles
 # ==============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -20,6 +20,17 @@ add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spaci
   -pitch $grid_strip_m5_pitch -offset $grid_strip_m5_offset
 
 # ------------------------------------------------------------------------------
+# M6 and M7 straps over the whole die
+# ------------------------------------------------------------------------------
+# M6 runs under each M8 strap and crosses every M5 strap of the tiles and the
+# strip. M7 joins M6 to M8 at the M9 pitch. Via stacks alone would leave M6
+# pads as tall as the M8 strap, beyond the M6 width limit.
+add_pdn_stripe -grid top -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing \
+  -pitch $grid_m6_pitch -offset $grid_m6_offset
+add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
+  -pitch $grid_m7_pitch -offset $grid_m7_offset
+
+# ------------------------------------------------------------------------------
 # Mesh over the whole die
 # ------------------------------------------------------------------------------
 add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing \
@@ -29,15 +40,19 @@ add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -spacing $grid_m9_spaci
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M6}
+# The V6 and V7 cuts need 45 nm of spacing, where the grid builder's default
+# arrays leave 34 nm. A 78 nm cut pitch leaves 46 nm between 32 nm cuts.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 # Wider cut pitch keeps the V8 arrays within their spacing rule.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
-# Via stacks from M8 onto the tile straps
+# Vias from M6 onto the tile straps
 # ------------------------------------------------------------------------------
 define_pdn_grid -name tile_stacks -voltage_domains CORE -macro -cells $tile_master \
   -halo "$tile_halo $tile_halo $tile_halo $tile_halo"
-add_pdn_connect -grid tile_stacks -layers {M5 M8}
+add_pdn_connect -grid tile_stacks -layers {M5 M6}
 
 pdngen

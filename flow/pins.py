@@ -146,6 +146,11 @@ def plan_top(plan, ports):
     pins = PinPlan(ports, die)
     strip_straps = strap_keepouts(grid["strip_m5_offset"], grid["strip_m5_pitch"],
                                   grid["m5_width"], grid["m5_spacing"], width)
+    # M6 and M7 offsets give the first strap's centre line
+    m6_straps = strap_keepouts(grid["m6_offset"] - grid["m6_width"] / 2, grid["m6_pitch"],
+                               grid["m6_width"], grid["m6_spacing"], height)
+    m7_straps = strap_keepouts(grid["m7_offset"] - grid["m7_width"] / 2, grid["m7_pitch"],
+                               grid["m7_width"], grid["m7_spacing"], width)
     threads = 32
     column_x = sorted({slot["x"] for slot in plan["slots"]})
 
@@ -168,11 +173,11 @@ def plan_top(plan, ports):
               gap1 + 0.5, gap1 + channel - 0.5, "M5", strip_straps)
 
     # Clock and reset at the south-west corner, then issue and ring
-    pins.edge("west", ["core_clk", "core_rst_n"], 1.0, 3.0, "M6")
+    pins.edge("west", ["core_clk", "core_rst_n"], 1.0, 3.0, "M6", m6_straps)
     issue = ["iss_valid", "iss_ready", "iss_op"] + bus("iss_tag", range(8)) + bus("iss_dst", range(8))
-    pins.edge("west", issue, 5.0, 0.5 * strip, "M6")
+    pins.edge("west", issue, 5.0, 0.5 * strip, "M6", m6_straps)
     ring = ["ring_clk", "ring_rst_n", "ring_in", "ring_out", "ring_shift", "ring_update"]
-    pins.edge("west", ring, 0.5 * strip + 2.0, strip - 2.0, "M6")
+    pins.edge("west", ring, 0.5 * strip + 2.0, strip - 2.0, "M6", m6_straps)
 
     # Tile chains above their column, the top's own chains 24 to 29 on the east
     # side. With fewer lanes the chains of the missing columns, which are tied
@@ -182,15 +187,16 @@ def plan_top(plan, ports):
         names = []
         for chain in range(3):
             names += [f"scan_in[{3 * column + chain}]", f"scan_out[{3 * column + chain}]"]
-        pins.edge("north", names, x + 0.3 * tile_width, x + 0.7 * tile_width, "M7")
+        pins.edge("north", names, x + 0.3 * tile_width, x + 0.7 * tile_width, "M7", m7_straps)
     spare = []
     for chain in range(3 * columns, tile_chains):
         spare += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
-    pins.edge("north", spare, column_x[-1] + 0.75 * tile_width, column_x[-1] + tile_width - 0.5, "M7")
+    pins.edge("north", spare, column_x[-1] + 0.75 * tile_width, column_x[-1] + tile_width - 0.5, "M7",
+              m7_straps)
     own = ["scan_en"]
     for chain in range(tile_chains, tile_chains + 6):
         own += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
-    pins.edge("east", own, 5.0, strip - 5.0, "M6")
+    pins.edge("east", own, 5.0, strip - 5.0, "M6", m6_straps)
     return pins.finish()
 
 
@@ -205,7 +211,10 @@ def main():
     plan = json.loads(Path(args.plan).read_text())
     ports = read_ports(args.netlist, args.design)
     text = plan_top(plan, ports) if plan["level"] == "top" else plan_tile(plan, ports)
-    Path(args.out).write_text(text)
+    # Rewritten only on a change of content, so the floorplan follows the content
+    out = Path(args.out)
+    if not out.exists() or out.read_text() != text:
+        out.write_text(text)
     print(f"pins: {len(ports)} pins of {args.design} placed")
 
 
