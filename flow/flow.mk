@@ -34,7 +34,7 @@ define run_stage
 	@grep -E '^(wns|tns|worst slack|scan |clock gates|Design area|antenna|.* worst slack|.* tns )' $(2) || true
 endef
 
-LEVEL_STAGES := floorplan place cts grt route antenna final gds
+LEVEL_STAGES := floorplan place cts grt route antenna vt final gds
 
 .PHONY: $(LEVEL_STAGES) views picture $(foreach level,$(TILE) $(TOP),check-floorplan-$(level) \
         $(foreach stage,$(LEVEL_STAGES),$(stage)-$(level))) views-$(TILE)
@@ -48,6 +48,7 @@ cts-$(TILE) cts-$(TOP): cts-%: $(BUILD)/%/4_cts.odb
 grt-$(TILE) grt-$(TOP): grt-%: $(BUILD)/%/5_1_grt.odb
 route-$(TILE) route-$(TOP): route-%: $(BUILD)/%/5_2_route.odb
 antenna-$(TILE) antenna-$(TOP): antenna-%: $(BUILD)/%/5_route.odb
+vt-$(TILE) vt-$(TOP): vt-%: $(BUILD)/%/5_4_vt.odb
 final-$(TILE) final-$(TOP): final-%: $(BUILD)/%/6_final.odb
 gds-$(TILE) gds-$(TOP): gds-%: $(BUILD)/%/6_final.gds
 views-$(TILE): $(TILE_VIEWS).lef $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_tt.lib
@@ -100,7 +101,12 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl $(ROUTE_T
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_2_route.odb flow/antenna.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/5_3_antenna.log,,flow/antenna.tcl)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(ROUTE_TCL)
+# Cells swap toward RVT in place, within the slack margins at SS and FF.
+$(BUILD)/%/5_4_vt.odb: $(BUILD)/%/5_route.odb flow/vt_recovery.tcl $(SDC_DIR)/%.shift.sdc $(ROUTE_TCL)
+	$(call run_stage,$*,$(BUILD)/$*/5_4_vt.log,SDC_SHIFT=$(SDC_DIR)/$*.shift.sdc,flow/vt_recovery.tcl)
+	@grep -A9 -E '^Vt recovery of' $(BUILD)/$*/5_4_vt.log
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_vt.odb flow/final.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/6_final.log,,flow/final.tcl)
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
@@ -114,7 +120,7 @@ clock-report-$(TILE) clock-report-$(TOP): clock-report-%: $(BUILD)/%/6_final.odb
 
 .PRECIOUS: $(BUILD)/%/floorplan.json $(BUILD)/%/pins.tcl $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
            $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb \
-           $(BUILD)/%/6_final.odb
+           $(BUILD)/%/5_4_vt.odb $(BUILD)/%/6_final.odb
 
 # ------------------------------------------------------------------------------
 # GDS

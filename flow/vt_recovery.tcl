@@ -1,0 +1,262 @@
+# ==============================================================================
+# vt_recovery.tcl : leakage recovery by Vt swaps after routing
+# ==============================================================================
+
+# Slack in ps that every accepted batch leaves at SS (setup) and FF (hold)
+set setup_margin 15.0
+set hold_margin  5.0
+set batch_size   200
+
+source [file join [file dirname [info script]] common.tcl]
+
+set start_time [clock seconds]
+
+read_kit_lefs
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_tile_lefs
+}
+read_repair_corners
+read_db $build_dir/5_route.odb
+setup_tree_timing
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Timing figures
+# ------------------------------------------------------------------------------
+proc timing_figures {} {
+  dict create \
+    setup_wns [worst_slack -max -corner slow] \
+    setup_tns [total_negative_slack -max -corner slow] \
+    hold_wns  [worst_slack -min -corner fast] \
+    hold_tns  [total_negative_slack -min -corner fast] \
+    tns_max   [total_negative_slack -max] \
+    tns_min   [total_negative_slack -min] \
+    slew      [sta::max_slew_violation_count] \
+    cap       [sta::max_capacitance_violation_count] \
+    fanout    [sta::max_fanout_violation_count]
+}
+
+proc timing_holds {figures} {
+  global setup_margin hold_margin electrical_start
+  expr {[dict get $figures setup_wns] >= $setup_margin
+        && [dict get $figures hold_wns] >= $hold_margin
+        && [dict get $figures tns_max] == 0.0
+        && [dict get $figures tns_min] == 0.0
+        && [dict get $figures slew] <= [dict get $electrical_start slew]
+        && [dict get $figures cap] <= [dict get $electrical_start cap]
+        && [dict get $figures fanout] <= [dict get $electrical_start fanout]}
+}
+
+proc format_timing {figures} {
+  format "setup WNS %6.1f TNS %6.1f at slow, hold WNS %6.1f TNS %6.1f at fast" \
+    [dict get $figures setup_wns] [dict get $figures setup_tns] \
+    [dict get $figures hold_wns] [dict get $figures hold_tns]
+}
+
+# Leakage of the whole level in uW
+proc leakage_power {corner} {
+  with_output_to_variable text [list report_power -corner $corner -format json -digits 4]
+  if {![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-+0-9.eE]+)} $text -> watts]} {
+    error "vt_recovery: no total leakage in the power report at $corner"
+  }
+  expr {$watts * 1e6}
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+# The shift SDC sets every clock, case and port delay that the functional one
+# does, and the same exceptions, so reading it over the functional mode
+# leaves the shift mode alone. The functional mode is read back the same way.
+proc shift_figures {} {
+  read_sdc $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  set figures [timing_figures]
+  setup_tree_timing
+  return $figures
+}
+
+if {![info exists ::env(SDC_SHIFT)] || ![file readable $::env(SDC_SHIFT)]} {
+  error "vt_recovery: the shift constraints (SDC_SHIFT) can't be read"
+}
+
+# ------------------------------------------------------------------------------
+# Cells and flavors
+# ------------------------------------------------------------------------------
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Flavor of a kit cell, or empty for physical-only cells and macros
+proc cell_flavor {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return "" }
+  set name [$master getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} { return "" }
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> tag]} {
+    error "vt_recovery: [$inst getName] has master $name of no known flavor"
+  }
+  return [dict get {R RVT L LVT SL SLVT} $tag]
+}
+
+proc flavor_counts {} {
+  global block
+  set counts [dict create RVT 0 LVT 0 SLVT 0]
+  foreach inst [$block getInsts] {
+    set flavor [cell_flavor $inst]
+    if {$flavor ne ""} { dict incr counts $flavor }
+  }
+  return $counts
+}
+
+proc format_counts {counts} {
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set text "[format %6d $total] cells"
+  foreach flavor {SLVT LVT RVT} {
+    set count [dict get $counts $flavor]
+    append text [format "  %s %6d %5.1f %%" $flavor $count [expr {100.0 * $count / $total}]]
+  }
+  return $text
+}
+
+# A cell on a clock net at any pin stays as the tree builder left it. This
+# keeps the registers too, whose clock pin load sets the tree's skew.
+proc on_clock_network {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    if {[$net getSigType] eq "CLOCK"} { return 1 }
+    set pin [sta::db_to_sta_pin $iterm]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+
+proc setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Swaps {cell from to} toward a flavor, largest setup slack first
+proc swap_candidates {from_tag to_tag} {
+  global db block setup_margin
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp "^(\\w+_ASAP7_75t)_${from_tag}\$" $master_name -> base]} { continue }
+    if {[cell_flavor $inst] eq ""} { continue }
+    if {[regexp {^(TIE|ICG|CKINV)} $master_name]} { continue }
+    if {[$inst isDoNotTouch] || [on_clock_network $inst]} { continue }
+
+    set target_name ${base}_${to_tag}
+    if {[$db findMaster $target_name] eq "NULL"} { continue }
+    if {[llength [get_lib_cells -quiet */$target_name]] == 0} { continue }
+
+    set cell [sta::db_to_sta_inst $inst]
+    set slack [setup_slack $cell]
+    if {$slack < $setup_margin} { continue }
+    lappend candidates [list $slack $cell $master_name $target_name]
+  }
+  lmap candidate [lsort -real -decreasing -index 0 $candidates] { lrange $candidate 1 end }
+}
+
+# ------------------------------------------------------------------------------
+# Batches
+# ------------------------------------------------------------------------------
+proc apply_swaps {swaps} {
+  foreach swap $swaps {
+    lassign $swap cell from to
+    replace_cell $cell $to
+  }
+}
+
+proc undo_swaps {swaps} {
+  foreach swap $swaps {
+    lassign $swap cell from to
+    replace_cell $cell $from
+  }
+}
+
+# A batch that breaks a margin is undone and tried again in halves, down to
+# single cells. Returns the number of swaps kept.
+proc try_swaps {swaps} {
+  global checks
+  if {[llength $swaps] == 0} { return 0 }
+  apply_swaps $swaps
+  incr checks
+  if {[timing_holds [timing_figures]]} { return [llength $swaps] }
+  undo_swaps $swaps
+  if {[llength $swaps] == 1} { return 0 }
+  set half [expr {[llength $swaps] / 2}]
+  expr {[try_swaps [lrange $swaps 0 $half-1]] + [try_swaps [lrange $swaps $half end]]}
+}
+
+proc recovery_pass {label from_tag to_tag} {
+  global batch_size
+  set candidates [swap_candidates $from_tag $to_tag]
+  set kept 0
+  for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+    incr kept [try_swaps [lrange $candidates $first [expr {$first + $batch_size - 1}]]]
+  }
+  puts [format "vt pass %-12s %6d tried %6d kept" $label [llength $candidates] $kept]
+  return $kept
+}
+
+# ------------------------------------------------------------------------------
+# Before recovery
+# ------------------------------------------------------------------------------
+set shift_before [shift_figures]
+set timing_before [timing_figures]
+set electrical_start $timing_before
+set counts_before [flavor_counts]
+set leakage_before [leakage_power slow]
+
+# ------------------------------------------------------------------------------
+# Recovery
+# ------------------------------------------------------------------------------
+set checks 0
+if {[timing_holds $timing_before]} {
+  recovery_pass LVT->RVT  L  R
+  recovery_pass SLVT->RVT SL R
+  recovery_pass SLVT->LVT SL L
+} else {
+  puts "vt recovery skipped: the routed design misses the margins before any swap"
+}
+
+# ------------------------------------------------------------------------------
+# After recovery
+# ------------------------------------------------------------------------------
+set timing_after  [timing_figures]
+set counts_after  [flavor_counts]
+set leakage_after [leakage_power slow]
+set shift_after   [shift_figures]
+
+puts ""
+puts "Vt recovery of $design, margins $setup_margin ps setup at SS, $hold_margin ps hold at FF"
+puts "  cells before  [format_counts $counts_before]"
+puts "  cells after   [format_counts $counts_after]"
+puts "  func before   [format_timing $timing_before]"
+puts "  func after    [format_timing $timing_after]"
+puts "  shift before  [format_timing $shift_before]"
+puts "  shift after   [format_timing $shift_after]"
+puts [format "  leakage       %.3f uW before, %.3f uW after at slow (%.1f %%)" \
+  $leakage_before $leakage_after [expr {100.0 * ($leakage_after - $leakage_before) / $leakage_before}]]
+puts [format "  electrical    slew %d cap %d fanout %d violations after" \
+  [dict get $timing_after slew] [dict get $timing_after cap] [dict get $timing_after fanout]]
+puts "  timing checks $checks, [expr {[clock seconds] - $start_time}] s"
+puts ""
+
+set failures {}
+foreach {mode figures} [list func $timing_after shift $shift_after] {
+  if {![timing_holds $figures]} {
+    lappend failures "$mode mode: [format_timing $figures]"
+  }
+}
+if {[llength $failures] > 0} {
+  error "vt_recovery: timing outside the margins after recovery, [join $failures {; }]"
+}
+
+write_stage 5_4_vt
