@@ -51,13 +51,15 @@ synth_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v 
 # ============================================================================
 # A netlist is rebuilt when the content of its inputs changes. The hash file
 # is rewritten only then, so its date follows the content and not the dates
-# of the sources.
+# of the sources. Each make hashes into a file of its own, because CI runs
+# several makes over the same level at once.
 
 $(BUILD)/%/synth.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(RTL_$*) $(BLACKBOXES_$*) $(LIB_SLOW) $(CLOCK_GATING)"; \
-	   cat $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; \
+	 { echo "$(RTL_$*) $(BLACKBOXES_$*) $(LIB_SLOW) $(CLOCK_GATING)"; \
+	   cat $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk; } | sha256sum > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash
 	@echo "synthesis of $*"
@@ -167,22 +169,55 @@ test-model:
 # Continuous integration
 # ============================================================================
 # Every step runs, and the last line counts them. A step that can't run fails.
-# The top's mutants take about 17 minutes of the 27 on four cores.
-# The tile's views come before the top's early run, so that the paths into
-# and out of the tiles are judged too.
+# Three steps run at once with THREADS (4) each, which keeps 12 of the CI
+# machine's 15 cores on the tools and leaves the rest to make and Python.
 
 CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top mutants-rtu_top \
             place-rtu_lane equiv-rtu_lane early-rtu_lane views-rtu_lane early-rtu_top \
             check-floorplan-rtu_lane scan-shift-rtu_lane reset-sim-rtu_lane test-checks
+CI_JOBS  ?= 3
+CI_DIR   := $(BUILD)/ci
 
+ci_done  = $(patsubst %,$(CI_DIR)/%.done,$(1))
+ci_after = $(call ci_done,$(filter $(CI_STEPS),$(1)))
+
+# The top's mutants bound the run, so they start first, with the tile's flow.
+CI_FIRST := mutants-rtu_top place-rtu_lane views-rtu_lane early-rtu_top
+CI_ORDER := $(filter $(CI_FIRST),$(CI_STEPS)) $(filter-out $(CI_FIRST),$(CI_STEPS))
+
+# Steps on the placed tile wait for its placement, so that only one make
+# builds it. The tile's views come before the top's early run, so that the
+# paths into and out of the tiles are judged too.
+CI_PLACED := equiv-rtu_lane early-rtu_lane views-rtu_lane check-floorplan-rtu_lane \
+             scan-shift-rtu_lane test-checks
+
+$(call ci_done,$(CI_PLACED)): $(call ci_after,place-rtu_lane)
+$(call ci_done,early-rtu_top): $(call ci_after,views-rtu_lane)
+
+# Step and its log
+# A step behind a failed one can try to build the same files again, so such
+# steps take a lock and run one at a time.
+$(CI_DIR)/%.done:
+	@start=$$(date +%s); lock=""; \
+	if grep -qs FAILED $^ /dev/null; then lock="flock $(CI_DIR)/rebuild.lock"; fi; \
+	if $$lock $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$$result $$(( $$(date +%s) - start ))" > $@
+
+# Steps run in the background and are printed in order as they end.
 ci:
-	@passed=0; failed=0; missed=""; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(call ci_done,$(CI_ORDER)) > $(CI_DIR)/schedule.log 2>&1 & \
+	scheduler=$$!; passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; result=FAILED; fi; \
-	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  until [ -s $(CI_DIR)/$$step.done ] || ! kill -0 $$scheduler 2> /dev/null; do sleep 2; done; \
+	  echo "=== $$step"; \
+	  if read result seconds 2> /dev/null < $(CI_DIR)/$$step.done; then cat $(CI_DIR)/$$step.log; \
+	  else result=FAILED; seconds=0; echo "$$step was not run"; cat $(CI_DIR)/schedule.log; fi; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  echo "=== $$step $$result in $$seconds s"; \
 	done; \
+	wait $$scheduler; \
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
