@@ -249,8 +249,9 @@ create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [concat [lrange $trunk_nets 1 end] $htree_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [lmap net [concat [lrange $trunk_nets 1 end] $htree_nets] { $net getName }]
-set_net_routing -match_length 2 [lmap net $pin_nets { $net getName }]
+source $flow_dir/../tools/pnr_hooks.tcl
+route_nets_on_layers M6-M7 [lmap net [concat [lrange $trunk_nets 1 end] $htree_nets] { $net getName }]
+route_nets_matched 2 [lmap net $pin_nets { $net getName }]
 set_dont_touch [lmap inst $tree_cells { $inst getName }]
 set_dont_touch [lmap net [concat $trunk_nets $htree_nets $pin_nets $gate_nets] { $net getName }]
 

@@ -22,12 +22,11 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
 # ------------------------------------------------------------------------------
 # Clock wires as routed move the port registers off the mean arrival that the
 # input budgets count from, which can cost a few picoseconds of hold.
-repair_routed_timing -hold_margin $route_hold_margin($design) \
-  -extract_args "-ext_model_file $kit_dir/rcx_patterns.rules" \
-  -route_args "-bottom_routing_layer M1 -top_routing_layer $top_route_layer($design)"
-
-# The repair's own reroutes can leave a few markers where pins crowd.
-set markers [finish_route]
+# The repair's own reroutes can leave a few markers where pins crowd, which
+# the router then mends.
+source $flow_dir/../tools/pnr_hooks.tcl
+set markers [repair_extracted_hold $route_hold_margin($design) $kit_dir/rcx_patterns.rules \
+  $top_route_layer($design)]
 puts "router violations after repair: $markers"
 detailed_route -check_only -output_drc $build_dir/5_2_route_drc.rpt
 

@@ -88,13 +88,14 @@ ROUTE_TCL := flow/common.tcl flow/settings.tcl
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb flow/cts.tcl $(ROUTE_TCL)
 	$(call run_stage,$(TILE),$(TILE_DIR)/4_cts.log,,flow/cts.tcl)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_VIEWS)_ff.lib flow/cts.tcl flow/clock_top.tcl $(ROUTE_TCL)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_VIEWS)_ff.lib flow/cts.tcl flow/clock_top.tcl \
+                      tools/pnr_hooks.tcl $(ROUTE_TCL)
 	$(call run_stage,$(TOP),$(TOP_DIR)/4_cts.log,,flow/cts.tcl)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/5_1_grt.log,,flow/global_route.tcl)
 
-$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl $(ROUTE_TCL)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl tools/pnr_hooks.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/5_2_route.log,,flow/detail_route.tcl)
 	@grep -E 'Number of violations' $(BUILD)/$*/5_2_route.log | tail -1
 
