@@ -471,7 +471,7 @@ Outline, 1.08 um margin on every side   42.12 × 71.82 um
 The width is also held at 0.054 k um with k = 4 modulo 8, which sets it 0.024
 um off the 0.048 um M5 track grid. A tile mirrored about the vertical axis
 then keeps its M5 pins on the top's tracks. The margin keeps the pins and the
-via stacks that land on the tile clear of the tile's rows. The floorplan check
+vias that land on the tile clear of the tile's rows. The floorplan check
 counts 57.5% utilization at the floorplan, taps included, and 59.6% after
 placement (placed-main).
 
@@ -723,9 +723,12 @@ top    M1, M2  rails in the strip and channels   0.018 um, 0.54 um per net
 top    M5      straps in the strip and           0.216 um, a pair every
                channels                          10.368 um, one in the middle
                                                  of each column channel
-top    M8      horizontal mesh, via stacks       1.6 um, 10.8 um
-               down to the M5 straps
-top    M9      vertical mesh, supply pins        1.6 um, 21.6 um
+top    M6      horizontal straps, one under      0.544 um, a pair every 10.8 um
+               each M8 strap, vias down to
+               every M5 strap they cross
+top    M7      vertical straps joining M6 to M8  0.544 um, a pair every 21.6 um
+top    M8      horizontal mesh                   1.6 um, a pair every 10.8 um
+top    M9      vertical mesh, supply pins        1.6 um, a pair every 21.6 um
 =====  ======  ================================  ==============================
 
 The tile's M5 straps connect to its M2 rails directly through via stacks.
@@ -734,18 +737,51 @@ rails to M4 straps above them. The column step of 51.84 um holds exactly five
 strap pitches of the strip, so every column channel has its pair at the same
 place.
 
+The top's M6 and M7 straps carry the supply between the M5 straps and the M8
+mesh. A bare via stack from M5 to a 1.6 um M8 strap would leave M6 pads as
+tall as the strap, and the rules allow M6 and M7 at most 0.64 um wide. Both
+layers therefore use 0.544 um, the widest entry of their width tables. Each
+M6 strap lies centred under an M8 strap of the same net, so the tiles are fed
+at the same points as before, where M6 crosses their M5 straps. The V6 and V7
+cuts are placed at a 78 nm pitch, which leaves 46 nm between 32 nm cuts
+against the rule's 45 nm. The grid builder's default of 34 nm breaks it.
+
+M7 is the layer that carries the north row's buses, about 80 wires for each
+tile, and the clock trunk north and south over the south row. M6 carries the
+strip's sideways routes and the clock's branches. A 0.544 um strap with the
+0.072 um spacing of wide wires closes about 11 tracks of 0.064 um. The grid
+therefore takes the tracks below, and the M7 pitch of 21.6 um, the M9 pitch,
+keeps its share under a tenth.
+
+=====  ==================================  ====================================
+Layer  Tracks closed by the grid           Share
+=====  ==================================  ====================================
+M6     about 22 of every 169 (10.8 um)     13%, over the whole die
+M7     about 22 of every 338 (21.6 um)     7%, leaving about 610 of the 658
+                                           tracks over a tile for its north
+                                           neighbour's 80 wires
+=====  ==================================  ====================================
+
 9.2 IR drop
 -----------
 
 The static drop limit of 2% (14 mV of 0.7 V) is shared between the levels
 because their drops add. A tile holds 0.5% (3.5 mV) and the top 1.5%
-(10.5 mV). The top reaches a tile only through its via stacks from M8 onto
-the tile's M5 straps, so the tile's own sign-off is fed at those stack points
-and not along its full M5 pins. The drop along a strap between stacks then
+(10.5 mV). The top reaches a tile only through the vias from its M6 straps
+onto the tile's M5 straps, so the tile's own sign-off is fed at those points
+and not along its full M5 pins. The drop along a strap between them then
 falls in the tile's share. The top's sign-off is fed at source areas on its
 M9 straps at a pitch that stands for the chip's upper grid.
 
-The stack pitch is the M8 pitch of 10.8 um. The estimate below uses a current
+Between the tiles and the mesh, the M6 straps carry each tile's current
+sideways to the nearest M7 strap of their net. At 2.2 uA/um² an M6 strap
+collects 23.8 uA per um (10.8 um of tile height), and its resistance at
+0.38 ohm per square and 0.544 um is 0.70 ohm per um. With M7 feeds 21.6 um
+apart the drop midway is i·r·L²/8 = 0.97 mV, under a tenth of the top's
+10.5 mV, and an M7 pitch of 10.8 um would lower it to 0.24 mV at twice the
+track cost.
+
+The feed pitch along a tile strap is the M6 pitch of 10.8 um. The estimate below uses a current
 density of 2.2 uA/um² (about 6.7 mA and 4.7 mW for a 42.12 × 71.82 um tile)
 and the kit's M5 resistance of 0.46 ohm per square. The sign-off run replaces
 it with the workload's power.
@@ -755,16 +791,16 @@ Quantity                                                Estimate
 ======================================================  ======================
 Current into one strap, 2.2 uA/um² × 5.4 um             11.9 uA per um
 Strap resistance, 0.46 ohm / 0.216 um                   2.14 ohm per um
-Drop between two stacks 10.8 um apart, i·r·L²/8         0.37 mV
-Drop on a strap end beyond the last stack, i·r·L²/2     1.49 mV
+Drop between two feeds 10.8 um apart, i·r·L²/8          0.37 mV
+Drop on a strap end beyond the last feed, i·r·L²/2      1.49 mV
 Drop along the M1 and M2 rails between straps           0.12 mV
 Worst tile drop, vias not counted                       1.6 mV of 3.5 mV
 ======================================================  ======================
 
-A strap end of up to one stack pitch can hang beyond the last stack, because
-the stack rows fall at different heights in the two tile rows. The tile's
-configuration therefore takes the stack points of the row whose ends are
-longer. At a stack pitch of 21.6 um the strap end alone would drop 6 mV, and
+A strap end of up to one feed pitch can hang beyond the last feed, because
+the feed rows fall at different heights in the two tile rows. The tile's
+configuration therefore takes the feed points of the row whose ends are
+longer. At a feed pitch of 21.6 um the strap end alone would drop 6 mV, and
 a strap pair every 10.8 um instead of 5.4 um would double the strap figures.
 
 
