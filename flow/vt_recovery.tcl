@@ -36,12 +36,15 @@ proc timing_figures {} {
     fanout    [sta::max_fanout_violation_count]
 }
 
-proc timing_holds {figures} {
-  global setup_margin hold_margin electrical_start
-  expr {[dict get $figures setup_wns] >= $setup_margin
-        && [dict get $figures hold_wns] >= $hold_margin
-        && [dict get $figures tns_max] == 0.0
-        && [dict get $figures tns_min] == 0.0
+# A level that reaches the stage with less slack than a margin keeps what it
+# has: a swap may not take the worst slack below the margin, or below its
+# value before recovery where that is smaller.
+proc timing_holds {figures floors} {
+  global electrical_start
+  expr {[dict get $figures setup_wns] >= [dict get $floors setup_wns]
+        && [dict get $figures hold_wns] >= [dict get $floors hold_wns]
+        && [dict get $figures tns_max] >= [dict get $floors tns_max]
+        && [dict get $figures tns_min] >= [dict get $floors tns_min]
         && [dict get $figures slew] <= [dict get $electrical_start slew]
         && [dict get $figures cap] <= [dict get $electrical_start cap]
         && [dict get $figures fanout] <= [dict get $electrical_start fanout]}
@@ -187,7 +190,7 @@ proc try_swaps {swaps} {
   if {[llength $swaps] == 0} { return 0 }
   apply_swaps $swaps
   incr checks
-  if {[timing_holds [timing_figures]]} { return [llength $swaps] }
+  if {[timing_holds [timing_figures] $::func_floors]} { return [llength $swaps] }
   undo_swaps $swaps
   if {[llength $swaps] == 1} { return 0 }
   set half [expr {[llength $swaps] / 2}]
@@ -217,13 +220,27 @@ set leakage_before [leakage_power slow]
 # ------------------------------------------------------------------------------
 # Recovery
 # ------------------------------------------------------------------------------
+proc timing_floors {figures} {
+  global setup_margin hold_margin
+  dict create \
+    setup_wns [expr {min($setup_margin, [dict get $figures setup_wns])}] \
+    hold_wns  [expr {min($hold_margin, [dict get $figures hold_wns])}] \
+    tns_max   [dict get $figures tns_max] \
+    tns_min   [dict get $figures tns_min]
+}
+
+set func_floors  [timing_floors $timing_before]
+set shift_floors [timing_floors $shift_before]
+puts [format "vt floors: setup %.1f ps at slow, hold %.1f ps at fast" \
+  [dict get $func_floors setup_wns] [dict get $func_floors hold_wns]]
+
 set checks 0
-if {[timing_holds $timing_before]} {
+if {[dict get $timing_before tns_max] == 0.0 && [dict get $timing_before tns_min] == 0.0} {
   recovery_pass LVT->RVT  L  R
   recovery_pass SLVT->RVT SL R
   recovery_pass SLVT->LVT SL L
 } else {
-  puts "vt recovery skipped: the routed design misses the margins before any swap"
+  puts "vt recovery skipped: the routed design has negative slack before any swap"
 }
 
 # ------------------------------------------------------------------------------
@@ -250,8 +267,8 @@ puts "  timing checks $checks, [expr {[clock seconds] - $start_time}] s"
 puts ""
 
 set failures {}
-foreach {mode figures} [list func $timing_after shift $shift_after] {
-  if {![timing_holds $figures]} {
+foreach {mode figures floors} [list func $timing_after $func_floors shift $shift_after $shift_floors] {
+  if {![timing_holds $figures $floors]} {
     lappend failures "$mode mode: [format_timing $figures]"
   }
 }
