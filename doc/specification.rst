@@ -849,17 +849,41 @@ other than 16 was placed.
 10.2 Vt mix
 -----------
 
-Synthesis maps to SLVT, LVT and RVT cells and timing is closed first. A
-recovery stage then swaps cells toward RVT until each level has at most 32%
-SLVT and at least 30% RVT cells, with no new setup or hold violation at SS or
-FF. The mix is counted per level, a tile's cells in the tile and the top's own
-cells at the top. Clock buffers and clock gates count toward the mix but are
-not swapped. The run records give the mix and the slow-corner WNS and TNS
-before and after recovery.
+Synthesis maps to SLVT, LVT and RVT cells and timing is closed first. The
+product's mix is at most 32% SLVT and at least 30% RVT of the cells of each
+level, a tile's cells in the tile and the top's own cells at the top. Both
+levels meet it before recovery, so the recovery stage spends the slack that
+is left on leakage.
 
-No recovery stage has run yet. The placed levels already lie within the
-limits: the layout figures check at commit 3099144 counts 10.8% SLVT and 69.8%
-RVT cells in the tile and 0.7% SLVT and 87.3% RVT at the top.
+The stage runs on the routed database of each level, the tile first and then
+the top against the tile's new views. It swaps LVT cells to RVT, then SLVT
+cells to RVT and the remaining SLVT cells to LVT, in batches of 200 in order
+of falling setup slack, on extracted wires at both corners. A swap changes
+only the cell's master, because the flavours share their footprints and pin
+shapes, so no cell moves and no wire is rerouted. A batch is kept when every
+figure below holds in the functional mode, and the shift mode is checked
+again at the end. A batch that fails is undone and tried again in halves down
+to single cells.
+
+======================================  ======================================
+Figure after a batch                    Floor
+======================================  ======================================
+Worst setup slack at SS                 15 ps, or the slack before recovery
+                                        where that is smaller
+Worst hold slack at FF                  5 ps, or the slack before recovery
+                                        where that is smaller
+Total negative slack, setup and hold    as before recovery (zero on a closed
+                                        level)
+Slew, capacitance and fanout            no more violations than before
+======================================  ======================================
+
+The 15 ps of setup is kept for the flat timing across both levels, in which a
+tile's paths see the top's clock tree, and for the difference between the
+flow's extraction and the sign-off's, 11.2 ps on the tile at signoff-main. A cell on
+a clock net keeps its master, so clock buffers, clock gates and the
+registers' clock pin loads stay as the tree was balanced. Taps, fill and tie
+cells are not swapped. The run records give the mix and the slow-corner WNS
+and TNS before and after recovery.
 
 10.3 Scan
 ---------
