@@ -194,6 +194,10 @@ CI_PLACED := equiv-rtu_lane early-rtu_lane views-rtu_lane check-floorplan-rtu_la
 $(call ci_done,$(CI_PLACED)): $(call ci_after,place-rtu_lane)
 $(call ci_done,early-rtu_top): $(call ci_after,views-rtu_lane)
 
+# The top's mutants bound the run, so they take seven threads, and the two
+# steps beside them four each.
+$(CI_DIR)/mutants-rtu_top.done: THREADS = 7
+
 # Step and its log
 # A step behind a failed one can try to build the same files again, so such
 # steps take a lock and run one at a time.
