@@ -21,11 +21,12 @@ proc route_nets_matched {tolerance nets} {
 # ============================================================================
 # Repair on extracted wires
 # ============================================================================
-# Hold repair and reroute on extracted parasitics, then the router's own
-# mending of the markers that the reroutes leave. Returns the marker count.
+# Setup and hold repair and reroute on extracted parasitics, then the
+# router's own mending of the markers that the reroutes leave. Returns the
+# marker count.
 
-proc repair_extracted_hold {hold_margin rules_file top_layer} {
-  repair_routed_timing -hold_margin $hold_margin \
+proc repair_extracted_timing {setup_margin hold_margin rules_file top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $rules_file" \
     -route_args "-bottom_routing_layer M1 -top_routing_layer $top_layer"
   return [finish_route]
