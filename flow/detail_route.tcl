@@ -18,15 +18,15 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
   -bottom_routing_layer M1 -top_routing_layer $top_route_layer($design) -verbose 1
 
 # ------------------------------------------------------------------------------
-# Hold on extracted wires
+# Setup and hold on extracted wires
 # ------------------------------------------------------------------------------
 # Clock wires as routed move the port registers off the mean arrival that the
 # input budgets count from, which can cost a few picoseconds of hold.
 # The repair's own reroutes can leave a few markers where pins crowd, which
 # the router then mends.
 source $flow_dir/../tools/pnr_hooks.tcl
-set markers [repair_extracted_hold $route_hold_margin($design) $kit_dir/rcx_patterns.rules \
-  $top_route_layer($design)]
+set markers [repair_extracted_timing $routed_setup_margin($design) $route_hold_margin($design) \
+  $kit_dir/rcx_patterns.rules $top_route_layer($design)]
 puts "router violations after repair: $markers"
 detailed_route -check_only -output_drc $build_dir/5_2_route_drc.rpt
 

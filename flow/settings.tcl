@@ -68,6 +68,12 @@ set route_setup_margin(rtu_top)  10
 set route_hold_margin(rtu_lane) 5
 set route_hold_margin(rtu_top)  5
 
+# Setup slack that the repair on extracted wires keeps. The top's worst setup
+# slack fell from 71.8 ps on global routes to 5.8 ps on detailed ones, and
+# flat timing across both levels read its port paths 11 ps worse still.
+set routed_setup_margin(rtu_lane) 0
+set routed_setup_margin(rtu_top)  25
+
 # ------------------------------------------------------------------------------
 # Clock trunk and H-tree of the top
 # ------------------------------------------------------------------------------
