@@ -81,6 +81,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # The placement stage writes its DEF and netlist beside the database.
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb

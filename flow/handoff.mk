@@ -1,0 +1,92 @@
+# ==============================================================================
+# handoff.mk : block views for chip integration, and their check
+# ==============================================================================
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+HANDOFF_TOP  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .func.sdc .shift.sdc)
+HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/$(TILE),.lef _ss.lib _ff.lib _tt.lib .v .spef .func.sdc .shift.sdc)
+
+.PHONY: handoff check-handoff test-check-views $(addprefix check-views-,$(TILE) $(TOP))
+handoff: $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_DIR)/vt_mix.txt
+
+# ------------------------------------------------------------------------------
+# Released database of both levels
+# ------------------------------------------------------------------------------
+$(HANDOFF_DIR)/$(TOP).gds: $(TOP_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.v: $(BUILD)/%/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.spef: $(BUILD)/%/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: $(SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Tile views as built
+# ------------------------------------------------------------------------------
+$(HANDOFF_DIR)/$(TILE).lef: $(TILE_VIEWS).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/$(TILE),_ss.lib _ff.lib _tt.lib): $(HANDOFF_DIR)/$(TILE)_%.lib: $(TILE_VIEWS)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Top abstract and timing models, one corner a session
+# ------------------------------------------------------------------------------
+HANDOFF_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SDC_DIR)/$(TOP).func.sdc \
+                  $(TILE_VIEWS).lef flow/handoff.tcl flow/common.tcl
+
+$(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP).lef &: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ss.lib
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_ss.log,CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
+	@grep -E '^handoff ' $(TOP_DIR)/handoff_ss.log
+
+$(HANDOFF_DIR)/$(TOP)_ff.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ff.lib
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_ff.log,CORNER=FF HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
+	@grep -E '^handoff ' $(TOP_DIR)/handoff_ff.log
+
+# ------------------------------------------------------------------------------
+# Threshold mix of the final netlists
+# ------------------------------------------------------------------------------
+$(HANDOFF_DIR)/vt_mix.txt: $(TILE_DIR)/6_final.v $(TOP_DIR)/6_final.v scripts/check_views.py scripts/layout_figures.py
+	$(PYTHON) scripts/check_views.py mix --netlist $(TILE)=$(TILE_DIR)/6_final.v $(TOP)=$(TOP_DIR)/6_final.v --out $@
+
+# ------------------------------------------------------------------------------
+# Check of the views
+# ------------------------------------------------------------------------------
+# The port setup of the top is held against the flat timing of make checks-final.
+FLAT_SETUP ?= $(BUILD)/checks/flat/flat_func_SS.setup
+
+check-handoff: check-views-$(TILE) check-views-$(TOP)
+
+check-views-$(TILE): $(HANDOFF_TILE)
+	$(PYTHON) scripts/check_views.py check --level $(TILE) --views $(HANDOFF_DIR) \
+	  --def $(TILE_DIR)/6_final.def --out $(HANDOFF_DIR)/check_$(TILE).txt
+
+check-views-$(TOP): $(HANDOFF_TOP)
+	$(PYTHON) scripts/check_views.py check --level $(TOP) --views $(HANDOFF_DIR) \
+	  --def $(TOP_DIR)/6_final.def --flat-report $(FLAT_SETUP) --out $(HANDOFF_DIR)/check_$(TOP).txt
+
+# The tile's LEF with one pin renamed must fail on the names, and only there.
+RENAMED_DIR := $(BUILD)/checks/views/renamed
+
+test-check-views: $(HANDOFF_TILE)
+	$(PYTHON) tests/checks/rename_pin.py --views $(HANDOFF_DIR) --level $(TILE) --pin in_data[7] \
+	  --name in_data_7 --out $(RENAMED_DIR)
+	@! $(PYTHON) scripts/check_views.py check --level $(TILE) --views $(RENAMED_DIR) \
+	  --def $(TILE_DIR)/6_final.def > $(RENAMED_DIR)/check.log
+	@grep -q "^MISS pins: not in the LEF: in_data\[7\]$$" $(RENAMED_DIR)/check.log
+	@grep -q "^MISS pins: not in the netlist: in_data_7$$" $(RENAMED_DIR)/check.log
+	@test $$(grep -c "^MISS " $(RENAMED_DIR)/check.log) -eq 4
+	@echo "check views: the renamed pin fails as it should"
