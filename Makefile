@@ -10,6 +10,7 @@ BUILD  ?= build
 LEVELS := rtu_lane rtu_top
 
 include tools/tools.mk
+include tools/mutants.mk
 
 # ============================================================================
 # Kit

@@ -18,8 +18,8 @@ Each survivor was rebuilt as a copy of its RTL file and run through every
 run of its level's testbench, and the random run with seeds 2 to 25 as well.
 None failed. No run was added, because no sequence at the level's ports can
 tell any of them from the design, for the reasons given below. The reasons
-come from reading the RTL and from those simulations, and none was proved
-formally.
+come from reading the RTL and from those simulations. Two of them were
+later proved by equivalence runs (section 3).
 
 2. Survivors
 ============
@@ -59,3 +59,105 @@ leaves every port unchanged.
 
 The top's mutant 99 (dot.valid_3 stuck at 1) was set aside by the check's
 own rule and is not counted.
+
+3. Equivalence Runs
+===================
+
+Each survivor was made again in a copy of its RTL, as the sign-off check's
+own build shows it, built by synthesis and compared with the original RTL by
+the equivalence tool at the level's ports, with both clocks and ``scan_en``
+at 0 (``make mutant-equiv``, Tools, section 6). The exact mutations are
+listed below.
+
+======  ===================================================================
+Mutant  Mutation in the copy
+======  ===================================================================
+8, 16   ``second`` of ``ring.toggle_sync`` takes the complement of ``first``
+99      ``slot_axis[1][0]`` at 1, in both bank load terms
+102     ``valid_3`` and the enable of ``gate_3`` take 1 for ``valid_2``
+109     the sequencer's ``busy`` at 1
+110     the result ``load`` at 1, in the clock gate and in ``out_valid``
+4       ``pipe[5].last`` loads 1 outside reset, so every plane is a last plane
+======  ===================================================================
+
+A mutant of one tile of the top is compared with that lane's tile built as a
+renamed copy inside the top and the other fifteen tiles as black boxes,
+compared at their pins. The original RTL gets the same rename. Runs that
+name no reset prove that every power-up of the mutant acts as some power-up
+of the RTL. Runs with the reset hold ``core_rst_n`` and ``ring_rst_n`` low
+for 8 ticks, and the registers without a reset start as the tool chooses
+after it. The tile's runs without reset and those of ``make mutant-equiv``
+had a budget of 1200 s, the tile's runs with reset 900 s and the other top
+runs 1500 s, all on three threads.
+
+The runs and their verdicts are listed below. Times are synthesis and proof.
+
++-----------+--------------+-------+------------------------------------------+---------------+
+| Mutant    | Level        | Reset | Verdict                                  | Time (s)      |
++===========+==============+=======+==========================================+===============+
+| 8         | tile         | none  | equivalent                               | 28 + 18       |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 16        | top, lane 5  | none  | equivalent                               | 54 + 63       |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 99        | tile         | none  | not equivalent, ``ring_out`` in frame    | 27 + 41       |
+|           |              |       | 180                                      |               |
+|           |              +-------+------------------------------------------+---------------+
+|           |              | 8     | not equivalent, ``ring_out`` in frame    | 21 + 420      |
+|           |              |       | 7362                                     |               |
+|           +--------------+-------+------------------------------------------+---------------+
+|           | top, lane 0  | 8     | not equivalent, lane 0's ``ring_out`` in | 51 + 560      |
+|           |              |       | frame 224, trace marked incomplete       |               |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 102       | tile         | none  | no answer, no relation of the registers  | 22 + 496      |
+|           |              +-------+------------------------------------------+---------------+
+|           |              | 8     | no answer, budget spent                  | 24 + 833      |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 109       | top, lane 2  | none  | no answer, no relation of the registers  | 36 + 814      |
+|           |              +-------+------------------------------------------+---------------+
+|           |              | 8     | no answer, budget spent                  | 48 + 1447     |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 110       | top, lane 9  | none  | not equivalent, ``res_data[416]`` in     | 50 + 358      |
+|           |              |       | frame 2178                               |               |
+|           |              +-------+------------------------------------------+---------------+
+|           |              | 8     | no answer, wall budget spent             | 56 + 1496     |
++-----------+--------------+-------+------------------------------------------+---------------+
+| 4         | top, lane 15 | none  | not equivalent, ``res_data[869]`` in     | 52 + 242      |
+|           |              |       | frame 960, trace marked incomplete       |               |
+|           |              +-------+------------------------------------------+---------------+
+|           |              | 8     | no answer, wall budget spent             | 52 + 1501     |
++-----------+--------------+-------+------------------------------------------+---------------+
+
+Mutants 8 and 16 are proved. Both proofs name no reset, which the mutation
+needs, because the synchronizer and ``toggle_seen`` have no reset and the
+RTL may power up with all three inverted. In both runs the tool's own
+checker accepted the certificate of the proof (Tools, section 6).
+
+The other survivors remain argued by the reasons of section 2, and none of
+the runs above shows them visible in normal operation. The tile's proof of
+99 can't close, because the tool drives the tile's inputs freely. Its trace
+from reset sends beats in no order, changes ``in_op`` within a pass and
+drops ``in_active`` between beats, all of which the tile protocol of the
+Peccary-RTU Interface (section 11.2) excludes. Inside the top, whose
+compaction keeps that protocol, the tool still reported a difference at lane
+0's ring output, but in its trace lane 0 is disabled from the end of reset
+and takes no beat, so the trace does not reach the mutated load. That trace
+was not replayed in simulation, and the verdict is not explained.
+
+The counterexamples of 110 and 4 without reset start from a power-up state
+of the top, with the reset pipeline and the issue sequencer arbitrary, and
+the trace of 4 is marked incomplete. A reset of 8 cycles puts the block in
+the state of the Peccary-RTU Interface (section 10), and from there the tool found
+neither a difference nor a proof within 1500 s. Mutant 102 needs the fact
+that stage 3 of the dot product already holds the value computed from stage
+2 whenever ``valid_2`` is 0, which is a relation through the stage logic and
+not between registers, and the tool found no relation in either run. Mutant
+109 keeps a tile's control clock running while it is disabled and idle, and
+neither run found a relation of the registers.
+
+The script was also run on a fault that the ports show. The tile's result
+load stuck at 1 (the top's mutant 110 in the tile alone) ended as not
+equivalent at ``out_valid`` after 27 s of synthesis and 31 s of proof, and
+the script exited 1. ``make test-mutant-equiv`` expects that verdict and passed in 60 s. The same
+expectation on the proved mutant 8 failed, as it must. The tile alone with
+the top's mutant 109 gave no answer in 571 s without reset, so the tile
+testbench's catch of 109 is not repeated by a proof.
