@@ -114,14 +114,11 @@ def main():
             continue
         cleaned.append(line)
 
-    # The tile joins its clock pin to its M5 wire by a V4 cut inside the pin,
-    # and the abstract carries no cuts. The top's router then dropped a V4 of
-    # its own beside it (V4.S.1-2-3), so the M4 pins of the east side close V4
-    # over their shapes and are reached on M4. That side faces a clock channel
-    # in every column. The west side of the outer columns lies on the die's
-    # edge, where a pin can only be reached from above, so it stays open.
-    closed = [rect for data in signal_pins.values() for layer, rect in data["shapes"]
-              if layer == "M4" and rect[2] >= width - args.margin]
+    # The tile joins its M4 side pins to its M5 wires by a V4 cut inside the
+    # pin, and the abstract carries no cuts. The top's router then dropped a
+    # V4 of its own beside it (V4.S.1-2-3 at the clock pins), so every M4 pin
+    # closes V4 over its shape and is reached on M4 from the channel.
+    closed = [rect for data in signal_pins.values() for layer, rect in data["shapes"] if layer == "M4"]
     obs_end = max(index for index, line in enumerate(cleaned) if line.split() == ["END"])
     cut_lines = ["      LAYER V4 ;"] + ["        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;"
                                        for rect in sorted(set(closed))]
@@ -129,7 +126,7 @@ def main():
         cleaned[obs_end:obs_end] = cut_lines
     Path(args.out).write_text("\n".join(cleaned) + "\n")
     print(f"abstract pins: {len(owner)} obstruction shapes moved into {len(added)} of {len(pins)} pins, "
-          f"{len(shared)} shared strips left, V4 closed over {len(set(closed))} east M4 pin shapes, {args.out}")
+          f"{len(shared)} shared strips left, V4 closed over {len(set(closed))} M4 pin shapes, {args.out}")
 
 
 if __name__ == "__main__":
