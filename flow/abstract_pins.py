@@ -113,20 +113,9 @@ def main():
         if LAYER.match(line) and not RECT.match(following) and not following.strip().startswith("POLYGON"):
             continue
         cleaned.append(line)
-
-    # The tile joins its M4 side pins to its M5 wires by a V4 cut inside the
-    # pin, and the abstract carries no cuts. The top's router then dropped a
-    # V4 of its own beside it (V4.S.1-2-3 at the clock pins), so every M4 pin
-    # closes V4 over its shape and is reached on M4 from the channel.
-    closed = [rect for data in signal_pins.values() for layer, rect in data["shapes"] if layer == "M4"]
-    obs_end = max(index for index, line in enumerate(cleaned) if line.split() == ["END"])
-    cut_lines = ["      LAYER V4 ;"] + ["        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;"
-                                       for rect in sorted(set(closed))]
-    if closed:
-        cleaned[obs_end:obs_end] = cut_lines
     Path(args.out).write_text("\n".join(cleaned) + "\n")
     print(f"abstract pins: {len(owner)} obstruction shapes moved into {len(added)} of {len(pins)} pins, "
-          f"{len(shared)} shared strips left, V4 closed over {len(set(closed))} M4 pin shapes, {args.out}")
+          f"{len(shared)} shared strips left, {args.out}")
 
 
 if __name__ == "__main__":
