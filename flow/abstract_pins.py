@@ -113,9 +113,30 @@ def main():
         if LAYER.match(line) and not RECT.match(following) and not following.strip().startswith("POLYGON"):
             continue
         cleaned.append(line)
+    # The top lands a V4 on an M4 side pin, and the abstract carries no cuts.
+    # The tile keeps its own V4 cuts 0.2 um clear of those pins, but a pin
+    # that took its own wire reaches deeper, over the tile's cut. V4 is closed
+    # over each side pin's shapes beyond the outer 0.25 um, so the top's cut
+    # stays where the tile has none.
+    reach = 0.25
+    closed = []
+    for name, data in signal_pins.items():
+        for layer, rect in data["shapes"] + added.get(name, []):
+            if layer != "M4":
+                continue
+            if rect[0] <= args.margin and rect[2] > reach:
+                closed.append((max(rect[0], reach), rect[1], rect[2], rect[3]))
+            elif rect[2] >= width - args.margin and rect[0] < width - reach:
+                closed.append((rect[0], rect[1], min(rect[2], width - reach), rect[3]))
+    closed = sorted(set(tuple(round(value, 4) for value in rect) for rect in closed))
+    if closed:
+        obs_end = max(index for index, line in enumerate(cleaned) if line.split() == ["END"])
+        cleaned[obs_end:obs_end] = ["      LAYER V4 ;"] + [
+            "        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;" for rect in closed]
+
     Path(args.out).write_text("\n".join(cleaned) + "\n")
     print(f"abstract pins: {len(owner)} obstruction shapes moved into {len(added)} of {len(pins)} pins, "
-          f"{len(shared)} shared strips left, {args.out}")
+          f"{len(shared)} shared strips left, V4 closed over {len(closed)} side pin shapes, {args.out}")
 
 
 if __name__ == "__main__":

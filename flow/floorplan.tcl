@@ -74,6 +74,32 @@ foreach net {VDD VSS} {
 source $build_dir/pins.tcl
 
 # ------------------------------------------------------------------------------
+# Cut keep-out at the side pins
+# ------------------------------------------------------------------------------
+# The top lands a V4 on a tile's M4 side pin, and the tile's abstract carries
+# no cuts. A V4 of the tile's own inside the pin then stood beside the top's
+# (V4.S.1-2-3 at the clock pins), so the tile keeps its V4 cuts 0.2 um clear
+# of every M4 pin and leaves its pins on M4.
+if {!$top_level} {
+  set block      [ord::get_db_block]
+  set cut_layer  [[ord::get_db_tech] findLayer V4]
+  set clearance  [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+  set keep_outs  0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M4"} { continue }
+        odb::dbObstruction_create $block $cut_layer \
+          [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+        incr keep_outs
+      }
+    }
+  }
+  puts "cut keep-outs: $keep_outs M4 pins"
+}
+
+# ------------------------------------------------------------------------------
 # Scan flops and clock gates
 # ------------------------------------------------------------------------------
 source $flow_dir/scan_swap.tcl
