@@ -583,7 +583,13 @@ in odd columns are mirrored about the vertical axis, so the clock pins of
 columns 0 and 1, 2 and 3, 4 and 5, and 6 and 7 face a shared clock channel.
 The mirroring puts the ring pins of odd columns on the far side, so the top's
 ring hop to them crosses the tile on M6 or M7, which costs nothing at
-100 MHz. A north-row tile is reached by M6 and M7 over the south-row tile of
+100 MHz.
+
+The top lands a V4 on an M4 side pin from its own M5, and the tile's abstract
+carries no cut layers. The tile therefore keeps its own V4 cuts 0.2 um clear
+of every M4 pin, and its abstract closes V4 over any part of a pin's own wire
+that lies more than 0.25 um inside the edge. The top's cut then stands at
+least 68 nm from the tile's, against the 33 nm of the rule. A north-row tile is reached by M6 and M7 over the south-row tile of
 its column.
 
 
