@@ -126,14 +126,12 @@ VSS    5.0 + 21.6 i            13.8 + 21.6 j           19 × 9 = 171
 VDD    7.6 + 21.6 i            16.4 + 21.6 j           19 × 9 = 171
 =====  ======================  ======================  ====================
 
-Here i runs from 0 to 18 and j from 0 to 8. With these points the static
-drop of the top was 0.497% on ``VDD`` and 0.552% on ``VSS`` against 1.5%
-(signoff-main). That figure takes the tiles' power from their Liberty
-views, so it is an estimate, and it was measured on the grid without the M6
-and M7 straps. A chip grid that feeds fewer points must be checked again by
-the chip's own analysis. The tile's share of the drop, 0.194% on ``VDD``
-against 0.5%, was measured with the tile fed at the top's vias
-(signoff-main).
+Here i runs from 0 to 18 and j from 0 to 8. With these points the worst
+static drop of the top was 0.853% against 1.5% (signoff-closure), on the
+grid with its M6 and M7 straps. That figure takes the tiles' power from
+their Liberty views, so it is an estimate. A chip grid that feeds fewer points must be checked again by
+the chip's own analysis. The tile's share of the drop, 0.194% against 0.5%,
+was measured with the tile fed at the top's vias (signoff-closure).
 
 
 3. Clocks
@@ -151,10 +149,10 @@ figures are listed below. They are flat figures across both levels at SS,
 with the 5% derates, on extracted wires.
 
 ===================================  =======  ============
-Figure                               Limit    signoff-main
+Figure                               Limit    signoff-closure
 ===================================  =======  ============
-Insertion, pin to the latest flop    595 ps   495.0 ps
-Skew across all tiles and the top    100 ps   79.8 ps
+Insertion, pin to the latest flop    595 ps   501.2 ps
+Skew across all tiles and the top    100 ps   89.4 ps
 ===================================  =======  ============
 
 The balancing counts a tile's registers at 158 ps behind its clock pin,
@@ -171,8 +169,10 @@ edge of the neighbouring logic. The timing models give this insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
 which a chip clock tree builder reads as the macro's pin delay. The mean
 arrival at the top's own registers at SS and at FF is printed by
-``make handoff`` in its log. No value has been recorded in a run yet, so the
-spine must take it from the models of the release that it balances.
+``make handoff`` in its log. On the layouts of signoff-closure it was
+452.6 ps late and 389.2 ps early at SS, and 294.5 ps and 255.0 ps at FF,
+over the top's 7,235 registers. The spine must take it from the models of
+the release that it balances.
 
 3.3 ring_clk
 ------------
@@ -228,8 +228,9 @@ the chip times its own.
 The time left inside the block in ``func`` after the setup uncertainty is
 554.6 ps for the operand port, 449.6 ps for the issue port, 607.6 ps for the
 result port and 679.6 ps for the core scan ports. The worst setup slack of
-the block was +77.0 ps and the worst hold slack +9.4 ps in its sign-off run,
-and +40.3 ps and +8.4 ps in the flat timing of both levels (signoff-main).
+the block was +3.3 ps and the worst hold slack +10.6 ps in its sign-off run,
+and −22.7 ps and +5.1 ps in the flat timing of both levels, on the
+``res_data`` outputs (signoff-closure). The flat setup miss is open.
 
 
 5. Reset at Power-Up
@@ -297,7 +298,7 @@ placed-main, and the top's core chains in signoff-main, where the longest
 chain also held 2,058 flops. A full load therefore takes 2,058 cycles, 20.6 us
 at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
 The project's scan shift check passed on every chain of the final netlists
-of signoff-main.
+of signoff-closure.
 
 
 7. Views
@@ -346,9 +347,9 @@ parasitics and the functional constraints less their driving cells.
 +------------------------+----------------------------------------+----------------------+
 
 The threshold mix is counted on the final netlists, taps and fill left out
-and the tiles counted in their own level. In signoff-main the tile held 9.3%
-SLVT and 73.9% RVT cells and the top 3.3% SLVT and 87.3% RVT, against at
-most 32% SLVT and at least 30% RVT.
+and the tiles counted in their own level. After Vt recovery in
+signoff-closure the tile held 5.0% SLVT and 89.5% RVT cells and the top 0.4%
+SLVT and 96.9% RVT, against at most 32% SLVT and at least 30% RVT.
 
 ``make check-handoff`` holds the views of each level against each other and
 fails on any missing file, section or line that it cannot read. Its checks
@@ -394,17 +395,12 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 
 The block is not signed off. The items below are open at this release.
 
-- The top's whole sign-off failed routing and drc (signoff-main). The drc
-  markers lie in the power grid between M5 and M8, and the M6 and M7 straps
-  of section 2.1 are their fix. The grid with those straps has not been
-  through a whole sign-off run, so the views must be written again from the
-  rebuilt top, and the strap table must follow the flow's scripts.
-- The top rebuilt with the corrected tile abstract left three router markers
-  (abstract-r3), so no routed top of the current flow is clean.
-- The top's static drop takes the tiles' power from their Liberty views and
-  was measured without the M6 and M7 straps.
-- The mean register arrival, which is the balance point of section 3.2, has
-  not been recorded in a run.
+- The top's whole sign-off failed routing on three corner spacing markers
+  on M1 in the strip (signoff-closure). Its drc passed with the M6 and M7
+  straps.
+- Flat timing across both levels misses setup by 22.7 ps on the top's
+  ``res_data`` outputs, while the sign-off's slack check passes the same
+  layout at +3.3 ps (signoff-closure).
 - The edge rails and the ends of the M9 straps overhang the south and north
   die edges slightly, and the abstract's obstructions and supply pins follow
   them past the outline. The overhang has not been recorded in a run.
