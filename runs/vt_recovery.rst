@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. vt_recovery.rst  Vt recovery of both levels after routing
+.. ===========================================================================
+
+=============
+Vt Recovery
+=============
+
+1. Runs
+=======
+
+The recovery stage (``flow/vt_recovery.tcl``, between the antenna stage and
+the final stage) ran on the routed databases of run signoff-closure, built
+with ``make THREADS=8`` at commit 86bf2c2. The tile ran first and its views
+were written from the recovered database, and the top was then built and
+recovered against them. The figures below are the stage's own, on extracted
+wires in one session with SS and FF loaded, from ``5_4_vt.log`` of each
+level. The floors are those of the specification, section 10.2.
+
+The first build of the stage (run grid-r1, commit 0444d08) stopped at the
+top. Its routed setup slack was 5.8 ps, under the 15 ps margin, and the stage
+then ended with an error instead of passing the level on. The worst path runs
+from ``opd_data[963]`` below column 6 to its operand register, which the
+placer had put under column 2, 200 um away. That path is the top's own and
+does not pass a tile. From a37e777 a level below a margin keeps its own slack
+as the floor (run grid-r2 recovered the top at 5.8 ps), and from 0dc2812 the
+repair on extracted wires leaves the top about 25 ps of setup
+(``runs/top_grid.rst``), which the stage then spends down to the 15 ps
+margin. The figures of the top differ between the runs, because each change
+of the tile's views moved the top's timing-driven placement.
+
+2. Cells
+========
+
+The cells of each level by threshold, before and after recovery, are given
+below. Taps and fill are left out. The top's count holds its own cells and
+not the tiles.
+
+========  ==========  ================  ================  ================
+Level     When        SLVT              LVT               RVT
+========  ==========  ================  ================  ================
+rtu_lane  before      1,239 (9.3%)      2,230 (16.8%)     9,825 (73.9%)
+rtu_lane  after       659 (5.0%)        739 (5.6%)        11,896 (89.5%)
+rtu_top   before      1,291 (1.7%)      8,684 (11.2%)     67,482 (87.1%)
+rtu_top   after       326 (0.4%)        2,072 (2.7%)      75,059 (96.9%)
+========  ==========  ================  ================  ================
+
+The passes kept the swaps below.
+
+========  ==============  ==========  ==========
+Level     Pass            Tried       Kept
+========  ==============  ==========  ==========
+rtu_lane  LVT to RVT      1,855       1,653
+rtu_lane  SLVT to RVT     1,147       418
+rtu_lane  SLVT to LVT     729         162
+rtu_top   LVT to RVT      7,434       6,766
+rtu_top   SLVT to RVT     1,264       811
+rtu_top   SLVT to LVT     453         154
+========  ==============  ==========  ==========
+
+Cells on a clock net keep their masters, so the remaining SLVT and LVT
+cells are mostly clock buffers, clock gates, registers and the cells of the
+paths that set the worst slack.
+
+3. Timing and Leakage
+=====================
+
+The slack figures before and after recovery are given below in ps, setup at
+SS and hold at FF, with the total negative slack of each.
+
+========  =====  ======  ===========  ==========  ==========  ==========
+Level     Mode   When    Setup WNS    Setup TNS   Hold WNS    Hold TNS
+========  =====  ======  ===========  ==========  ==========  ==========
+rtu_lane  func   before  40.4         0           23.0        0
+rtu_lane  func   after   15.0         0           23.0        0
+rtu_lane  shift  before  756.5        0           23.0        0
+rtu_lane  shift  after   756.5        0           23.0        0
+rtu_top   func   before  24.7         0           11.4        0
+rtu_top   func   after   15.1         0           11.1        0
+rtu_top   shift  before  333.8        0           11.4        0
+rtu_top   shift  after   333.8        0           11.1        0
+========  =====  ======  ===========  ==========  ==========  ==========
+
+The stage's leakage at SS, from the flow's power report of the same session,
+fell from 89.7 to 72.3 uW in the tile (−19.3%) and from 363.9 to 201.8 uW
+for the top's own cells (−44.5%). No slew, capacitance or fanout limit was
+broken before or after. The tile took 88 s and 4,188 timing updates, the top
+109 s and 5,164.
+
+The sign-off power figure of each level comes from the recovered database
+only, in the sign-off run of signoff-closure (``runs/signoff_closure.rst``).
+No sign-off run was made on the databases before recovery, so the sign-off's
+own leakage before recovery is not known.
+
+4. Not Checked
+==============
+
+The stage's failure on a margin was seen once, on the tile with a setup
+margin of 45 ps above its routed 40.4 ps: it swapped nothing, ended with an
+error and wrote no database. The stage does not swap registers, whose clock
+pin loads set the tree's balance, so their leakage is left as synthesis and
+repair gave it.
