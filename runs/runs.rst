@@ -57,6 +57,21 @@ fill.
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 | abstract-r3      | 12c1141 | rtu_top  | GDS        | +73.1    | 0         | +7.7 | −        | 3   | −         |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| grid-r1          | 0444d08 | rtu_lane | GDS        | +15.0    | 0         | +23.0| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | route      | +5.8     | 0         | +11.6| 208 edges| 0   | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| grid-r2          | a37e777 | rtu_top  | GDS        | +5.8     | 0         | +11.6| 208 edges| 0   | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-r1       | 0dc2812 | rtu_lane | GDS        | +15.0    | 0         | +23.0| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +11.6| 208 edges| 0   | 58,206    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| abstract-r4      | 640fac9 | rtu_top  | GDS        | +15.0    | 0         | +11.6| 208 edges| 121 | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| abstract-r5      | 4032f0d | rtu_top  | GDS        | +15.0    | 0         | +11.6| 208 edges| 45  | −         |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| signoff-closure  | 86bf2c2 | rtu_lane | GDS        | +15.0    | 0         | +23.0| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.1    | 0         | +11.1| 177 edges| 3   | 57,830    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -70,4 +85,11 @@ The records below give the cause and the fix of each decisive run:
 - clock_balance.rst: balance-r1 and balance-r2, the balanced top clock tree
 - signoff_main.rst: signoff-main, make signoff from a clean checkout, and
   abstract-r3, the top rebuilt with the corrected tile abstract
-- mutants.rst: the surviving mutants of both levels and why each is invisible
+- mutants.rst: the surviving mutants of both levels, the two proved equal to
+  the RTL and why the others are invisible
+- top_grid.rst: grid-r1, grid-r2 and the M6 and M7 straps of the top's grid,
+  the router markers of the old grid and the setup margin after routing
+- vt_recovery.rst: the Vt recovery of both levels in signoff-closure
+- signoff_closure.rst: closure-r1, abstract-r4, abstract-r5 and
+  signoff-closure, the whole sign-off of both levels after the grid change
+- top_cells.rst: the top's own cells by stage, kind and region at grid-r2
