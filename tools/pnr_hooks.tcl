@@ -25,9 +25,9 @@ proc route_nets_matched {tolerance nets} {
 # router's own mending of the markers that the reroutes leave. Returns the
 # marker count.
 
-proc repair_extracted_timing {setup_margin hold_margin rules_file top_layer} {
+proc repair_extracted_timing {setup_margin hold_margin rules_file bottom_layer top_layer} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $rules_file" \
-    -route_args "-bottom_routing_layer M1 -top_routing_layer $top_layer"
+    -route_args "-bottom_routing_layer $bottom_layer -top_routing_layer $top_layer"
   return [finish_route]
 }
