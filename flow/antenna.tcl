@@ -21,7 +21,7 @@ puts "antenna violations: $violations"
 if {$violations > 0} {
   repair_antennas -ratio_margin 10
   detailed_route -output_drc $build_dir/5_3_route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_route_layer($design)
+    -bottom_routing_layer $route_floor_layer -top_routing_layer $top_route_layer($design)
   puts "antenna violations after repair: [check_antennas]"
 }
 

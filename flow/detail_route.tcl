@@ -15,7 +15,7 @@ setup_tree_timing
 set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer $top_route_layer($design) -verbose 1
+  -bottom_routing_layer $route_floor_layer -top_routing_layer $top_route_layer($design) -verbose 1
 
 # ------------------------------------------------------------------------------
 # Setup and hold on extracted wires
@@ -26,7 +26,7 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
 # the router then mends.
 source $flow_dir/../tools/pnr_hooks.tcl
 set markers [repair_extracted_timing $routed_setup_margin($design) $route_hold_margin($design) \
-  $kit_dir/rcx_patterns.rules $top_route_layer($design)]
+  $kit_dir/rcx_patterns.rules $route_floor_layer $top_route_layer($design)]
 puts "router violations after repair: $markers"
 detailed_route -check_only -output_drc $build_dir/5_2_route_drc.rpt
 

@@ -59,6 +59,12 @@ set route_adjustment(rtu_top)  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 set top_route_layer(rtu_lane) M5
 set top_route_layer(rtu_top)  M7
 
+# The cells' pins are on M1, and the detailed router reaches them from M2 with
+# a V1 inside the pin. Routed M1 over a pin widened the metal beside the
+# cell's own V0 (V0.M1.AUX.3) and left corner spacing markers at the strip's
+# pins, so M1 carries no routing and only the access that a pin needs.
+set route_floor_layer M2
+
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Setup slack kept in hand on global routes; detailed routes come out faster
