@@ -79,16 +79,21 @@ source $build_dir/pins.tcl
 # The top lands a V4 on a tile's M4 side pin, and the tile's abstract carries
 # no cuts. A V4 of the tile's own inside the pin then stood beside the top's
 # (V4.S.1-2-3 at the clock pins), so the tile keeps its V4 cuts 0.2 um clear
-# of every M4 pin and leaves its pins on M4.
+# of every M4 pin and leaves its pins on M4. The M5 pins on the north and
+# south edges are short, and the top lands a V4 on them too: where the tile
+# had come up from M4 under such a pin, its V4 stood beside the top's
+# (V4.S.1-2-3 at the north-row tiles' scan_out pins), so the same keep-out
+# stands at the M5 pins and the tile reaches them on M5.
 if {!$top_level} {
   set block      [ord::get_db_block]
   set cut_layer  [[ord::get_db_tech] findLayer V4]
   set clearance  [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
   set keep_outs  0
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne "M4"} { continue }
+        if {[[$box getTechLayer] getName] ni {M4 M5}} { continue }
         odb::dbObstruction_create $block $cut_layer \
           [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
           [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
@@ -96,7 +101,7 @@ if {!$top_level} {
       }
     }
   }
-  puts "cut keep-outs: $keep_outs M4 pins"
+  puts "cut keep-outs: $keep_outs M4 and M5 pins"
 }
 
 # ------------------------------------------------------------------------------
