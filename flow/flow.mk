@@ -80,6 +80,9 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/pins.tcl $(TILE_VIEWS)_ss.lib flow/pdn_to
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_DIR)/%.func.sdc
 	$(call run_stage,$*,$(BUILD)/$*/3_place.log,,flow/place.tcl)
 
+# Only the top places its port registers at their pins.
+$(TOP_DIR)/3_place.odb: flow/port_registers.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final database
 # ------------------------------------------------------------------------------

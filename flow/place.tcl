@@ -25,6 +25,18 @@ set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 global_placement -density $place_density($design)
 
 # ------------------------------------------------------------------------------
+# Registers of the top's data ports at their pins
+# ------------------------------------------------------------------------------
+# Placed before the chains are stitched by location, legalised, and held while
+# the rest is placed around them.
+if {$top_level} {
+  source $flow_dir/port_registers.tcl
+  place_port_registers
+  detailed_placement
+  port_registers_lock
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains and scan enable
 # ------------------------------------------------------------------------------
 source $flow_dir/scan_stitch.tcl
@@ -51,6 +63,9 @@ global_placement -incremental -timing_driven -density $place_density($design)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin($design)
+if {$top_level} {
+  port_registers_release
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
