@@ -589,8 +589,11 @@ The top lands a V4 on an M4 side pin from its own M5, and the tile's abstract
 carries no cut layers. The tile therefore keeps its own V4 cuts 0.2 um clear
 of every M4 pin, and its abstract closes V4 over any part of a pin's own wire
 that lies more than 0.25 um inside the edge. The top's cut then stands at
-least 68 nm from the tile's, against the 33 nm of the rule. A north-row tile is reached by M6 and M7 over the south-row tile of
-its column.
+least 68 nm from the tile's, against the 33 nm of the rule. The pins on the
+north and south edges are M5 stubs of 0.17 um, and the top lands V4 cuts on
+them as well, so the tile keeps the same 0.2 um V4 keep-out around every M5
+signal pin and reaches those pins on M5. Supply pins take no keep-out. A
+north-row tile is reached by M6 and M7 over the south-row tile of its column.
 
 
 7. Timing Budgets
@@ -617,6 +620,16 @@ Ports                        Input       Output      Left inside the block
 
 In ``func`` mode the scan ports take the budgets of the tile's chain ports
 (section 7.2).
+
+A port's budget leaves the block a little over half the period, while the
+register behind an input or ahead of an output has the whole period on its
+other side. Each register that a data port reaches directly, or through one
+buffer or inverter with no other load, is therefore placed at its pin before
+the timing-driven placement and held there while the rest of the logic is
+placed: the ``opd_data`` registers, the ``res_data`` registers and those of the
+other ports wired so. In signoff-closure, before this rule, the ``res_data``
+registers stood a median 67 um and at most 262 um from their pins, with up to
+eight buffers between register and pin.
 
 7.2 Tile ports
 --------------
@@ -718,7 +731,11 @@ skew budget.
 --------
 
 Tiles route signals on M1 to M5 and the top up to M7. M8 and M9 carry only
-power. The grid is listed below, per level.
+power. M1 holds the cells' pins and the grid's rails, and the router uses it
+only to reach a pin: its wires start on M2. An M1 wire laid over a pin widens
+the metal beside the cell's own V0, which the deck's V0.M1.AUX.3 rule forbids,
+and M1 wires between the strip's dense pins left corner spacing markers. The
+grid is listed below, per level.
 
 =====  ======  ================================  ==============================
 Level  Layer   Use                               Width and pitch
