@@ -29,6 +29,8 @@ CORNERS = ("ss", "ff")
 SLEW = 20.0
 SETUP_TOLERANCE = 25.0
 EDGE_TOLERANCE = 0.001
+# Band along the edge in which the abstract keeps a pin's own wire
+PIN_BAND = 1.5
 
 
 # ------------------------------------------------------------------------------
@@ -421,20 +423,38 @@ def check(args):
     if abs(size[0] - width) > EDGE_TOLERANCE or abs(size[1] - height) > EDGE_TOLERANCE:
         misses.append(("size", f"LEF {size[0]:.3f} x {size[1]:.3f} um, die {width:.3f} x {height:.3f} um"))
 
-    # Edges and layers of the signal pins
+    # Edges and layers of the signal pins. A pin's shapes on the edge give its
+    # edge and layer. The tile's abstract also gives a pin the wire that joins
+    # it inside the detailed band along the edge (flow/abstract_pins.py), so a
+    # shape off the edge may stand within that band of the pin's own edge.
     counts = {}
     for name in sorted(signals):
-        for layer, (x0, y0, x1, y1) in lef_pins[name]["shapes"] or [(None, (0, 0, 0, 0))]:
+        shapes = lef_pins[name]["shapes"]
+        touching = {}
+        inner = []
+        for layer, (x0, y0, x1, y1) in shapes:
             edges = [edge for edge, touches in (("south", y0 <= EDGE_TOLERANCE), ("north", y1 >= size[1] - EDGE_TOLERANCE),
                                                 ("west", x0 <= EDGE_TOLERANCE), ("east", x1 >= size[0] - EDGE_TOLERANCE))
                      if touches]
-            if layer is None or len(edges) != 1:
-                misses.append(("pin_edges", f"{name} on {layer or 'no layer'} touches {len(edges)} edges"))
-                continue
-            counts[edges[0]] = counts.get(edges[0], 0) + 1
-            if layer != rules["edges"][edges[0]]:
-                misses.append(("pin_layers", f"{name} on the {edges[0]} edge is on {layer}, "
-                               f"not {rules['edges'][edges[0]]}"))
+            if edges:
+                for edge in edges:
+                    touching.setdefault(edge, []).append(layer)
+            else:
+                inner.append((layer, (x0, y0, x1, y1)))
+        if len(touching) != 1:
+            misses.append(("pin_edges", f"{name} on {', '.join(sorted({layer for layer, _ in shapes})) or 'no layer'} "
+                           f"touches {len(touching)} edges"))
+            continue
+        edge, layers = next(iter(touching.items()))
+        counts[edge] = counts.get(edge, 0) + len(layers)
+        for layer in sorted(set(layers)):
+            if layer != rules["edges"][edge]:
+                misses.append(("pin_layers", f"{name} on the {edge} edge is on {layer}, not {rules['edges'][edge]}"))
+        for layer, (x0, y0, x1, y1) in inner:
+            depth = {"south": y1, "north": size[1] - y0, "west": x1, "east": size[0] - x0}[edge]
+            if depth > PIN_BAND + EDGE_TOLERANCE:
+                misses.append(("pin_edges", f"{name} has a {layer} shape {depth:.3f} um inside its {edge} edge, "
+                               f"beyond the {PIN_BAND} um band"))
     lines.append("  pin shapes by edge   " + ", ".join(f"{edge} {counts.get(edge, 0)} on {layer}"
                                                     for edge, layer in rules["edges"].items()))
 

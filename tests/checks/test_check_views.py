@@ -140,6 +140,24 @@ class CheckViews(unittest.TestCase):
         self.assertIn("MISS size", output)
         self.assertIn("MISS pin_layers: ring_in on the west edge is on M3, not M4", output)
 
+    def test_own_wire_in_band(self):
+        status, output = self.run_check(lef().replace("RECT  2.0 0 2.024 0.084 ;",
+                                                      "RECT  2.0 0 2.024 0.084 ;\n        RECT  2.0 0.084 2.8 1.2 ;"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("check views: PASS rtu_lane", output)
+
+    def test_own_wire_beyond_band(self):
+        status, output = self.run_check(lef().replace("RECT  2.0 0 2.024 0.084 ;",
+                                                      "RECT  2.0 0 2.024 0.084 ;\n        RECT  2.0 0.084 2.8 1.6 ;"))
+        self.assertEqual(status, 1)
+        self.assertIn("MISS pin_edges: in_valid has a M5 shape 1.600 um inside its south edge, beyond the 1.5 um band",
+                      output)
+
+    def test_pin_off_the_edge(self):
+        status, output = self.run_check(lef().replace("RECT  2.0 0 2.024 0.084 ;", "RECT  2.0 0.5 2.024 0.584 ;"))
+        self.assertEqual(status, 1)
+        self.assertIn("MISS pin_edges: in_valid on M5 touches 0 edges", output)
+
     def test_setup_apart(self):
         status, output = self.run_check(flat=report(slack=455.1))
         self.assertEqual(status, 1)
