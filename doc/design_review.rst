@@ -95,9 +95,9 @@ are listed in section 2.
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
 | R10     | A top tree of 380 ps and a tile tree of 180  | serious   | Nominal insertion stays under 566 ps, split  | Clock insertion and skew script over |
 |         | ps give 560 ps, or 588 ps with the 5%        |           | as 300 ps for the top tree and at most 230   | all tiles and the top, on the final  |
-|         | derate, against 595 ps. A tile tree of 240   |           | ps in a tile. Skew is shared as 30 ps in a   | views and SPEF of signoff-closure:   |
-|         | ps gives 651 ps, and Vt recovery of the      |           | tile, 30 ps in the top's own tree and 10 ps  | insertion 527.1 ps against 595 ps    |
-|         | clock buffers adds more. A separate 450 ps   |           | in the H-tree. The top's registers are fed   | and skew 80.1 ps against 100 ps,     |
+|         | derate, against 595 ps. A tile tree of 240   |           | ps in a tile. Skew is shared as 30 ps in a   | views and SPEF of closure-final:     |
+|         | ps gives 651 ps, and Vt recovery of the      |           | tile, 30 ps in the top's own tree and 10 ps  | insertion 504.3 ps against 595 ps    |
+|         | clock buffers adds more. A separate 450 ps   |           | in the H-tree. The top's registers are fed   | and skew 94.5 ps against 100 ps,     |
 |         | branch for the top's registers costs 45 ps   |           | from the H-tree's channel nodes, and clock   | both passing.                        |
 |         | of skew to the derate alone.                 |           | cells are SLVT or LVT and left out of Vt     |                                      |
 |         |                                              |           | recovery. The specification's derivation     |                                      |
@@ -107,7 +107,7 @@ are listed in section 2.
 | R11     | The tile's sign-off fed its M5 straps over   | serious   | The tile's sign-off configuration gives the  | IR drop in the sign-off of rtu_lane, |
 |         | their full length, while the top feeds them  |           | top's via-stack positions as its power       | fed at the points where the top's M6 |
 |         | only at via stacks, so the drop along a      |           | sources, so the strap drop falls in the      | straps land: 0.194% against 0.5%,    |
-|         | strap between stacks was counted at neither  |           | tile's share. The stack pitch is 10.8 um on  | passing (signoff-closure). The top's |
+|         | strap between stacks was counted at neither  |           | tile's share. The stack pitch is 10.8 um on  | passing (closure-final). The top's   |
 |         | level. With 0.12 um straps, stacks 20 um     |           | 0.216 um straps, which the specification     | run: 0.853% against 1.5%, with the   |
 |         | apart and 2.2 uA/um², that drop was          |           | estimates at 1.6 mV at worst. The top is fed | tiles' power from their Liberty (an  |
 |         | estimated at about 4.7 mV, 0.67% of 0.7 V    |           | at source areas on M9.                       | estimate).                           |
@@ -115,10 +115,10 @@ are listed in section 2.
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
 | R12     | The size check allows 1.5 times the          | not rated | No change. Synthesis settings alone move the | Cell counts per level in runs/:      |
 |         | specification's cell figure, so its 52,000   |           | count by half, so the ceiling guards against | 11,065 per tile and 38,536 for the   |
-|         | per tile and 40,000 for the top let a tile   |           | a broken netlist and is not the plan. The    | top, synthesized at signoff-closure, |
+|         | per tile and 40,000 for the top let a tile   |           | a broken netlist and is not the plan. The    | top, synthesized at closure-final,   |
 |         | of 78,000 logic cells pass, three times the  |           | planned size is held by the project's own    | under both ceilings. The die-area    |
 |         | estimate.                                    |           | cell count against 26,000 per tile and       | goal is in both levels' limits and   |
-|         |                                              |           | 20,000 for the top, by the LANES rule of R4  | passes in signoff-closure.           |
+|         |                                              |           | 20,000 for the top, by the LANES rule of R4  | passes in closure-final.             |
 |         |                                              |           | and by the die-area goal that joins the      |                                      |
 |         |                                              |           | limits at RTL freeze.                        |                                      |
 +---------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+

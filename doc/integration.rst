@@ -127,11 +127,11 @@ VDD    7.6 + 21.6 i            16.4 + 21.6 j           19 × 9 = 171
 =====  ======================  ======================  ====================
 
 Here i runs from 0 to 18 and j from 0 to 8. With these points the worst
-static drop of the top was 0.853% against 1.5% (signoff-closure), on the
+static drop of the top was 0.853% against 1.5% (closure-final), on the
 grid with its M6 and M7 straps. That figure takes the tiles' power from
 their Liberty views, so it is an estimate. A chip grid that feeds fewer points must be checked again by
 the chip's own analysis. The tile's share of the drop, 0.194% against 0.5%,
-was measured with the tile fed at the top's vias (signoff-closure).
+was measured with the tile fed at the top's vias (closure-final).
 
 
 3. Clocks
@@ -148,12 +148,12 @@ mean late arrival of its registers meets the latest branch. The measured
 figures are listed below. They are flat figures across both levels at SS,
 with the 5% derates, on extracted wires.
 
-===================================  =======  ============
-Figure                               Limit    signoff-closure
-===================================  =======  ============
-Insertion, pin to the latest flop    595 ps   501.2 ps
-Skew across all tiles and the top    100 ps   89.4 ps
-===================================  =======  ============
+===================================  =======  =============
+Figure                               Limit    closure-final
+===================================  =======  =============
+Insertion, pin to the latest flop    595 ps   504.3 ps
+Skew across all tiles and the top    100 ps   94.5 ps
+===================================  =======  =============
 
 The balancing counts a tile's registers at 158 ps behind its clock pin,
 their mean late arrival in a flat run of both levels at SS.
@@ -169,8 +169,8 @@ edge of the neighbouring logic. The timing models give this insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
 which a chip clock tree builder reads as the macro's pin delay. The mean
 arrival at the top's own registers at SS and at FF is printed by
-``make handoff`` in its log. On the layouts of signoff-closure it was
-452.6 ps late and 389.2 ps early at SS, and 294.5 ps and 255.0 ps at FF,
+``make handoff`` in its log. On the layouts of closure-final it was
+456.3 ps late and 392.7 ps early at SS, and 296.6 ps and 257.0 ps at FF,
 over the top's 7,235 registers. The spine must take it from the models of
 the release that it balances.
 
@@ -228,9 +228,11 @@ the chip times its own.
 The time left inside the block in ``func`` after the setup uncertainty is
 554.6 ps for the operand port, 449.6 ps for the issue port, 607.6 ps for the
 result port and 679.6 ps for the core scan ports. The worst setup slack of
-the block was +3.3 ps and the worst hold slack +10.6 ps in its sign-off run,
-and −22.7 ps and +5.1 ps in the flat timing of both levels, on the
-``res_data`` outputs (signoff-closure). The flat setup miss is open.
+the block was +7.3 ps and the worst hold slack +11.2 ps in its sign-off run,
+and +4.2 ps and +9.4 ps in the flat timing of both levels (closure-final).
+The registers of the data ports stand at their pins (specification, section
+7.1), so the ``res_data`` outputs and ``opd_data`` inputs are no longer the
+worst paths.
 
 
 5. Reset at Power-Up
@@ -298,7 +300,7 @@ placed-main, and the top's core chains in signoff-main, where the longest
 chain also held 2,058 flops. A full load therefore takes 2,058 cycles, 20.6 us
 at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
 The project's scan shift check passed on every chain of the final netlists
-of signoff-closure.
+of closure-final.
 
 
 7. Views
@@ -348,8 +350,8 @@ parasitics and the functional constraints less their driving cells.
 
 The threshold mix is counted on the final netlists, taps and fill left out
 and the tiles counted in their own level. After Vt recovery in
-signoff-closure the tile held 5.0% SLVT and 89.5% RVT cells and the top 0.4%
-SLVT and 96.9% RVT, against at most 32% SLVT and at least 30% RVT.
+closure-final the tile held 4.9% SLVT and 89.3% RVT cells and the top 0.1%
+SLVT and 98.2% RVT, against at most 32% SLVT and at least 30% RVT.
 
 ``make check-handoff`` holds the views of each level against each other and
 fails on any missing file, section or line that it cannot read. Its checks
@@ -365,7 +367,8 @@ are listed below.
 +-----------------------------------------------------+--------+
 | Signal pins on the edges and layers of section 1.2, | both   |
 | the tile's as Peccary-RTU Specification, section    |        |
-| 6.4 places them                                     |        |
+| 6.4 places them; a pin's own wire off the edge      |        |
+| within the abstract's 1.5 um band                   |        |
 +-----------------------------------------------------+--------+
 | Supply pins on M8 and M9 (the tile's on M5), and    | both   |
 | ``VDD`` and ``VSS`` in both models                  |        |
@@ -393,14 +396,11 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-The block is not signed off. The items below are open at this release.
+In closure-final every check of both levels passed but for the two stale
+rows of the sign-off's open items, which were removed after it; the release
+run that signs the block off is recorded in ``runs/release_1_0.rst``, and
+until it stands the block is not signed off. The items below remain open.
 
-- The top's whole sign-off failed routing on three corner spacing markers
-  on M1 in the strip (signoff-closure). Its drc passed with the M6 and M7
-  straps.
-- Flat timing across both levels misses setup by 22.7 ps on the top's
-  ``res_data`` outputs, while the sign-off's slack check passes the same
-  layout at +3.3 ps (signoff-closure).
 - The edge rails and the ends of the M9 straps overhang the south and north
   die edges slightly, and the abstract's obstructions and supply pins follow
   them past the outline. The overhang has not been recorded in a run.

@@ -72,6 +72,14 @@ fill.
 | signoff-closure  | 86bf2c2 | rtu_lane | GDS        | +15.0    | 0         | +23.0| 0        | 0   | 1,821     |
 |                  |         | rtu_top  | GDS        | +15.1    | 0         | +11.1| 177 edges| 3   | 57,830    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| route-floor      | a840caa | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +12.2| not kept | 0   | 57,888    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| port-registers   | 16b13f0 | rtu_top  | GDS        | +15.0    | 0         | +12.7| 229 edges| 0   | 58,296    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| closure-final    | 58ee1b3 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +12.7| 229 edges| 0   | 58,296    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -93,3 +101,6 @@ The records below give the cause and the fix of each decisive run:
 - signoff_closure.rst: closure-r1, abstract-r4, abstract-r5 and
   signoff-closure, the whole sign-off of both levels after the grid change
 - top_cells.rst: the top's own cells by stage, kind and region at grid-r2
+- closure_final.rst: the causes and fixes of signoff-closure's last misses,
+  route-floor, port-registers and closure-final, the whole run of both
+  levels from an empty build folder, with its extra drc draws
