@@ -185,3 +185,28 @@ view, the sizes equal to the dies, and the SS model's setup of ``ring_shift``
 at 1,142.3 ps against 1,125.1 ps flat. The mean arrival at the top's 7,235
 registers was 456.3 ps late and 392.7 ps early at SS, and 296.6 and 257.0 ps
 at FF.
+
+4. drc on More Windows
+======================
+
+The deck checks 173 of the die's 861 windows in a run. On the GDS of
+closure-final, drc ran again with ``--seed 2`` and ``--seed 3``
+(``signoff run signoff/rtu_top.toml --only drc --seed N -j 4``, each with its
+own ``--out``), beside the release run, which drew the default windows on the
+same GDS; closure-final's own drc folder was emptied by that release run, so
+its windows are listed from the release run's draw.
+
+.. code-block:: text
+
+   --seed 2: PASS  drc          3 of 3 items passed, 4891 s
+                   note: 109580 markers lie in 13 rules that stock blocks break too, and are not judged
+   --seed 3: PASS  drc          3 of 3 items passed, 5013 s
+                   note: 108145 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Neither draw found a marker beyond the stock rules. The three draws covered
+277 of the 861 windows (173, then 70 and 34 not drawn before), listed in
+``runs/drc_windows_closure_final.txt`` (written by
+``scripts/drc_windows.py``). The draws favour the strip, where the cells are
+densest: of the 277 windows, 159 have their centres in the strip (below
+50 um), 79 between 50 and 125 um and 39 above 125 um, over the north row.
+The other 584 windows were checked by no draw of this GDS.
