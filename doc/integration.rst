@@ -396,10 +396,10 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-In closure-final every check of both levels passed but for the two stale
-rows of the sign-off's open items, which were removed after it; the release
-run that signs the block off is recorded in ``runs/release_1_0.rst``, and
-until it stands the block is not signed off. The items below remain open.
+Release 1.0 (commit f44da61, tag ``v1.0``) is signed off: its release run
+ended in SIGNOFF PASS at both levels with no open item, and the project's own
+checks passed on the same layouts (``runs/release_1_0.rst``). The items below
+remain open for the chip's integration.
 
 - The edge rails and the ends of the M9 straps overhang the south and north
   die edges slightly, and the abstract's obstructions and supply pins follow
