@@ -100,3 +100,37 @@ margin of 45 ps above its routed 40.4 ps: it swapped nothing, ended with an
 error and wrote no database. The stage does not swap registers, whose clock
 pin loads set the tree's balance, so their leakage is left as synthesis and
 repair gave it.
+
+5. Release 1.0
+==============
+
+The released database is the recovered one of closure-final (58ee1b3), which
+the release run of v1.0 judged (``runs/release_1_0.rst``). The stage's lines
+of that build, with the margins of 15 ps setup at SS and 5 ps hold at FF:
+
+.. code-block:: text
+
+   rtu_lane
+     cells before   13294 cells  SLVT   1239   9.3 %  LVT   2230  16.8 %  RVT   9825  73.9 %
+     cells after    13294 cells  SLVT    653   4.9 %  LVT    770   5.8 %  RVT  11871  89.3 %
+     func before   setup WNS   43.6 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast
+     shift before  setup WNS  756.4 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast
+     shift after   setup WNS  756.4 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast
+     leakage       89.679 uW before, 72.494 uW after at slow (-19.2 %)
+   rtu_top
+     cells before   77785 cells  SLVT    906   1.2 %  LVT   5151   6.6 %  RVT  71728  92.2 %
+     cells after    77785 cells  SLVT     70   0.1 %  LVT   1300   1.7 %  RVT  76415  98.2 %
+     func before   setup WNS   66.8 TNS    0.0 at slow, hold WNS   12.7 TNS    0.0 at fast
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   12.7 TNS    0.0 at fast
+     shift before  setup WNS  382.1 TNS    0.0 at slow, hold WNS   12.7 TNS    0.0 at fast
+     shift after   setup WNS  382.1 TNS    0.0 at slow, hold WNS   12.7 TNS    0.0 at fast
+     leakage       311.590 uW before, 191.060 uW after at slow (-38.7 %)
+
+No slew, capacitance or fanout limit was broken after either stage. The
+release's sign-off read setup +21.4 ps and hold +21.5 ps in the tile and
++7.3 ps and +11.2 ps at the top. Its power check, on the workload test in
+``func`` at the TT corner, read 2.831 mW for the tile with 0.0098 mW of
+leakage, and 58.08 mW for the top with 0.0170 mW of leakage in the top's own
+cells (the sixteen tiles count as 45.29 mW of macro power). The sign-off's
+leakage before recovery was not measured in this build either.
