@@ -210,3 +210,20 @@ Neither draw found a marker beyond the stock rules. The three draws covered
 densest: of the 277 windows, 159 have their centres in the strip (below
 50 um), 79 between 50 and 125 um and 39 above 125 um, over the north row.
 The other 584 windows were checked by no draw of this GDS.
+
+5. The Top's Record Run
+=======================
+
+With ``signoff/pending`` empty, the top's whole run was made again with the
+record, ``signoff run signoff/rtu_top.toml --record -j 6`` (its own
+``--out``), in the same clone at f44da61 and on the same layouts, from 19:58
+to 21:29, beside the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+
+It wrote the same 22 figures that closure-final had recorded, so
+``runs/signoff.csv`` did not change. With closure-final's SIGNOFF PASS of
+rtu_lane, both levels have passed a recording run on these layouts.

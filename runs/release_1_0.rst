@@ -99,6 +99,9 @@ the views into build/handoff and passed:
 - drc with ``--seed 2`` and ``--seed 3`` on the same GDS: no marker beyond the
   stock rules; the three draws covered 277 of 861 windows
   (runs/closure_final.rst, section 4).
+- ``signoff run signoff/rtu_top.toml --record`` at f44da61: SIGNOFF PASS,
+  29 passed, writing the same figures as closure-final
+  (runs/closure_final.rst, section 5).
 - ``.ci/run`` from a fresh clone of f44da61, with an empty HOME: 14 passed,
   0 failed, 1,187 s for ``make ci``.
 
