@@ -396,7 +396,7 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-Release 1.0 (commit f44da61, tag ``v1.0``) is signed off: its release run
+Release 1.0 (commit f44da61) is signed off: its release run
 ended in SIGNOFF PASS at both levels with no open item, and the project's own
 checks passed on the same layouts (``runs/release_1_0.rst``). The items below
 remain open for the chip's integration.

@@ -9,7 +9,7 @@ Release 1.0 of rtu_top
 1. Run
 ======
 
-Release 1.0 is commit f44da61, tagged ``v1.0``. The release run was
+Release 1.0 is commit f44da61. The release run was
 
 .. code-block:: text
 

@@ -104,5 +104,5 @@ The records below give the cause and the fix of each decisive run:
 - closure_final.rst: the causes and fixes of signoff-closure's last misses,
   route-floor, port-registers and closure-final, the whole run of both
   levels from an empty build folder, with its extra drc draws
-- release_1_0.rst: the release run of v1.0 on the layouts of closure-final,
+- release_1_0.rst: the release run of release 1.0 (f44da61) on the layouts of closure-final,
   SIGNOFF PASS at both levels

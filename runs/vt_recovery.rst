@@ -105,7 +105,7 @@ repair gave it.
 ==============
 
 The released database is the recovered one of closure-final (58ee1b3), which
-the release run of v1.0 judged (``runs/release_1_0.rst``). The stage's lines
+the release run of release 1.0 (f44da61) judged (``runs/release_1_0.rst``). The stage's lines
 of that build, with the margins of 15 ps setup at SS and 5 ps hold at FF:
 
 .. code-block:: text
