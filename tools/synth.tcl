@@ -51,6 +51,13 @@ foreach module $blackboxes {
 }
 read_rtl {*}$read_options {*}$env(RTL_FILES)
 
+# Kept modules stay a level of their own. Constants still pass into them and
+# unread ports go; keeping the ports of the text (-in_place) tied the column
+# chains' open ends and buffered every pass-through, 5,500 cells more.
+if {[info exists env(KEEP_MODULES)] && $env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$env(KEEP_MODULES)
+}
+
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # ============================================================================
