@@ -42,6 +42,11 @@ RTL_rtu_top         := $(call design_files,rtu_top)
 BLACKBOXES_rtu_lane :=
 BLACKBOXES_rtu_top  := rtu_lane
 
+# Modules that synthesis keeps as a level of their own, so that placement can
+# find each column's cells by name
+KEEP_rtu_lane :=
+KEEP_rtu_top  := rtu_compaction_column rtu_expansion_column
+
 CLOCK_GATING ?= 0
 
 synth_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
@@ -58,14 +63,14 @@ synth_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v 
 $(BUILD)/%/synth.hash: FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; \
-	 { echo "$(RTL_$*) $(BLACKBOXES_$*) $(LIB_SLOW) $(CLOCK_GATING)"; \
+	 { echo "$(RTL_$*) $(BLACKBOXES_$*) $(KEEP_$*) $(LIB_SLOW) $(CLOCK_GATING)"; \
 	   cat $(RTL_$*) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk; } | sha256sum > $$new; \
 	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash
 	@echo "synthesis of $*"
 	@$(call synth_env,$*) RTL_FILES="$(RTL_$*)" LIB_FILES="$(LIB_SLOW)" \
-	  BLACKBOXES="$(BLACKBOXES_$*)" CLOCK_GATING=$(CLOCK_GATING) \
+	  BLACKBOXES="$(BLACKBOXES_$*)" KEEP_MODULES="$(KEEP_$*)" CLOCK_GATING=$(CLOCK_GATING) \
 	  $(SYNTH_RUN) tools/synth.tcl > $(BUILD)/$*/1_synth.log 2>&1 \
 	  || { tail -40 $(BUILD)/$*/1_synth.log; exit 1; }
 	@grep -E "cells|WNS|TNS" $(BUILD)/$*/1_synth.log | head -20 || true

@@ -22,7 +22,9 @@
     "rtl/rtu_issue_queue.sv",
     "rtl/rtu_lane_config.sv",
     "rtl/rtu_operand_pins.sv",
+    "rtl/rtu_compaction_column.sv",
     "rtl/rtu_compaction.sv",
+    "rtl/rtu_expansion_column.sv",
     "rtl/rtu_expansion.sv",
     "rtl/rtu_pass_queue.sv",
     "rtl/rtu_reset_sync.sv",

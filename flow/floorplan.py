@@ -68,18 +68,27 @@ def lef_sizes(paths):
 
 
 def netlist_masters(netlist, top):
+    """Cells of the top by master, with the cells of kept modules counted in."""
     text = Path(netlist).read_text()
-    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
-    if not start:
+    bodies = {}
+    for match in re.finditer(r"^module\s+([\w$]+)\b(.*?)^endmodule", text, re.M | re.S):
+        bodies[match[1]] = match[2]
+    if top not in bodies:
         raise SystemExit(f"floorplan: module {top} not found in {netlist}")
-    end = text.find("endmodule", start.end())
-    body = text[start.end():end]
-    counts = {}
-    for master in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
-        if master in ("module", "input", "output", "inout", "wire", "assign"):
-            continue
-        counts[master] = counts.get(master, 0) + 1
-    return counts
+
+    def count(module, trail):
+        if module in trail:
+            raise SystemExit(f"floorplan: module {module} instantiates itself")
+        counts = {}
+        for master in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", bodies[module], re.M):
+            if master in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            inner = count(master, trail + [module]) if master in bodies else {master: 1}
+            for cell, number in inner.items():
+                counts[cell] = counts.get(cell, 0) + number
+        return counts
+
+    return count(top, [])
 
 
 def scan_master(master):

@@ -42,16 +42,17 @@ module rtu_compaction #(
   output logic [LANES-1:0]                tile_enable
 );
 
+  localparam int COLUMNS = LANES / 2;
+  localparam int WORDS   = THREADS / COLUMNS;
+
   // ==========================================================================
-  // Stage 1: thread words held while the map is formed
+  // Stage 1: beat state for all columns
   // ==========================================================================
 
   logic                  column_valid;
   logic [LANES-1:0]      column_enable;
   logic [4:0]            column_beat;
   logic                  column_tri;
-  logic [32*THREADS-1:0] column_data;
-  logic                  column_clock;
 
   // The enable vector travels with the beats, so that a tile sees its
   // enable change only after the last beat of the query before.
@@ -70,23 +71,12 @@ module rtu_compaction #(
     column_tri  <= forward_tri;
   end
 
-  rtu_clock_gate column_gate (
-    .clock       (clock),
-    .enable      (forward),
-    .test_enable (scan_en),
-    .gated_clock (column_clock)
-  );
-
-  always_ff @(posedge column_clock) begin
-    column_data <= beat_data;
-  end
-
   // ==========================================================================
-  // Pass map
+  // Pass map of the control
   // ==========================================================================
 
-  // The map registers hold the pass's pending threads and their ranks. The
-  // selects are decoded from them in the cycle that beat 0 reaches stage 2.
+  // These registers serve the pass descriptor and the lane use. Each column
+  // loads its own copy for the selects of its threads.
   logic [LANES-1:0]                    member;
   logic [THREADS-1:0][COUNT_WIDTH-1:0] order;
   logic [LANES-1:0][RANK_WIDTH-1:0]    rank;
@@ -135,62 +125,76 @@ module rtu_compaction #(
   );
 
   // ==========================================================================
-  // Stage 2: one-hot AND-OR per lane, registers drive the lane buses
+  // Columns
   // ==========================================================================
 
-  logic [31:0][THREADS-1:0]      bit_column;
-  logic [LANES-1:0][31:0]        picked;
+  // Column c holds threads c, c + 8, c + 16 and c + 24, and lanes c and c + 8.
+  // The partial words run east and west along the strip into the lane
+  // registers of each lane's column.
+  logic [COLUMNS:0][LANES-1:0][31:0] eastward;
+  logic [COLUMNS:0][LANES-1:0][31:0] westward;
 
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      for (int t = 0; t < THREADS; t++) begin
-        bit_column[b][t] = column_data[32*t+b];
-      end
+  assign eastward[0]       = '0;
+  assign westward[COLUMNS] = '0;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [WORDS-1:0][31:0]            words;
+    logic [WORDS-1:0]                  pending_part;
+    logic [WORDS-1:0][COUNT_WIDTH-1:0] order_part;
+
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      assign words[k]        = beat_data[32*(c+k*COLUMNS) +: 32];
+      assign pending_part[k] = map_pending[c+k*COLUMNS];
+      assign order_part[k]   = map_order[c+k*COLUMNS];
     end
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int b = 0; b < 32; b++) begin
-        picked[lane][b] = |(select[lane] & bit_column[b]);
-      end
-    end
-  end
+    logic [1:0]       valid_part;
+    logic [1:0]       tri_part;
+    logic [1:0][4:0]  beat_part;
+    logic [1:0]       active_part;
+    logic [1:0][31:0] data_part;
+    logic [1:0]       enable_part;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      lane_valid  <= '0;
-      lane_active <= '0;
-      tile_enable <= '1;
-    end else begin
-      lane_valid  <= {LANES{column_valid}} & member;
-      lane_active <= {LANES{column_valid}} & used;
-      tile_enable <= column_enable;
-    end
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic lane_clock;
-
-    always_ff @(posedge clock) begin
-      lane_beat[lane] <= column_beat;
-      lane_tri[lane]  <= column_tri;
-    end
-
-    // Gated by the lane's membership in the pass rather than its use, which
-    // keeps the select decode off the clock gate enable.
-    rtu_clock_gate data_gate (
-      .clock       (clock),
-      .enable      (column_valid && member[lane]),
-      .test_enable (scan_en),
-      .gated_clock (lane_clock)
+    rtu_compaction_column #(
+      .LANES   (LANES),
+      .THREADS (THREADS),
+      .COLUMN  (c)
+    ) column (
+      .clock         (clock),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .forward       (forward),
+      .beat_words    (words),
+      .map_load      (map_load),
+      .map_pending   (pending_part),
+      .map_order     (order_part),
+      .map_rank      (map_rank),
+      .map_member    (map_member),
+      .column_valid  (column_valid),
+      .column_beat   (column_beat),
+      .column_tri    (column_tri),
+      .column_enable (column_enable),
+      .used          (used),
+      .east_in       (eastward[c]),
+      .west_in       (westward[c+1]),
+      .east_out      (eastward[c+1]),
+      .west_out      (westward[c]),
+      .lane_valid    (valid_part),
+      .lane_tri      (tri_part),
+      .lane_beat     (beat_part),
+      .lane_active   (active_part),
+      .lane_data     (data_part),
+      .tile_enable   (enable_part)
     );
 
-    logic [31:0] word;
-
-    always_ff @(posedge lane_clock) begin
-      word <= picked[lane];
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign lane_valid[c+row*COLUMNS]  = valid_part[row];
+      assign lane_tri[c+row*COLUMNS]    = tri_part[row];
+      assign lane_beat[c+row*COLUMNS]   = beat_part[row];
+      assign lane_active[c+row*COLUMNS] = active_part[row];
+      assign lane_data[c+row*COLUMNS]   = data_part[row];
+      assign tile_enable[c+row*COLUMNS] = enable_part[row];
     end
-
-    assign lane_data[lane] = word;
   end
 
 endmodule

@@ -18,7 +18,8 @@ module rtu_expansion #(
   input  logic [LANES-1:0][31:0]        lane_result,
 
   // pass descriptor
-  input  logic [THREADS-1:0][LANES-1:0] head_route,
+  input  logic [LANES-1:0][4:0]         head_thread,
+  input  logic [LANES-1:0]              head_active,
   input  logic [THREADS-1:0]            head_served,
   input  logic [7:0]                    head_tag,
   input  logic [7:0]                    head_dst,
@@ -33,23 +34,8 @@ module rtu_expansion #(
   output logic [7:0]                    res_reg
 );
 
-  // ==========================================================================
-  // Stage 1: lane results beside the tiles
-  // ==========================================================================
-
-  logic [LANES-1:0][31:0] captured;
-  logic                   capture_clock;
-
-  rtu_clock_gate capture_gate (
-    .clock       (clock),
-    .enable      (result_capture),
-    .test_enable (scan_en),
-    .gated_clock (capture_clock)
-  );
-
-  always_ff @(posedge capture_clock) begin
-    captured <= lane_result;
-  end
+  localparam int COLUMNS = LANES / 2;
+  localparam int WORDS   = THREADS / COLUMNS;
 
   // ==========================================================================
   // Result beat within the pass
@@ -70,32 +56,13 @@ module rtu_expansion #(
   end
 
   // ==========================================================================
-  // Stage 2: one-hot AND-OR per thread
+  // Write-port control
   // ==========================================================================
 
-  logic [31:0][LANES-1:0] bit_lane;
-  logic [32*THREADS-1:0]  placed;
-
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        bit_lane[b][lane] = captured[lane][b];
-      end
-    end
-
-    for (int t = 0; t < THREADS; t++) begin
-      for (int b = 0; b < 32; b++) begin
-        placed[32*t+b] = |(head_route[t] & bit_lane[b]);
-      end
-    end
-  end
-
-  logic                  thread_valid;
-  logic [THREADS-1:0]    thread_mask;
-  logic [7:0]            thread_tag;
-  logic [7:0]            thread_reg;
-  logic [32*THREADS-1:0] thread_data;
-  logic                  thread_clock;
+  logic       thread_valid;
+  logic [7:0] thread_tag;
+  logic [7:0] thread_reg;
+  logic       thread_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -113,30 +80,22 @@ module rtu_expansion #(
   );
 
   always_ff @(posedge thread_clock) begin
-    thread_mask <= head_served;
-    thread_tag  <= head_tag;
-    thread_reg  <= head_dst + 8'(beat);
-    thread_data <= placed;
+    thread_tag <= head_tag;
+    thread_reg <= head_dst + 8'(beat);
   end
-
-  // ==========================================================================
-  // Result pin registers
-  // ==========================================================================
-
-  logic pin_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
-      res_mask  <= '0;
     end else begin
       res_valid <= thread_valid;
-      res_mask  <= thread_valid ? thread_mask : '0;
     end
   end
 
   // The gate opens in reset too, so that the tag and register outputs are
   // known before the first result beat.
+  logic pin_clock;
+
   rtu_clock_gate pin_gate (
     .clock       (clock),
     .enable      (thread_valid | !reset_n),
@@ -154,8 +113,53 @@ module rtu_expansion #(
     end
   end
 
-  always_ff @(posedge pin_clock) begin
-    res_data <= thread_data;
+  // ==========================================================================
+  // Columns
+  // ==========================================================================
+
+  // Each column captures the results of its two lanes and sends them both
+  // ways along the strip. Every column selects all 16 lanes into the words
+  // of its own threads.
+  logic [LANES-1:0][31:0] broadcast;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [1:0][31:0]       result_part;
+    logic [1:0][31:0]       captured_part;
+    logic [WORDS-1:0]       served_part;
+    logic [WORDS-1:0]       mask_part;
+    logic [WORDS-1:0][31:0] data_part;
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      assign result_part[row]               = lane_result[c+row*COLUMNS];
+      assign broadcast[c+row*COLUMNS]  = captured_part[row];
+    end
+
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      assign served_part[k]                        = head_served[c+k*COLUMNS];
+      assign res_mask[c+k*COLUMNS]            = mask_part[k];
+      assign res_data[32*(c+k*COLUMNS) +: 32] = data_part[k];
+    end
+
+    rtu_expansion_column #(
+      .LANES   (LANES),
+      .THREADS (THREADS),
+      .COLUMN  (c)
+    ) column (
+      .clock          (clock),
+      .reset_n        (reset_n),
+      .scan_en        (scan_en),
+      .result_capture (result_capture),
+      .result_select  (result_select),
+      .thread_valid   (thread_valid),
+      .lane_result    (result_part),
+      .captured       (captured_part),
+      .broadcast      (broadcast),
+      .head_thread    (head_thread),
+      .head_active    (head_active),
+      .head_served    (served_part),
+      .res_mask       (mask_part),
+      .res_data       (data_part)
+    );
   end
 
 endmodule

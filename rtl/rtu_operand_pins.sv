@@ -21,9 +21,11 @@ module rtu_operand_pins #(
 
   logic valid_pin;
   logic ready_pin;
-  logic beat_clock;
 
-  // handshake
+  // ==========================================================================
+  // Handshake
+  // ==========================================================================
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       valid_pin <= 1'b0;
@@ -36,16 +38,44 @@ module rtu_operand_pins #(
 
   assign beat_valid = valid_pin && ready_pin;
 
-  // beat registers
+  // ==========================================================================
+  // Beat registers
+  // ==========================================================================
+
+  // Each column's words have a gate of their own beside them, so the enable
+  // runs along the strip and the gated clocks stay short.
+  localparam int COLUMNS = THREADS / 4;
+
+  logic beat_enable;
+  logic beat_clock;
+
+  assign beat_enable = opd_valid && opd_ready;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    logic column_clock;
+
+    rtu_clock_gate beat_gate (
+      .clock       (clock),
+      .enable      (beat_enable),
+      .test_enable (scan_en),
+      .gated_clock (column_clock)
+    );
+
+    for (genvar k = 0; k < 4; k++) begin : g_word
+      always_ff @(posedge column_clock) begin
+        beat_data[32*(column+k*COLUMNS) +: 32] <= opd_data[32*(column+k*COLUMNS) +: 32];
+      end
+    end
+  end
+
   rtu_clock_gate beat_gate (
     .clock       (clock),
-    .enable      (opd_valid && opd_ready),
+    .enable      (beat_enable),
     .test_enable (scan_en),
     .gated_clock (beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    beat_data <= opd_data;
     beat_mask <= opd_mask;
     beat_last <= opd_last;
   end

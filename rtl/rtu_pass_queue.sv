@@ -19,7 +19,8 @@ module rtu_pass_queue #(
   input  logic                          push_tri,
 
   input  logic                          pop,
-  output logic [THREADS-1:0][LANES-1:0] head_route,
+  output logic [LANES-1:0][4:0]         head_thread,
+  output logic [LANES-1:0]              head_active,
   output logic [THREADS-1:0]            head_served,
   output logic [7:0]                    head_tag,
   output logic [7:0]                    head_dst,
@@ -100,34 +101,28 @@ module rtu_pass_queue #(
   // Head
   // ==========================================================================
 
-  // The head is registered behind the read pointer, with the lane map
-  // decoded into a route bit per thread and lane. It settles one cycle after
-  // a push or pop, long before the pass's results arrive, and keeps both the
-  // pointer fan-out and the decode off the expansion network.
+  // The head entry leaves in compact form. The expansion columns decode and
+  // register the routes of their own threads one cycle later, long before
+  // the pass's results arrive. Tag, register and type are registered here.
   localparam int ENTRY_WIDTH = 6 * LANES + THREADS + 17;
 
-  pass_t                         selected;
-  logic [THREADS-1:0][LANES-1:0] route;
+  pass_t selected;
 
   always_comb begin
     selected = '0;
     for (int i = 0; i < DEPTH; i++) begin
       selected = selected | ({ENTRY_WIDTH{read_at[i]}} & entry[i]);
     end
-
-    for (int t = 0; t < THREADS; t++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        route[t][lane] = selected.active[lane] && selected.thread[lane] == 5'(t);
-      end
-    end
   end
 
+  assign head_thread = selected.thread;
+  assign head_active = selected.active;
+  assign head_served = selected.served;
+
   always_ff @(posedge clock) begin
-    head_route  <= route;
-    head_served <= selected.served;
-    head_tag    <= selected.tag;
-    head_dst    <= selected.dst;
-    head_tri    <= selected.triangle;
+    head_tag <= selected.tag;
+    head_dst <= selected.dst;
+    head_tri <= selected.triangle;
   end
 
 endmodule

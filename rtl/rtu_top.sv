@@ -305,7 +305,8 @@ module rtu_top
   // ==========================================================================
 
   logic                          pop;
-  logic [THREADS-1:0][LANES-1:0] pass_route;
+  logic [LANES-1:0][4:0]         pass_thread;
+  logic [LANES-1:0]              pass_active;
   logic [THREADS-1:0]            pass_served;
   logic [7:0]                    pass_tag;
   logic [7:0]                    pass_dst;
@@ -327,7 +328,8 @@ module rtu_top
     .push_dst    (push_dst),
     .push_tri    (push_tri),
     .pop         (pop),
-    .head_route  (pass_route),
+    .head_thread (pass_thread),
+    .head_active (pass_active),
     .head_served (pass_served),
     .head_tag    (pass_tag),
     .head_dst    (pass_dst),
@@ -344,7 +346,8 @@ module rtu_top
     .result_capture (result_capture),
     .result_select  (result_select),
     .lane_result    (lane_result),
-    .head_route     (pass_route),
+    .head_thread    (pass_thread),
+    .head_active    (pass_active),
     .head_served    (pass_served),
     .head_tag       (pass_tag),
     .head_dst       (pass_dst),
