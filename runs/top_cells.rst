@@ -1,20 +1,372 @@
 .. ===========================================================================
-.. top_cells.rst  The top's own cells by stage, kind and place
+.. top_cells.rst  The top's own cells, wire and power by kind and column
 .. ===========================================================================
 
 ==========================
-Cells of the Top by Stage
+Cells of the Top
 ==========================
 
-1. Build
-========
+The top's own cells are every cell of ``rtu_top`` but the sixteen
+``rtu_lane`` tiles, the tap cells of the floorplan and the fill cells of the
+final stage. They are counted by ``scripts/top_cells.py`` from the top's
+stage files, by kind, by stage and by column, with their area, their routed
+wire and the power of the sign-off's power check. The figures of release 1.0
+in section 2 are the starting point of release 1.1, in which the compaction
+and expansion networks are rebuilt as one module per column. Section 3
+keeps the earlier counts of a build of commit a37e777.
 
-The figures below come from the stage files of one build of commit a37e777
-from a clean checkout, in which both levels ran through every stage to GDS
-with eight threads. The top's synthesized netlist is that of the same RTL
-and synthesis inputs. Counts are of the top's own cells, so the sixteen
-rtu_lane tiles are left out, and so are the 9,766 tap cells of the floorplan
-and the 727,124 fill cells of the final stage.
+1. Counting
+===========
+
+1.1 Inputs
+----------
+
+The make target ``top-cells`` runs the script on ``$(BUILD)/rtu_top`` and
+writes its tables into ``$(BUILD)/checks/top_cells``. ``BUILD`` points it at
+another build and ``OUT`` moves the tables, so that a build kept read-only
+can be counted. The inputs are listed below.
+
+==================  ==========================================================
+Input               Use
+==================  ==========================================================
+``1_synth.v``       names given by synthesis, and the cells and connections
+                    of the synthesized stage
+Stage DEFs          cells, places and connections of each stage, and the
+                    routed wire of the last one
+Cell LEFs           areas and output pins of the kit's cells
+Tile LEF            the tile's size and output pins
+``instances.tsv``   power of each instance, from the sign-off's power check
+``report.json``     the sign-off's figures that the counts are held against
+==================  ==========================================================
+
+The stage DEFs are those of ``TOP_CELLS_STAGES`` (``3_place``, ``4_cts``,
+``5_1_grt``, ``5_2_route`` and ``6_final``). The LEFs are those that the
+flow reads (``KIT_LEFS`` and the tile's view), and the power list and report
+are taken from ``$(BUILD)/signoff/rtu_top`` (``TOP_SIGNOFF``). The script
+writes ``top_cells.txt`` with every table, and ``kinds.csv``,
+``groups.csv``, ``columns.csv`` and ``wire.csv`` for other programs.
+
+1.2 Kinds
+---------
+
+Each instance is given a kind by its master and its name, with the
+synthesized netlist for the names that synthesis gave. The kinds and the
+groups that they are counted in are listed below.
+
+=================================  =====================================  ===============================
+Kind                               Instance name or master                Group
+=================================  =====================================  ===============================
+Registers                          sequential master, name in the         Registers
+                                   synthesized netlist
+Clock gates                        ICG master, name in the synthesized    Clock tree and clock gates
+                                   netlist
+Clock gate copies                  ICG master, ``<gate>_node<n>``         Clock tree and clock gates
+Clock trunk, H-tree and nodes      ``clock_trunk_*``, ``clock_htree_*``,  Clock tree and clock gates
+                                   ``clock_node_*``
+Clock tree buffers                 ``clkbuf_*``                           Clock tree and clock gates
+Clock balance pads                 ``clock_pad<n>``                       Clock tree and clock gates
+Synthesized logic                  other master, name in the              Network logic or other logic
+                                   synthesized netlist
+Rebuilt logic of setup repair      ``remap<n>``                           Network logic or other logic
+Design and setup repair            ``rebuffer<n>``                        Design and setup repair buffers
+Design repair, slew and load       ``load_slew<n>``                       Design and setup repair buffers
+Long-wire repeaters                ``max_length<n>``                      Design and setup repair buffers
+Port buffers                       ``input<n>``, ``output<n>``,           Design and setup repair buffers
+                                   ``port_<port>``
+Hold buffers                       ``hold<n>``                            Hold buffers
+Tie cells                          TIELO or TIEHI master                  Tie cells
+Scan-enable root                   ``scan_enable_root``                   Other
+=================================  =====================================  ===============================
+
+Design repair and setup repair both name their buffers ``rebuffer<n>``, so
+they are counted as one kind. An instance that fits no kind stops the count.
+A name pattern is matched on the part after the last ``/``, so repair
+buffers placed inside a hierarchy keep their kind.
+
+1.3 Network Logic
+-----------------
+
+Registers and clock gates keep their unit in their names
+(``compaction.g_lane[8].data_gate.gate``), but the combinational cells of
+the release 1.0 database have flat names (``_38197_``). A logic cell,
+synthesized or rebuilt, is given to a unit by one of two rules.
+
+- A name that begins with a unit followed by a dot or a slash gives that
+  unit (``compaction.g_column[3].column/...`` or ``compaction/g_column...``).
+  This is how the hierarchical names of release 1.1 are counted.
+- A flat name is followed forward through combinational cells and buffers
+  to every endpoint that its output reaches: a pin of a register, clock gate
+  or tile, or an output port. The cell is network logic if every endpoint is
+  a register or clock gate of ``compaction``, ``expansion`` or
+  ``pass_queue``.
+
+A network cell is counted under one unit when all its endpoints belong to
+that unit, and as shared otherwise. Each stage is judged on its own
+connections, those of the synthesized netlist at synthesis and those of the
+DEF's nets after it. Modules that synthesis keeps are flattened through
+their ports, and their cells are named ``<instance>/<cell>`` as placement
+names them. The tile pins and output ports make no difference to the count.
+Left out as endpoints, they give the same 28,137 network cells in the
+synthesized netlist of release 1.0.
+
+1.4 Columns and Regions
+-----------------------
+
+The columns are taken from the tiles' places in the last DEF. Column c runs
+from the west edge of its two tiles to that of column c + 1, so the channel
+east of a tile is counted with it. Column 0 begins at the die's west edge
+and column 7 ends at its east edge, with no channel. A cell belongs to the
+column that holds the centre of its master. Within its column a cell lies in
+the strip (below the south row of tiles), over a tile, or in the channels,
+which are the column channels, the row channel between the rows and the
+band above the north row.
+
+1.5 Wire and Power
+------------------
+
+The wire of a net is the sum of the lengths of its routed segments in the
+last DEF, between consecutive points of each path, without vias and patches.
+Signal and clock nets are both counted, and the clock nets are also given
+alone. A segment is counted in the column of its midpoint, so a long
+segment counts whole in one column.
+
+The power check of the sign-off writes one line per leaf instance of the
+top, with its internal, switching, leakage and total power at the TT corner
+on the workload test. Every line must name an instance of the last DEF and
+every one of the top's own cells must have a line. The tiles' lines read
+0 W, and the sign-off gives the tiles' power as a separate macro figure, so
+the tiles' power is not split by column.
+
+1.6 Failures and Tests
+----------------------
+
+The script prints a FAIL line and exits with status 1 when an input is
+missing, an instance has no kind, a line that it needs can't be parsed, a
+net names an instance that does not exist, a power line names an instance
+that is not in the last DEF, one of the top's cells has no power line, or
+the report lacks a figure that is compared. The tables of an earlier run in
+the same folder are removed first. A figure that was not given, such as the
+power without its list, is printed as ``-`` and never as zero.
+
+``tests/checks/test_top_cells.py`` runs the script on a made-up top with
+four tiles in two columns (``tests/cases/top_cells``), in fourteen cases
+that ``make test-checks`` runs. Five must pass with known counts, network
+units, columns, wire and power, one of them with a hierarchical logic name,
+one with two cells in a kept module and one without a power list. Nine must
+fail: an unknown kind, a register that synthesis did not name, a missing
+power list and tile LEF, an unparsed component, routing point and netlist
+connection, a power line for no instance, a cell without a power line and a
+report without the via count. All fourteen passed.
+
+2. Release 1.0
+==============
+
+The release database is the layout that run closure-final built from an
+empty build folder at 58ee1b3, which the release run of release 1.0
+(f44da61) judged. The tables below were written in under a minute on one
+thread from the top's stage files and the power list and report of the
+release's sign-off run of the top, by the command below. OUT names a folder
+outside the release build, which is kept read-only.
+
+::
+
+    make top-cells BUILD=<release build> OUT=<own folder>
+
+2.1 Cells by Kind
+-----------------
+
+The cells of each kind at every stage are given below, with their area and
+power at the final stage. The final stage keeps the routed count, and the
+DEF also holds 16 tiles, 9,766 taps and 722,314 fill cells.
+
+=============================  ===========  ======  ======  ======  ======  ==========  ======
+Kind                           Synthesized  Placed  Clock   Global  Routed  Area (um2)  Power
+                                                    tree    route                       (mW)
+=============================  ===========  ======  ======  ======  ======  ==========  ======
+Registers                      7,252        7,252   7,252   7,252   7,252   2,726.3     3.810
+Clock gates                    25           25      25      25      25      6.6         0.027
+Clock gate copies              0            0       31      31      31      8.1         0.028
+Clock trunk, H-tree and nodes  0            0       33      33      33      8.3         0.428
+Clock tree buffers             0            0       645     645     645     133.8       2.209
+Clock balance pads             0            0       252     252     252     18.4        0.382
+Synthesized logic, networks    28,137       27,263  26,773  26,773  26,773  2,556.1     0.274
+Rebuilt logic, networks        0            1,583   2,532   2,532   2,532   211.3       0.056
+Synthesized logic, other       3,121        3,100   3,087   3,087   3,087   210.0       0.096
+Rebuilt logic, other           0            35      61      61      61      5.8         0.000
+Design and setup repair        0            26,126  24,277  24,277  24,277  2,698.8     4.183
+Design repair, slew and load   0            646     780     780     786     77.0        0.106
+Long-wire repeaters            0            200     214     214     234     23.5        0.030
+Port buffers                   0            0       1,075   1,075   1,075   82.0        0.154
+Hold buffers                   0            0       7,320   10,244  10,656  841.8       1.012
+Tie cells                      1            65      65      65      65      2.8         0.000
+Scan-enable root               0            1       1       1       1       0.1         0.000
+Total                          38,536       66,296  74,423  77,347  77,785  9,610.6     12.795
+=============================  ===========  ======  ======  ======  ======  ==========  ======
+
+The groups of the final stage are given below, with their share of the
+top's own power.
+
+===============================  ======  ==========  ==========  =====
+Group                            Cells   Area (um2)  Power (mW)  Share
+===============================  ======  ==========  ==========  =====
+Registers                        7,252   2,726.3     3.810       29.8%
+Clock tree and clock gates       986     175.1       3.074       24.0%
+Network logic                    29,305  2,767.3     0.329       2.6%
+Other logic                      3,148   215.8       0.097       0.8%
+Design and setup repair buffers  26,372  2,881.2     4.472       35.0%
+Hold buffers                     10,656  841.8       1.012       7.9%
+Tie cells                        65      2.8         0.000       0.0%
+Other                            1       0.1         0.000       0.0%
+Total                            77,785  9,610.6     12.795      100%
+===============================  ======  ==========  ==========  =====
+
+The network logic is 90.3% of the top's synthesized and rebuilt logic
+cells but takes 2.6% of its power. The repair and hold buffers take 42.9% of
+the power, the registers and the clock tree 53.8%, and all the logic 3.4%.
+
+The network logic of each unit is given below. The counts do not change
+after the clock tree stage.
+
+=============  ==========  =========  ==========  ======  ======
+Stage          compaction  expansion  pass_queue  Shared  Total
+=============  ==========  =========  ==========  ======  ======
+Synthesized    12,247      10,807     1,405       3,678   28,137
+Placed         12,628      10,841     1,682       3,695   28,846
+Clock tree     12,807      10,935     1,712       3,851   29,305
+=============  ==========  =========  ==========  ======  ======
+
+2.2 Cells by Column
+-------------------
+
+The cells of each column at placement and at the final stage are given
+below, with the regions of the final cells. The channel of each column but
+column 7 is its last 9.72 um. No cell of the top lies over a tile.
+
+======  ===============  ======  ======  ======  ========
+Column  x (um)           Placed  Final   Strip   Channels
+======  ===============  ======  ======  ======  ========
+0       0.00–51.84       2,207   3,928   3,610   318
+1       51.84–103.68     12,010  14,137  12,033  2,104
+2       103.68–155.52    13,172  14,484  11,167  3,317
+3       155.52–207.36    12,591  14,350  11,759  2,591
+4       207.36–259.20    10,154  11,469  9,632   1,837
+5       259.20–311.04    11,131  12,516  11,651  865
+6       311.04–362.88    4,141   5,090   4,653   437
+7       362.88–405.00    890     1,811   1,744   67
+Total                    66,296  77,785  66,249  11,536
+======  ===============  ======  ======  ======  ========
+
+The final cells of each column are split below into those named by
+synthesis and those added by the flow, and by group.
+
+======  ===========  ======  =========  =======  ======  ======  =====
+Column  Synthesized  Added   Registers  Network  Repair  Hold    Clock
+======  ===========  ======  =========  =======  ======  ======  =====
+0       1,236        2,692   576        149      1,116   1,497   66
+1       7,397        6,740   1,572      5,059    4,000   1,969   195
+2       6,639        7,845   793        6,111    5,796   1,268   193
+3       6,548        7,802   895        5,915    5,289   1,657   215
+4       5,714        5,755   1,218      4,511    4,149   1,268   127
+5       6,971        5,545   1,265      6,042    3,795   1,158   90
+6       2,234        2,856   680        1,510    1,650   1,023   82
+7       399          1,412   253        8        577     816     18
+Total   37,138       40,647  7,252      29,305   26,372  10,656  986
+======  ===========  ======  =========  =======  ======  ======  =====
+
+The cell area, power and routed wire of each column are given below.
+
+======  ==========  ==========  =========
+Column  Area (um2)  Power (mW)  Wire (um)
+======  ==========  ==========  =========
+0       485.4       0.901       31,104
+1       1,891.9     2.171       122,358
+2       1,782.5     2.711       213,347
+3       1,698.4     2.461       203,078
+4       1,389.0     1.729       156,126
+5       1,516.5     1.653       125,141
+6       627.6       0.811       56,958
+7       219.5       0.356       16,888
+Total   9,610.6     12.795      925,000
+======  ==========  ==========  =========
+
+Columns 1 to 5 hold 86.1% of the top's cells, and columns 2 and 3 hold 45%
+of its wire. The network logic lies almost whole in columns 1 to 6.
+
+2.3 Wire
+--------
+
+The routed wire of the top's nets is given below by layer. M1 carries no
+routed wire, because the routing floor is M2.
+
+=====  ===========
+Layer  Wire (um)
+=====  ===========
+M2     140,521.863
+M3     168,694.251
+M4     255,073.776
+M5     115,427.164
+M6     177,626.148
+M7     67,657.120
+Total  925,000.322
+=====  ===========
+
+Of this, 23,978 um are clock nets. The routing holds 835,622 vias.
+
+2.4 Against the Sign-off
+------------------------
+
+The counts are held against the figures of the sign-off run below. Each
+layer's length also equals the sign-off's own figure for that layer.
+
+=========================================  ===========  ===========
+Figure                                     Counted      Sign-off
+=========================================  ===========  ===========
+Cells of the top                           77,785       77,785
+Cell area (um2)                            9,610.611    9,610.611
+Wire (um)                                  925,000.322  925,000.322
+Vias                                       835,622      835,622
+Power of the top's own cells (mW)          12.795       not given
+Power of the tiles (mW)                    not given    45.289
+Power of the block (mW)                    58.084       58.084
+=========================================  ===========  ===========
+
+The groups also match the sign-off's split of the top's own power. The
+registers give its sequential power (3.810 mW), the clock tree and clock
+gates its clock power (3.074 mW), and the buffers and logic its
+combinational power (5.911 mW).
+
+An earlier count of the same power list gave the top's 12.80 mW in five
+parts, which are compared with this count below.
+
+==================  ============  =========  ============  =========
+Part                Earlier       Earlier    This count    This count
+                    (cells)       (mW)       (cells)       (mW)
+==================  ============  =========  ============  =========
+Repair buffers      26,372        4.47       26,372        4.472
+Registers           7,252         3.81       7,252         3.810
+Clock tree          930           3.02       930           3.019
+Hold buffers        10,656        1.01       10,656        1.012
+Logic cells         32,519        0.43       32,519        0.426
+Clock gates         not counted              56            0.055
+==================  ============  =========  ============  =========
+
+Every part of the earlier count agrees. Its clock tree holds the trunk,
+nodes, tree buffers and pads, and its logic cells hold the network and
+other logic, the 65 tie cells and the scan-enable root. Its five parts add
+up to 12.74 mW, because it left out the 25 clock gates and their 31 copies,
+which take the other 0.055 mW.
+
+3. Build of a37e777
+===================
+
+3.1 Build
+---------
+
+The figures of this section come from the stage files of one build of
+commit a37e777 from a clean checkout, in which both levels ran through every
+stage to GDS with eight threads. The top's synthesized netlist of this
+build is the same file as that of release 1.0, so the two have the same
+synthesized counts.
 
 The top's own cells went from 38,536 synthesized to 66,438 placed and 78,883
 routed, where run signoff-main (ab61516) counted 38,536, 66,715 and 76,931.
@@ -24,59 +376,35 @@ repair for 11,636 and setup repair for 3,974 buffers and 1,472 rebuilt logic
 cells. Every added cell lies in the strip or in the channels, none over a
 tile.
 
-2. Counting
-===========
+These counts were first made with scripts kept outside the repository.
+``scripts/top_cells.py``, run on the stage files of the same build, gives
+every count of the table in section 3.2, the same strip and channel totals
+at the final stage (67,404 and 11,479 cells) and the same M6 and M7 lengths.
+It counts the two kinds of ``rebuffer`` cells as one, with 26,548, 25,064,
+25,055 and 25,055 cells from placement to routing. Its network rule gives
+that build 28,817 cells of network logic at the final stage.
 
-Each cell was given a kind by its instance name and master in the stage
-DEFs, with the synthesized netlist for the names that synthesis gave. The
-names and the steps that give them are listed below.
+3.2 Counts by Stage
+-------------------
 
-==============================  ==========================================  ==================================
-Kind                            Instance name                               Given by
-==============================  ==========================================  ==================================
-Synthesized logic               name in the synthesized netlist             synthesis
-Tie cells                       TIELO master                                synthesis, copied by design repair
-Scan-enable root                ``scan_enable_root``                        placement script
-Design repair in placement      ``rebuffer<n>``, below the stage's repair   timing-driven global placement
-Design repair, slew and load    ``load_slew<n>``                            design repair
-Long-wire repeaters             ``max_length<n>``                           design repair
-Port buffers                    ``input<n>``, ``port_<port>``               clock tree stage
-Setup repair buffers            ``rebuffer<n>``, above the stage's repair   setup repair
-Setup repair, rebuilt logic     ``remap<n>``                                setup repair
-Hold buffers                    ``hold<n>``                                 hold repair
-Clock trunk, H-tree and nodes   ``clock_trunk_*``, ``clock_htree_*``,       clock tree script
-                                ``clock_node_*``
-Clock tree buffers              ``clkbuf_*``                                tree builder
-Clock gate copies               ``<gate>_node<n>``, ICG master              clock tree script
-Clock balance pads              ``clock_pad<n>``                            clock balancing
-==============================  ==========================================  ==================================
-
-Design repair and setup repair both name their buffers ``rebuffer<n>``, so
-that kind can't be told apart by name. The repair steps number every new
-instance from one counter, whatever its prefix, and the number gives the
-order within a stage. The timing-driven global placement runs its design
-repair before the placement script's own design repair, whose
-``load_slew``, ``max_length`` and tie copies took the numbers 30,160 to
-30,851, and setup repair runs after it. A ``rebuffer`` first seen in the
-placed DEF was counted as design repair below 30,160 and as setup repair
-above 30,851. No ``rebuffer`` of a later stage lies below that stage's own
-design repair (38,455 to 38,719 at the clock tree). The placement log gives
-the area that its design repair added (2,413 um2, +45.8%) and no count, so
-this split has no count in a log to be checked against. A hold buffer keeps
-its name when a later repair gives it a delay cell as master.
-
-The counts were made with scripts kept outside the repository, which read
-the stage DEFs, the synthesized and final netlists, the kit's cell LEFs and
-the tile's LEF. Every instance of every stage fell into one of the kinds,
-and the totals of the routed stages agree with the cell count of the Vt
-recovery step (78,883).
-
-3. Counts by Stage
-==================
+Design repair and setup repair both name their buffers ``rebuffer<n>``. The
+repair steps number every new instance from one counter, whatever its
+prefix, and the number gives the order within a stage. The timing-driven
+global placement runs its design repair before the placement script's own
+design repair, whose ``load_slew``, ``max_length`` and tie copies took the
+numbers 30,160 to 30,851, and setup repair runs after it. A ``rebuffer``
+first seen in the placed DEF was counted as design repair below 30,160 and
+as setup repair above 30,851. No ``rebuffer`` of a later stage lies below
+that stage's own design repair (38,455 to 38,719 at the clock tree). The
+placement log gives the area that its design repair added (2,413 um2,
++45.8%) and no count, so this split has no count in a log to be checked
+against. A hold buffer keeps its name when a later repair gives it a delay
+cell as master.
 
 The cells of each kind in the DEF of each stage are given below. The
 floorplan holds the synthesized cells unchanged, and the antenna, Vt
-recovery and final stages keep the count of the routed DEF.
+recovery and final stages keep the count of the routed DEF. Synthesized
+logic here holds the registers and clock gates.
 
 ==============================  ===========  ==========  ==========  ============  ==========
 Kind                            Synthesized  Placed      Clock tree  Global route  Routed
@@ -128,8 +456,8 @@ The scripts' own lines for the clock tree read::
     clock_top: 25 clock gates, 29 copies
     clock balance: 348 pad buffers, branches from 509.1 to 542.8 ps
 
-4. Swaps
-========
+3.3 Swaps
+---------
 
 The steps below change masters and keep the count. A change was counted
 where a cell of the same name has another master in the next stage's DEF,
@@ -161,8 +489,8 @@ the top from 88.0% to 97.8% RVT, and its lines read::
       cells before   78883 cells  SLVT   2846   3.6 %  LVT   6624   8.4 %  RVT  69413  88.0 %
       cells after    78883 cells  SLVT    260   0.3 %  LVT   1502   1.9 %  RVT  77121  97.8 %
 
-5. Placement on the Die
-=======================
+3.4 Placement on the Die
+------------------------
 
 The regions are taken from the tile placements in the DEF. Tiles are 42.12
 by 71.82 um, column c runs from x = 51.84c to 51.84c + 42.12 um, with lane c
@@ -224,15 +552,15 @@ channel  353.16–362.88    159     265     5.4%   74       101      0
 7        362.88–405.00    329     375     1.4%   317      593      0
 =======  ===============  ======  ======  =====  =======  =======  ==========
 
-The picture of the earlier placement still holds. The strip is packed under
-columns 1 to 5 (40% to 48% of the area at placement, 49% to 59% at the final
-stage), less so under column 6 (29.0% and 33.2%) and nearly empty under
-columns 0 and 7, at placement (4.1% and 1.2%) as at the final stage (7.9%
-and 1.4%). The combinational cells carry no unit name, so the networks were
-placed by their registers. The compaction network's registers lie mostly
-under column 1 (486 in the strip) and in the channels beside lanes 1 to 4,
-and the expansion network's under columns 4 to 6 (1,672 in the strip) and
-the channel between lanes 3 and 4.
+The strip is packed under columns 1 to 5 (40% to 48% of the area at
+placement, 49% to 59% at the final stage), less so under column 6 (29.0%
+and 33.2%) and nearly empty under columns 0 and 7, at placement (4.1% and
+1.2%) as at the final stage (7.9% and 1.4%). The counts of that time placed
+the networks by their registers alone. The compaction network's registers
+lie mostly under column 1 (486 in the strip) and in the channels beside
+lanes 1 to 4, and the expansion network's under columns 4 to 6 (1,672 in
+the strip) and the channel between lanes 3 and 4. The network logic by
+column of release 1.0 is given in section 2.2.
 
 The densest 10.8 um squares of the final stage lie at the south edge of the
 strip (y = 0 to 10.8 um). In the two squares from x = 54.0 um under column
@@ -244,8 +572,8 @@ clock tree and the global route. At placement the five densest squares held
 62.6 to 65.4 um2 and lay at y = 32.4 to 43.2 um, under columns 1, 3 and 4
 and the channel between lanes 3 and 4.
 
-6. Wiring and Congestion
-========================
+3.5 Wiring and Congestion
+-------------------------
 
 The M6 and M7 wires were measured in the final DEF. M6 holds 175,164 um, of
 which 117,309 um lie over the strip, 39,750 um over the south tiles and
@@ -266,19 +594,28 @@ lanes 2 and 3 and the channel between, and one lies over lane 3. The
 report names no layer for an entry. The congestion therefore lies under the
 densest M6, but on the table's count it is mostly on M4 and M2.
 
-7. Not Checked
+4. Not Checked
 ==============
 
-- The split of ``rebuffer`` cells between design and setup repair rests on
-  the counter order, which the logs give no count to check.
-- Master changes within a stage were not counted, only those between
-  consecutive stage DEFs.
-- The combinational cells of the networks were not placed by unit, because
-  their names carry none.
-- The congestion report gives no layer per entry, and the per-layer table
-  is of the first global route, not of the routes that the report holds.
-- No picture was drawn of this build, and no timing or sign-off check was
-  run on it.
+- The power of each tile is not known, because the power list gives the
+  tiles none. The tiles' 45.29 mW is the sign-off's macro figure and is not
+  split by column.
+- No database with hierarchical logic names is counted in this record. The
+  name-prefix rule and kept modules are covered by the made-up cases of the
+  tests.
+- Wire is counted in the column of each segment's midpoint, so the wire
+  that crosses a column boundary is not split.
+- No count was made at the floorplan, antenna and Vt recovery stages of
+  release 1.0.
+- The split of ``rebuffer`` cells between design and setup repair in
+  section 3.2 rests on the counter order, which the logs give no count to
+  check, and the committed script does not make it.
+- In section 3, the master changes, the kinds by region, the densest squares
+  and the wire by region and lane were not counted again. Master changes
+  within a stage were not counted, only those between consecutive stage
+  DEFs. The congestion report gives no layer per entry, and the per-layer
+  table is of the first global route, not of the routes that the report
+  holds. No picture was drawn of that build, and no timing or sign-off check
+  was run on it.
 - The region figures of run signoff-main were not counted again. It is
-  compared here by its totals and by the description of its placed
-  picture.
+  compared here by its totals and by the description of its placed picture.

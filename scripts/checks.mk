@@ -106,6 +106,22 @@ flat-timing:
 	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 
 # ------------------------------------------------------------------------------
+# Cells, wire and power of the top
+# ------------------------------------------------------------------------------
+# Counts by kind and column from the stage DEFs, with the power of the last
+# sign-off run. OUT moves the tables, so that a read-only build can be counted.
+TOP_CELLS_STAGES ?= 3_place 4_cts 5_1_grt 5_2_route 6_final
+TOP_SIGNOFF      ?= $(BUILD)/signoff/rtu_top
+
+.PHONY: top-cells
+top-cells: OUT ?= $(CHECKS_DIR)/top_cells
+top-cells:
+	$(PYTHON) scripts/top_cells.py --synth $(TOP_DIR)/1_synth.v \
+	  --def $(foreach stage,$(TOP_CELLS_STAGES),$(TOP_DIR)/$(stage).def) \
+	  --lef $(KIT_LEFS) $(TILE_VIEWS).lef --power $(TOP_SIGNOFF)/power/instances.tsv \
+	  --report $(TOP_SIGNOFF)/report.json --out $(OUT)
+
+# ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
 # The unit tests need no build, the others the placed tile.
