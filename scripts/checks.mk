@@ -122,6 +122,18 @@ top-cells:
 	  --report $(TOP_SIGNOFF)/report.json --out $(OUT)
 
 # ------------------------------------------------------------------------------
+# Strip tracks
+# ------------------------------------------------------------------------------
+# Tracks that the top's grid leaves in the strip, the south row and the row
+# channel, and the routed wires across each column channel.
+.PHONY: strip-tracks
+strip-tracks:
+	$(PYTHON) scripts/strip_tracks.py --def $(BUILD)/rtu_top/6_final.def \
+	  --grid-def $(BUILD)/rtu_top/2_floorplan.def --lef $(LEF_TECH) \
+	  --tile-lef $(BUILD)/rtu_lane/rtu_lane.lef --congestion $(BUILD)/rtu_top/5_1_congestion.rpt \
+	  --grt-log $(BUILD)/rtu_top/5_1_grt.log --out $(CHECKS_DIR)/strip_tracks
+
+# ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
 # The unit tests need no build, the others the placed tile.
