@@ -71,17 +71,18 @@ $(BUILD)/%/pins.tcl: $(BUILD)/%/floorplan.json flow/pins.py
 # ------------------------------------------------------------------------------
 FLOORPLAN_DEPS := flow/floorplan.tcl flow/scan_swap.tcl flow/clock_gates.tcl $(FLOW_TCL)
 
-$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/pins.tcl flow/pdn_tile.tcl $(FLOORPLAN_DEPS)
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/1_synth.v $(TILE_DIR)/pins.tcl flow/pdn_tile.tcl $(FLOORPLAN_DEPS)
 	$(call run_stage,$(TILE),$(TILE_DIR)/2_floorplan.log,,flow/floorplan.tcl)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/pins.tcl $(TILE_VIEWS)_ss.lib flow/pdn_top.tcl $(FLOORPLAN_DEPS)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(TOP_DIR)/pins.tcl $(TILE_VIEWS)_ss.lib flow/pdn_top.tcl \
+                             $(FLOORPLAN_DEPS)
 	$(call run_stage,$(TOP),$(TOP_DIR)/2_floorplan.log,,flow/floorplan.tcl)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_DIR)/%.func.sdc
 	$(call run_stage,$*,$(BUILD)/$*/3_place.log,,flow/place.tcl)
 
-# Only the top places its port registers at their pins.
-$(TOP_DIR)/3_place.odb: flow/port_registers.tcl
+# Only the top places its port registers at their pins and its columns in regions.
+$(TOP_DIR)/3_place.odb: flow/port_registers.tcl flow/column_regions.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final database

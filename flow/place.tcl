@@ -25,6 +25,16 @@ set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 global_placement -density $place_density($design)
 
 # ------------------------------------------------------------------------------
+# Column regions of the top's compaction and expansion
+# ------------------------------------------------------------------------------
+# The regions need the first placement, because the cells that no column names
+# take the column where they stand, and the members then move into theirs.
+if {$top_level} {
+  source $flow_dir/column_regions.tcl
+  global_placement -incremental -density $place_density($design)
+}
+
+# ------------------------------------------------------------------------------
 # Registers of the top's data ports at their pins
 # ------------------------------------------------------------------------------
 # Placed before the chains are stitched by location, legalised, and held while
@@ -32,6 +42,7 @@ global_placement -density $place_density($design)
 if {$top_level} {
   source $flow_dir/port_registers.tcl
   place_port_registers
+  column_regions_follow all
   detailed_placement
   port_registers_lock
 }
@@ -59,7 +70,16 @@ $root setPlacementStatus PLACED
 # ------------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ------------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $place_density($design)
+# The placer's own repair passes are off at the top, because their new cells
+# would belong to no column and be kept out of every region. The regions go
+# before the repairs, which place their cells by the nets they mend.
+if {$top_level} {
+  column_regions_follow held
+  global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density($design)
+  column_regions_release
+} else {
+  global_placement -incremental -timing_driven -density $place_density($design)
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin($design)
@@ -69,6 +89,9 @@ if {$top_level} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$top_level} {
+  report_column_regions
+}
 
 # ------------------------------------------------------------------------------
 # Placed timing at SS

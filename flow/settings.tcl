@@ -29,6 +29,10 @@ set chain_limit(rtu_top)  2500
 set place_density(rtu_lane) 0.68
 set place_density(rtu_top)  0.50
 
+# The top's control stands in the strip around the channel of columns 0 and 1,
+# beside its pins, and the column regions leave that zone to it (x in um).
+set control_zone {26.0 68.0}
+
 # Setup slack kept in hand by the repair after placement, for the clock
 # tree and the routed wires to come
 set setup_margin(rtu_lane) 20
