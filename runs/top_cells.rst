@@ -69,7 +69,7 @@ Synthesized logic                  other master, name in the              Networ
                                    synthesized netlist
 Rebuilt logic of setup repair      ``remap<n>``                           Network logic or other logic
 Design and setup repair            ``rebuffer<n>``                        Design and setup repair buffers
-Design repair, slew and load       ``load_slew<n>``                       Design and setup repair buffers
+Design repair, slew and load       ``load_slew<n>``, ``max_cap<n>``       Design and setup repair buffers
 Long-wire repeaters                ``max_length<n>``                      Design and setup repair buffers
 Port buffers                       ``input<n>``, ``output<n>``,           Design and setup repair buffers
                                    ``port_<port>``

@@ -26,7 +26,7 @@ GATE_COPY = re.compile(r"^(.+)_node\d+$")
 # Names that the flow's own steps give to the cells they add
 ADDED = (
     (re.compile(r"^rebuffer\d+$"), "rebuffer"),
-    (re.compile(r"^load_slew\d+$"), "load_slew"),
+    (re.compile(r"^(load_slew|max_cap)\d+$"), "load_slew"),
     (re.compile(r"^max_length\d+$"), "max_length"),
     (re.compile(r"^(input\d+|output\d+|port_\w+)$"), "port"),
     (re.compile(r"^remap\d+$"), "remap"),
@@ -203,7 +203,7 @@ def read_modules(path):
                 raise CountError(f"{path}: module {match[1]}: unparsed statement '{statement[:80]}'")
             connections = []
             for connection in split_top_level(instance[3]):
-                found = re.fullmatch(r"\.(\w+)\s*\((.*)\)", connection, re.S)
+                found = re.fullmatch(r"\.(\\\S+|\w+)\s*\((.*)\)", connection, re.S)
                 if not found:
                     raise CountError(f"{path}: {clean(instance[2])}: unparsed connection '{connection[:60]}'")
                 connections.append((found[1], found[2]))
@@ -229,8 +229,8 @@ def read_netlist(path, top):
                 inner_ports, inner_widths, _ = modules[master]
                 inner = {}
                 for pin, expression in connections:
-                    if pin not in inner_ports:
-                        raise CountError(f"{full}: {master} has no port {pin}")
+                    if clean(pin) not in inner_ports:
+                        raise CountError(f"{full}: {master} has no port {clean(pin)}")
                     formal = bits_of(pin, inner_widths)
                     actual = bits_of(expression, widths)
                     if len(formal) != len(actual):
