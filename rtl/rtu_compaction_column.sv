@@ -71,34 +71,25 @@ module rtu_compaction_column #(
   // Column copy of the pass map
   // ==========================================================================
 
-  // Loaded with the control's map registers, so the selects are decoded here
-  // and only the partial words travel along the strip.
-  logic [WORDS-1:0]                  pending;
-  logic [WORDS-1:0][COUNT_WIDTH-1:0] order;
-  logic [LANES-1:0][RANK_WIDTH-1:0]  rank;
-  logic [LANES-1:0]                  member;
-  logic                              map_clock;
+  // The selects of this column's threads are decoded from the map as it is
+  // loaded, so that stage 2 starts from registers and only the partial words
+  // travel along the strip.
+  logic [LANES-1:0][WORDS-1:0] select;
+  logic [LANES-1:0]            member;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      pending <= '0;
-      member  <= '0;
+      select <= '0;
+      member <= '0;
     end else if (map_load) begin
-      pending <= map_pending;
-      member  <= map_member;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < WORDS; k++) begin
+          select[lane][k] <= map_member[lane] && map_pending[k]
+                             && map_order[k] == COUNT_WIDTH'(map_rank[lane]);
+        end
+      end
+      member <= map_member;
     end
-  end
-
-  rtu_clock_gate map_gate (
-    .clock       (clock),
-    .enable      (map_load),
-    .test_enable (scan_en),
-    .gated_clock (map_clock)
-  );
-
-  always_ff @(posedge map_clock) begin
-    order <= map_order;
-    rank  <= map_rank;
   end
 
   // ==========================================================================
@@ -111,9 +102,7 @@ module rtu_compaction_column #(
     for (int lane = 0; lane < LANES; lane++) begin
       partial[lane] = '0;
       for (int k = 0; k < WORDS; k++) begin
-        if (member[lane] && pending[k] && order[k] == COUNT_WIDTH'(rank[lane])) begin
-          partial[lane] = partial[lane] | data[k];
-        end
+        partial[lane] = partial[lane] | ({32{select[lane][k]}} & data[k]);
       end
     end
   end
