@@ -192,19 +192,73 @@ foreach iterm $top_sinks {
   }
 }
 
-# A clock gate whose registers lie under several nodes is copied, one copy for
-# each node, and each copy stands among its registers and hangs on that node.
-# Gated branches then stay short, because the tree builder does not balance a
-# gated branch against a free one.
+# ------------------------------------------------------------------------------
+# Tile columns and their nodes
+# ------------------------------------------------------------------------------
+# A column spans its tiles in x and hangs on the channel node of their clock pins.
+set column_nodes {}
+set channel 0
+foreach group $channels {
+  foreach entry $group {
+    set box [[[lindex $entry 2] getInst] getBBox]
+    dict set column_nodes [list [to_um [$box xMin]] [to_um [$box xMax]]] $channel
+  }
+  incr channel
+}
+set columns [lsort -real -index 0 [dict keys $column_nodes]]
+
+# Columns that a point can belong to: its own, or the two beside a channel
+proc column_candidates {x} {
+  upvar #0 columns columns
+  set below {}
+  set above {}
+  for {set index 0} {$index < [llength $columns]} {incr index} {
+    lassign [lindex $columns $index] low high
+    if {$x >= $low && $x <= $high} { return [list $index] }
+    if {$high < $x} { set below $index }
+    if {$low > $x && $above eq ""} { set above $index }
+  }
+  lsearch -all -inline -not [list $below $above] {}
+}
+
+proc column_centre {index} { tcl::mathop::/ [tcl::mathop::+ {*}[lindex $::columns $index]] 2.0 }
+
+# Registers of a gate by node. A register in a channel joins the column beside
+# it that the gate's registers border most, so registers in the channels around
+# one column stay with that column and its gate gets no copy across a channel.
+proc gate_groups {gate} {
+  upvar #0 columns columns column_nodes column_nodes
+  set sinks {}
+  set score {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} { continue }
+    set x [lindex [pin_centre $iterm] 0]
+    set candidates [column_candidates $x]
+    lappend sinks [list $iterm $x $candidates]
+    foreach column $candidates { dict incr score $column }
+  }
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink iterm x candidates
+    set best [lindex $candidates 0]
+    foreach column [lrange $candidates 1 end] {
+      if {[dict get $score $column] > [dict get $score $best] || [dict get $score $column] == [dict get $score $best]
+          && abs($x - [column_centre $column]) < abs($x - [column_centre $best])} {
+        set best $column
+      }
+    }
+    dict lappend groups [dict get $column_nodes [lindex $columns $best]] $iterm
+  }
+  return $groups
+}
+
+# A clock gate whose registers lie in columns of several nodes is copied, one
+# copy for each node, and each copy stands among its registers and hangs on
+# that node. Gated branches then stay short, because the tree builder does not
+# balance a gated branch against a free one.
 set gate_copies 0
 foreach gate $gates {
-  set groups {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" || ![$iterm isOutputSignal]} {
-      if {[$iterm getInst] eq $gate} { continue }
-      dict lappend groups [nearest_node [lindex [pin_centre $iterm] 0]] $iterm
-    }
-  }
+  set groups [gate_groups $gate]
   set ranked [lsort -integer -decreasing -index 1 [lmap {node sinks} $groups { list $node [llength $sinks] }]]
   set first 1
   foreach entry $ranked {

@@ -77,7 +77,10 @@ report_stage cts_before_repair
 # ------------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin($design)
-repair_timing -hold -hold_margin $hold_margin($design)
+if {[llength $hold_cells($design)]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells($design) { string cat */ $cell }]]
+}
+repair_timing -hold -hold_margin $tree_hold_margin($design)
 detailed_placement
 check_placement -verbose
 

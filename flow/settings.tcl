@@ -49,8 +49,24 @@ set clock_root    BUFx16f_ASAP7_75t_L
 set clock_skew(rtu_lane) 25
 set clock_skew(rtu_top)  25
 
+# Delay cells for the hold repair after the tree, which the weak-drive rule of
+# dont_use_cells would bar. A BUFx2 adds about 12 ps at FF, where an operand
+# input of the top needs about 45 ps.
+set hold_cells(rtu_lane) {}
+set hold_cells(rtu_top)  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Hold slack kept by the repair after the tree. The delay cells come in coarse
+# steps, so 10 ps took hardly more cells at the top than none.
+set tree_hold_margin(rtu_lane) 25
+set tree_hold_margin(rtu_top)  10
+
+# Hold slack kept by the repair on global routes. At the top it runs after
+# setup repair has sped up short paths, which Vt recovery later slows again,
+# and even a margin of 0 padded every end to about 10 ps. It therefore mends
+# only the ends that miss by more than 5 ps, and the repair on extracted wires
+# keeps route_hold_margin.
 set hold_margin(rtu_lane) 25
-set hold_margin(rtu_top)  10
+set hold_margin(rtu_top)  -5
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -83,6 +99,18 @@ set route_hold_margin(rtu_top)  5
 # flat timing across both levels read its port paths 11 ps worse still.
 set routed_setup_margin(rtu_lane) 0
 set routed_setup_margin(rtu_top)  25
+
+# ------------------------------------------------------------------------------
+# Vt recovery
+# ------------------------------------------------------------------------------
+# Slack in ps that every kept batch leaves at SS (setup) and FF (hold). The
+# flow's extraction keeps 15 ps of setup for the flat timing across both levels.
+# On the sign-off's extraction of the released top the router's timer read
+# 0.7 ps more setup than the sign-off's timer, so 16 ps hands off 15.
+set vt_setup_margin         15.0
+set vt_signoff_setup_margin 16.0
+set vt_hold_margin          5.0
+set vt_batch_size           200
 
 # ------------------------------------------------------------------------------
 # Clock trunk and H-tree of the top

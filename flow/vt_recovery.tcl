@@ -2,12 +2,8 @@
 # vt_recovery.tcl : leakage recovery by Vt swaps after routing
 # ==============================================================================
 
-# Slack in ps that every accepted batch leaves at SS (setup) and FF (hold)
-set setup_margin 15.0
-set hold_margin  5.0
-set batch_size   200
-
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings.tcl
 
 set start_time [clock seconds]
 
@@ -15,10 +11,85 @@ read_kit_lefs
 if {[info exists ::env(TILE_VIEWS)]} {
   read_tile_lefs
 }
-read_repair_corners
+
+# ------------------------------------------------------------------------------
+# Corners of both extractions
+# ------------------------------------------------------------------------------
+# slow and fast are timed on the flow's extraction, as in the other stages and
+# the flat timing, and signoff_slow and signoff_fast on the sign-off's.
+set corner_tags {slow SS fast FF signoff_slow SS signoff_fast FF}
+define_corners {*}[dict keys $corner_tags]
+dict for {corner tag} $corner_tags {
+  foreach flavor $threshold_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*] {
+        if {[string match *250407* $file]} { continue }
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  if {[info exists ::env(TILE_VIEWS)]} {
+    foreach tile $::env(TILE_VIEWS) {
+      read_liberty -corner $corner ${tile}_[string tolower $tag].lib
+    }
+  }
+}
 read_db $build_dir/5_route.odb
 setup_tree_timing
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Parasitics as the sign-off extracts them
+# ------------------------------------------------------------------------------
+# The router's extraction takes no via resistance. It read the released top's
+# worst setup 7.0 ps better than the sign-off's extraction, and a later layout's
+# worst path 27 ps worse, so neither extraction bounds the other. The routed
+# DEF is also extracted by OpenROAD with the kit's via resistances, as the
+# sign-off does. Swaps change no wire, so one extraction serves the stage.
+proc via_resistances {} {
+  global kit_dir
+  set ohms {}
+  set file [open $kit_dir/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+      lappend ohms $layer [sta::resistance_ui_sta $value]
+    }
+  }
+  close $file
+  if {[llength $ohms] == 0} { error "vt_recovery: no via resistance in $kit_dir/setRC.tcl" }
+  return $ohms
+}
+
+if {![info exists ::env(EXTRACT_RUN)]} {
+  error "vt_recovery: EXTRACT_RUN is not set: the tools make include defines it"
+}
+set extract_run $::env(EXTRACT_RUN)
+set spef   $build_dir/5_4_vt.spef
+set script [open $build_dir/5_4_vt_extract.tcl w]
+puts $script "read_lef $kit_dir/lef/asap7_tech_1x_201209.lef"
+foreach {flavor tag} $lef_tags {
+  puts $script "read_lef $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef"
+}
+if {[info exists ::env(TILE_VIEWS)]} {
+  foreach tile $::env(TILE_VIEWS) { puts $script "read_lef $tile.lef" }
+}
+puts $script "read_def $build_dir/5_route.def"
+foreach {layer ohms} [via_resistances] {
+  puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+}
+puts $script "extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules"
+puts $script "write_spef $spef"
+close $script
+
+file delete $spef
+if {[catch {exec {*}$extract_run $build_dir/5_4_vt_extract.tcl < /dev/null >& $build_dir/5_4_vt_extract.log}]
+    || ![file exists $spef]} {
+  error "vt_recovery: the extraction failed, see $build_dir/5_4_vt_extract.log"
+}
+foreach corner {signoff_slow signoff_fast} {
+  read_spef -corner $corner $spef
+}
+setup_tree_timing
 
 # ------------------------------------------------------------------------------
 # Timing figures
@@ -29,6 +100,8 @@ proc timing_figures {} {
     setup_tns [total_negative_slack -max -corner slow] \
     hold_wns  [worst_slack -min -corner fast] \
     hold_tns  [total_negative_slack -min -corner fast] \
+    signoff_setup_wns [worst_slack -max -corner signoff_slow] \
+    signoff_hold_wns  [worst_slack -min -corner signoff_fast] \
     tns_max   [total_negative_slack -max] \
     tns_min   [total_negative_slack -min] \
     slew      [sta::max_slew_violation_count] \
@@ -43,6 +116,8 @@ proc timing_holds {figures floors} {
   global electrical_start
   expr {[dict get $figures setup_wns] >= [dict get $floors setup_wns]
         && [dict get $figures hold_wns] >= [dict get $floors hold_wns]
+        && [dict get $figures signoff_setup_wns] >= [dict get $floors signoff_setup_wns]
+        && [dict get $figures signoff_hold_wns] >= [dict get $floors signoff_hold_wns]
         && [dict get $figures tns_max] >= [dict get $floors tns_max]
         && [dict get $figures tns_min] >= [dict get $floors tns_min]
         && [dict get $figures slew] <= [dict get $electrical_start slew]
@@ -51,9 +126,10 @@ proc timing_holds {figures floors} {
 }
 
 proc format_timing {figures} {
-  format "setup WNS %6.1f TNS %6.1f at slow, hold WNS %6.1f TNS %6.1f at fast" \
+  format "setup WNS %6.1f TNS %6.1f at slow, hold WNS %6.1f TNS %6.1f at fast, sign-off's extraction %6.1f %6.1f" \
     [dict get $figures setup_wns] [dict get $figures setup_tns] \
-    [dict get $figures hold_wns] [dict get $figures hold_tns]
+    [dict get $figures hold_wns] [dict get $figures hold_tns] \
+    [dict get $figures signoff_setup_wns] [dict get $figures signoff_hold_wns]
 }
 
 # Leakage of the whole level in uW
@@ -145,7 +221,7 @@ proc setup_slack {cell} {
 
 # Swaps {cell from to} toward a flavor, largest setup slack first
 proc swap_candidates {from_tag to_tag} {
-  global db block setup_margin
+  global db block vt_setup_margin
   set candidates {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -160,7 +236,7 @@ proc swap_candidates {from_tag to_tag} {
 
     set cell [sta::db_to_sta_inst $inst]
     set slack [setup_slack $cell]
-    if {$slack < $setup_margin} { continue }
+    if {$slack < $vt_setup_margin} { continue }
     lappend candidates [list $slack $cell $master_name $target_name]
   }
   lmap candidate [lsort -real -decreasing -index 0 $candidates] { lrange $candidate 1 end }
@@ -198,11 +274,11 @@ proc try_swaps {swaps} {
 }
 
 proc recovery_pass {label from_tag to_tag} {
-  global batch_size
+  global vt_batch_size
   set candidates [swap_candidates $from_tag $to_tag]
   set kept 0
-  for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
-    incr kept [try_swaps [lrange $candidates $first [expr {$first + $batch_size - 1}]]]
+  for {set first 0} {$first < [llength $candidates]} {incr first $vt_batch_size} {
+    incr kept [try_swaps [lrange $candidates $first [expr {$first + $vt_batch_size - 1}]]]
   }
   puts [format "vt pass %-12s %6d tried %6d kept" $label [llength $candidates] $kept]
   return $kept
@@ -221,18 +297,21 @@ set leakage_before [leakage_power slow]
 # Recovery
 # ------------------------------------------------------------------------------
 proc timing_floors {figures} {
-  global setup_margin hold_margin
+  global vt_setup_margin vt_signoff_setup_margin vt_hold_margin
   dict create \
-    setup_wns [expr {min($setup_margin, [dict get $figures setup_wns])}] \
-    hold_wns  [expr {min($hold_margin, [dict get $figures hold_wns])}] \
+    setup_wns [expr {min($vt_setup_margin, [dict get $figures setup_wns])}] \
+    hold_wns  [expr {min($vt_hold_margin, [dict get $figures hold_wns])}] \
+    signoff_setup_wns [expr {min($vt_signoff_setup_margin, [dict get $figures signoff_setup_wns])}] \
+    signoff_hold_wns  [expr {min($vt_hold_margin, [dict get $figures signoff_hold_wns])}] \
     tns_max   [dict get $figures tns_max] \
     tns_min   [dict get $figures tns_min]
 }
 
 set func_floors  [timing_floors $timing_before]
 set shift_floors [timing_floors $shift_before]
-puts [format "vt floors: setup %.1f ps at slow, hold %.1f ps at fast" \
-  [dict get $func_floors setup_wns] [dict get $func_floors hold_wns]]
+puts [format "vt floors: setup %.1f ps at slow, hold %.1f ps at fast; sign-off's extraction %.1f and %.1f ps" \
+  [dict get $func_floors setup_wns] [dict get $func_floors hold_wns] \
+  [dict get $func_floors signoff_setup_wns] [dict get $func_floors signoff_hold_wns]]
 
 set checks 0
 if {[dict get $timing_before tns_max] == 0.0 && [dict get $timing_before tns_min] == 0.0} {
@@ -252,7 +331,7 @@ set leakage_after [leakage_power slow]
 set shift_after   [shift_figures]
 
 puts ""
-puts "Vt recovery of $design, margins $setup_margin ps setup at SS, $hold_margin ps hold at FF"
+puts "Vt recovery of $design, margins $vt_setup_margin ps setup at SS ($vt_signoff_setup_margin ps on the sign-off's extraction), $vt_hold_margin ps hold at FF"
 puts "  cells before  [format_counts $counts_before]"
 puts "  cells after   [format_counts $counts_after]"
 puts "  func before   [format_timing $timing_before]"
