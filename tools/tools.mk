@@ -9,6 +9,7 @@
 #   SIM_RUN    files..        simulator, compile and run
 #   sim_run, sim_netlist       file list, top and seed, for RTL or a netlist
 #   EQUIV_RUN  netlist        equivalence of a netlist against the level's RTL
+#   EXTRACT_RUN script.tcl    OpenROAD extraction for the Vt recovery
 #
 #   Environment of every stage, passed by make:
 #     DESIGN      rtu_lane or rtu_top
@@ -35,6 +36,12 @@ SYNTH_RUN  = gatesyn
 PNR_RUN    = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN    = poppy sim
 EQUIV_RUN  = python3 tools/equiv.py
+
+# Extraction with the kit's via resistances, as the sign-off extracts, for the
+# Vt recovery's second set of corners. The router's own extraction takes no
+# via resistance, so OpenROAD stands in for this step.
+EXTRACT_RUN = openroad -no_init -no_splash -threads 1 -exit
+export EXTRACT_RUN
 
 # Simulator runs of the project's own checks: file list, top module, seed.
 # A netlist runs with the kit's cell models and no specify blocks.
