@@ -76,12 +76,21 @@ module rtu_compaction_column #(
   // travel along the strip.
   logic [LANES-1:0][WORDS-1:0] select;
   logic [LANES-1:0]            member;
+  logic                        map_clock;
 
-  always_ff @(posedge clock) begin
+  // The gate opens in reset too, which clears the copy.
+  rtu_clock_gate map_gate (
+    .clock       (clock),
+    .enable      (map_load | !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (map_clock)
+  );
+
+  always_ff @(posedge map_clock) begin
     if (!reset_n) begin
       select <= '0;
       member <= '0;
-    end else if (map_load) begin
+    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int k = 0; k < WORDS; k++) begin
           select[lane][k] <= map_member[lane] && map_pending[k]
