@@ -181,7 +181,8 @@ test-model:
 
 CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top mutants-rtu_top \
             place-rtu_lane equiv-rtu_lane early-rtu_lane views-rtu_lane early-rtu_top \
-            check-floorplan-rtu_lane scan-shift-rtu_lane reset-sim-rtu_lane test-checks
+            check-floorplan-rtu_lane scan-shift-rtu_lane reset-sim-rtu_lane test-checks \
+            lane-counts test-lane-counts
 CI_JOBS  ?= 3
 CI_DIR   := $(BUILD)/ci
 

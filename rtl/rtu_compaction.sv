@@ -43,7 +43,7 @@ module rtu_compaction #(
 );
 
   localparam int COLUMNS = LANES / 2;
-  localparam int WORDS   = THREADS / COLUMNS;
+  localparam int WORDS   = (THREADS + COLUMNS - 1) / COLUMNS;
 
   // ==========================================================================
   // Stage 1: beat state for all columns
@@ -142,10 +142,17 @@ module rtu_compaction #(
     logic [WORDS-1:0]                  pending_part;
     logic [WORDS-1:0][COUNT_WIDTH-1:0] order_part;
 
+    // With 12 or 14 lanes the last word of some columns has no thread.
     for (genvar k = 0; k < WORDS; k++) begin : g_word
-      assign words[k]        = beat_data[32*(c+k*COLUMNS) +: 32];
-      assign pending_part[k] = map_pending[c+k*COLUMNS];
-      assign order_part[k]   = map_order[c+k*COLUMNS];
+      if (c + k * COLUMNS < THREADS) begin : g_thread
+        assign words[k]        = beat_data[32*(c+k*COLUMNS) +: 32];
+        assign pending_part[k] = map_pending[c+k*COLUMNS];
+        assign order_part[k]   = map_order[c+k*COLUMNS];
+      end else begin : g_none
+        assign words[k]        = '0;
+        assign pending_part[k] = 1'b0;
+        assign order_part[k]   = '0;
+      end
     end
 
     logic [1:0]       valid_part;
@@ -158,7 +165,8 @@ module rtu_compaction #(
     rtu_compaction_column #(
       .LANES   (LANES),
       .THREADS (THREADS),
-      .COLUMN  (c)
+      .COLUMN  (c),
+      .WORDS   (WORDS)
     ) column (
       .clock         (clock),
       .reset_n       (reset_n),

@@ -6,7 +6,7 @@ module rtu_compaction_column #(
   parameter int LANES       = 16,
   parameter int THREADS     = 32,
   parameter int COLUMN      = 0,
-  parameter int WORDS       = 2 * THREADS / LANES,
+  parameter int WORDS       = (2 * THREADS + LANES - 1) / LANES,
   parameter int RANK_WIDTH  = $clog2(LANES + 1),
   parameter int COUNT_WIDTH = $clog2(THREADS + 1)
 ) (

@@ -35,7 +35,7 @@ module rtu_expansion #(
 );
 
   localparam int COLUMNS = LANES / 2;
-  localparam int WORDS   = THREADS / COLUMNS;
+  localparam int WORDS   = (THREADS + COLUMNS - 1) / COLUMNS;
 
   // ==========================================================================
   // Result beat within the pass
@@ -134,16 +134,22 @@ module rtu_expansion #(
       assign broadcast[c+row*COLUMNS]  = captured_part[row];
     end
 
+    // With 12 or 14 lanes the last word of some columns has no thread.
     for (genvar k = 0; k < WORDS; k++) begin : g_word
-      assign served_part[k]                        = head_served[c+k*COLUMNS];
-      assign res_mask[c+k*COLUMNS]            = mask_part[k];
-      assign res_data[32*(c+k*COLUMNS) +: 32] = data_part[k];
+      if (c + k * COLUMNS < THREADS) begin : g_thread
+        assign served_part[k]                   = head_served[c+k*COLUMNS];
+        assign res_mask[c+k*COLUMNS]            = mask_part[k];
+        assign res_data[32*(c+k*COLUMNS) +: 32] = data_part[k];
+      end else begin : g_none
+        assign served_part[k] = 1'b0;
+      end
     end
 
     rtu_expansion_column #(
       .LANES   (LANES),
       .THREADS (THREADS),
-      .COLUMN  (c)
+      .COLUMN  (c),
+      .WORDS   (WORDS)
     ) column (
       .clock          (clock),
       .reset_n        (reset_n),

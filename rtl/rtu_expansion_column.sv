@@ -6,7 +6,7 @@ module rtu_expansion_column #(
   parameter int LANES   = 16,
   parameter int THREADS = 32,
   parameter int COLUMN  = 0,
-  parameter int WORDS   = 2 * THREADS / LANES
+  parameter int WORDS   = (2 * THREADS + LANES - 1) / LANES
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
@@ -63,7 +63,8 @@ module rtu_expansion_column #(
   always_ff @(posedge clock) begin
     for (int k = 0; k < WORDS; k++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        route[k][lane] <= head_active[lane] && head_thread[lane] == 5'(COLUMN + k * COLUMNS);
+        route[k][lane] <= COLUMN + k * COLUMNS < THREADS && head_active[lane]
+                          && head_thread[lane] == 5'(COLUMN + k * COLUMNS);
       end
     end
     served <= head_served;
@@ -79,9 +80,7 @@ module rtu_expansion_column #(
     for (int k = 0; k < WORDS; k++) begin
       placed[k] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (route[k][lane]) begin
-          placed[k] = placed[k] | broadcast[lane];
-        end
+        placed[k] = placed[k] | ({32{route[k][lane]}} & broadcast[lane]);
       end
     end
   end

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rtu_operand_pins #(
+  parameter int LANES   = 16,
   parameter int THREADS = 32
 ) (
   input  logic                  clock,
@@ -44,7 +45,8 @@ module rtu_operand_pins #(
 
   // Each column's words have a gate of their own beside them, so the enable
   // runs along the strip and the gated clocks stay short.
-  localparam int COLUMNS = THREADS / 4;
+  localparam int COLUMNS = LANES / 2;
+  localparam int WORDS   = (THREADS + COLUMNS - 1) / COLUMNS;
 
   logic beat_enable;
   logic beat_clock;
@@ -61,9 +63,11 @@ module rtu_operand_pins #(
       .gated_clock (column_clock)
     );
 
-    for (genvar k = 0; k < 4; k++) begin : g_word
-      always_ff @(posedge column_clock) begin
-        beat_data[32*(column+k*COLUMNS) +: 32] <= opd_data[32*(column+k*COLUMNS) +: 32];
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      if (column + k * COLUMNS < THREADS) begin : g_thread
+        always_ff @(posedge column_clock) begin
+          beat_data[32*(column+k*COLUMNS) +: 32] <= opd_data[32*(column+k*COLUMNS) +: 32];
+        end
       end
     end
   end

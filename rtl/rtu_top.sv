@@ -119,6 +119,7 @@ module rtu_top
   logic                  beat_last;
 
   rtu_operand_pins #(
+    .LANES   (LANES),
     .THREADS (THREADS)
   ) operand_pins (
     .clock      (core_clk),

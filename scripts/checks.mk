@@ -134,6 +134,34 @@ strip-tracks:
 	  --grt-log $(BUILD)/rtu_top/5_1_grt.log --out $(CHECKS_DIR)/strip_tracks
 
 # ------------------------------------------------------------------------------
+# Lane counts
+# ------------------------------------------------------------------------------
+# The top's masks and workload runs at 12 and 14 lanes, where the columns of
+# the networks hold up to six threads and some hold one fewer.
+lanes_dir = $(CHECKS_DIR)/lanes/$(1)
+
+.PHONY: lane-counts test-lane-counts
+lane-counts:
+	$(PYTHON) scripts/lane_counts.py --out $(call lanes_dir,rtl) \
+	  --simulate "$(call sim_run,$(call lanes_dir,rtl)/{lanes}/files.f,rtu_top_tb,1)"
+
+# Columns sized by THREADS / COLUMNS, which drops threads 30 and 31 at 12 lanes,
+# must fail.
+test-lane-counts:
+	@mkdir -p $(call lanes_dir,short)
+	sed 's|(THREADS + COLUMNS - 1) / COLUMNS|THREADS / COLUMNS|' rtl/rtu_compaction.sv \
+	  > $(call lanes_dir,short)/rtu_compaction.sv
+	sed 's|(THREADS + COLUMNS - 1) / COLUMNS|THREADS / COLUMNS|' rtl/rtu_expansion.sv \
+	  > $(call lanes_dir,short)/rtu_expansion.sv
+	@! $(PYTHON) scripts/lane_counts.py --lanes 12 --out $(call lanes_dir,short) \
+	  --replace rtl/rtu_compaction.sv=$(call lanes_dir,short)/rtu_compaction.sv \
+	  --replace rtl/rtu_expansion.sv=$(call lanes_dir,short)/rtu_expansion.sv \
+	  --simulate "$(call sim_run,$(call lanes_dir,short)/{lanes}/files.f,rtu_top_tb,1)" \
+	  > $(call lanes_dir,short)/check.log
+	@grep -q "^lane counts: FAIL: 12 lanes masks" $(call lanes_dir,short)/check.log
+	@echo "lane counts: the short columns fail as they should"
+
+# ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
 # The unit tests need no build, the others the placed tile.
