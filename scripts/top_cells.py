@@ -22,6 +22,8 @@ TAP = re.compile(r"^TAPCELL")
 FILL = re.compile(r"^(FILLER|DECAP)")
 UNIT = re.compile(r"^([A-Za-z]\w*)[./]")
 GATE_COPY = re.compile(r"^(.+)_node\d+$")
+WIRE_REPAIR = re.compile(r"^wire\d+$")
+DELAY_CELL = re.compile(r"^HB\d")
 
 # Names that the flow's own steps give to the cells they add
 ADDED = (
@@ -480,6 +482,10 @@ def base_kind(name, master, synthesized, tile):
     if SEQUENTIAL.match(master):
         raise CountError(f"no kind for register {name} ({master}): not in the synthesized netlist")
     base = name.rsplit("/", 1)[-1]
+    # The repair on extracted wires names its cells wire<n>, delay cells for
+    # hold and buffers for setup alike.
+    if WIRE_REPAIR.match(base):
+        return "hold" if DELAY_CELL.match(master) else "rebuffer"
     for pattern, kind in ADDED:
         if pattern.match(base):
             return kind
