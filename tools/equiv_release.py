@@ -50,11 +50,13 @@ UNITS = [
 ]
 
 # The top's own text may differ from the release only in these lines, which
-# wire the pass descriptor queue to the expansion.
+# give the operand pins the lane count and wire the pass descriptor queue to
+# the expansion.
 TOP_WIRING = {
     "released": ["logic [THREADS-1:0][LANES-1:0] pass_route;",
                  ".head_route  (pass_route),", ".head_route     (pass_route),"],
-    "current": ["logic [LANES-1:0][4:0]         pass_thread;",
+    "current": [".LANES   (LANES),",
+                "logic [LANES-1:0][4:0]         pass_thread;",
                 "logic [LANES-1:0]              pass_active;",
                 ".head_thread (pass_thread),", ".head_active (pass_active),",
                 ".head_thread    (pass_thread),", ".head_active    (pass_active),"],
@@ -187,7 +189,7 @@ def top_wiring_unchanged(commit):
     if released != current:
         print("equiv_release: rtu_top differs from the release beyond the queue wiring")
         return False
-    print("equiv_release: rtu_top equals the release but for the queue wiring")
+    print("equiv_release: rtu_top equals the release but for the operand pins' lane count and the queue wiring")
     return True
 
 

@@ -53,7 +53,9 @@ read_rtl {*}$read_options {*}$env(RTL_FILES)
 
 # Kept modules stay a level of their own. Constants still pass into them and
 # unread ports go; keeping the ports of the text (-in_place) tied the column
-# chains' open ends and buffered every pass-through, 5,500 cells more.
+# chains' open ends and buffered every pass-through, 5,500 cells more. Keeping
+# every module with optimisation over the borders (-all -across) saved 2,200
+# cells more, but it would rename every register of the top by its module.
 if {[info exists env(KEEP_MODULES)] && $env(KEEP_MODULES) ne ""} {
   set_keep_hierarchy {*}$env(KEEP_MODULES)
 }
