@@ -15,7 +15,11 @@ LIB_FILES, BLACKBOXES and THREADS come from the environment.
 
 Registers are compared as free registers after the reset, because the RTL
 keeps decoded copies of the pass map in every column and has moved the route
-registers into them. Exit 0 only when eqcheck proves every comparison equal.
+registers into them. Data registers that no reset sets (operand and result
+words, map orders, queue entries) may power up in each design as the other's
+do (unset_registers: chosen_after_reset): without that the search found no
+relation between the registers. Exit 0 only when eqcheck proves every
+comparison equal.
 """
 
 import json
@@ -131,6 +135,7 @@ def prove(work, top, libraries, clocks, resets, threads):
         "mode: reset",
         "reset: {%s}" % ", ".join(f"{name}: 0" for name in resets),
         f"reset_cycles: {RESET_CYCLES}",
+        "unset_registers: chosen_after_reset",
         "coarse_cells: true",
         "clock: [%s]" % ", ".join(clocks),
         "control_rule: off",

@@ -10,6 +10,7 @@
 #   sim_run, sim_netlist       file list, top and seed, for RTL or a netlist
 #   EQUIV_RUN  netlist        equivalence of a netlist against the level's RTL
 #   EXTRACT_RUN script.tcl    OpenROAD extraction for the Vt recovery
+#   EQUIV_RELEASE_RUN --units commit   equivalence of the changed units with a release
 #
 #   Environment of every stage, passed by make:
 #     DESIGN      rtu_lane or rtu_top
@@ -36,6 +37,7 @@ SYNTH_RUN  = gatesyn
 PNR_RUN    = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM_RUN    = poppy sim
 EQUIV_RUN  = python3 tools/equiv.py
+EQUIV_RELEASE_RUN = python3 tools/equiv_release.py
 
 # Extraction with the kit's via resistances, as the sign-off extracts, for the
 # Vt recovery's second set of corners. The router's own extraction takes no
