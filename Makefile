@@ -110,6 +110,14 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQUIV_STAGE).v
 	  BLACKBOXES="$(BLACKBOXES_$*)" \
 	  $(EQUIV_RUN) $<
 
+# The top's RTL against release 1.0's, unit by unit
+RELEASE_1_0 := f44da61
+
+.PHONY: equiv-release
+equiv-release:
+	$(call synth_env,rtu_top) LIB_FILES="$(LIB_SLOW)" BLACKBOXES="$(BLACKBOXES_rtu_top)" \
+	  $(EQUIV_RELEASE_RUN) --units $(RELEASE_1_0)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
