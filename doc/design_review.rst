@@ -192,3 +192,99 @@ reset_domains (core_reset, then reset_toggles), ring_resets (ring_reset,
 then ring_reset_alone) and stream_gaps (pass_gap, then late_start), each
 part starting from both resets with the bench's state cleared. Each folded
 run fails on the RTL copies that its parts failed on, and all ten pass.
+
+
+3. Review of the Networks by Column
+===================================
+
+Release 1.1 builds the compaction and expansion networks by column
+(Peccary-RTU Specification, section 6.5). The plan of that change was
+reviewed before the RTL was written, and its four findings are listed first.
+They stand as R13 to R16 in the Design Review of the Implementation Plan,
+section 4, and are numbered on here.
+
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| Finding   | Failing case                                 | Severity  | Fix, or the reason for none                  | Covered by                           |
++===========+==============================================+===========+==============================================+======================================+
+| R17       | A full 32-thread wave takes two passes. Pass | serious   | Each column keeps two copies (section 6.5).  | The masks and workload runs of       |
+|           | 2 reaches the column selects at about cycle  |           | The compaction copy, the decoded selects of  | rtu_top_tb (full waves, two passes   |
+|           | 35, while pass 1's results reach the         |           | the column's threads, loads with the pass.   | in flight), passing at a29db61, and  |
+|           | expansion at about cycle 47, so one copy of  |           | The expansion copy, the route bits of its    | the proof of the result path against |
+|           | the map per column would write threads 16 to |           | threads, follows the head of the pass        | release 1.0 (equiv_release.py).      |
+|           | 31 with the results of threads 0 to 15.      |           | descriptor queue every cycle.                |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R18       | A map stage and the mask's trip to the       | serious   | No stage was added. The compaction copy      | The workload run of rtu_top_tb       |
+|           | columns could push the box latency past 19   |           | loads in the cycle that the control's map    | measures 17 cycles (the sign-off's   |
+|           | cycles.                                      |           | registers load, from the same inputs, so the | bench check at a29db61).             |
+|           |                                              |           | box latency stays at 17 cycles.              |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R19       | About 1,330 wires cross each column boundary | moderate  | Section 6.6 counts the usable tracks of the  | make strip-tracks on the routed top, |
+|           | east of the control, against 1,042 M4 and    |           | built grid and the wires that cross each     | and the congestion report of the     |
+|           | 781 M6 tracks less those that the grid's     |           | column channel in the routed top, and the    | global-route stage.                  |
+|           | straps and via stacks close.                 |           | record of the release gives the global-route |                                      |
+|           |                                              |           | congestion before and after.                 |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R20       | The first count of the release 1.0 placement | minor     | scripts/top_cells.py counts every cell of    | make top-cells, and its unit tests   |
+|           | by column left about 7,800 buffers           |           | the top by kind, stage and column from the   | in tests/checks (14 cases, 9 of them |
+|           | unaccounted for.                             |           | stage files, and fails on a cell that it     | must fail).                          |
+|           |                                              |           | cannot give a kind. On release 1.0 its       |                                      |
+|           |                                              |           | totals equal the sign-off's cell count, cell |                                      |
+|           |                                              |           | area, wire length and power.                 |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+
+The RTL of the change (commit 25eb7e2) was then reviewed by a reviewer who
+had no part in it, in the same three areas. The review ran the locked
+testbench, the testbench with LANES at 12 and 14, a run in lockstep with
+release 1.0's top that compared every output and all sixteen lane buses each
+cycle (169,729 cycles, no mismatch at 16 lanes), and a trial placement and
+global route. Its eight findings follow. The timing cases come from that
+trial, before the later changes named in the fixes.
+
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| Finding   | Failing case                                 | Severity  | Fix, or the reason for none                  | Covered by                           |
++===========+==============================================+===========+==============================================+======================================+
+| R21       | With LANES at 12 each column took THREADS /  | moderate  | Each column takes the rounded-up word count  | make lane-counts (in CI): masks and  |
+|           | COLUMNS = 5 words, so threads 30 and 31 had  |           | and leaves out the words past thread 31, and | workload at 12 and 14 lanes, passing |
+|           | no column and their results read X. The      |           | the operand pins group their gates by LANES  | at a29db61. make test-lane-counts    |
+|           | masks and workload runs failed at 12 and 14  |           | / 2.                                         | cuts the columns to THREADS /        |
+|           | lanes, and release 1.0 passed them.          |           |                                              | COLUMNS and must fail.               |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R22       | A trial of 25eb7e2 missed setup at global    | serious   | The compaction copy holds decoded selects,   | Setup at the global-route stage and  |
+|           | route by 395 ps before repair: the reduction |           | so stage 2 starts from registers (363cba8),  | the sign-off's slack check of the    |
+|           | crossed seven columns behind the select      |           | and the regions keep each column's part      | top.                                 |
+|           | decode, and the broadcast behind ten         |           | under its column. No stage was added.        |                                      |
+|           | buffers.                                     |           |                                              |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R23       | The route copy of column 7 loaded through    | moderate  | None in the RTL. The path is timed as a      | The sign-off's slack check of the    |
+|           | the queue's read multiplexer, nine buffers   |           | single cycle and met by the repairs in the   | top.                                 |
+|           | across the strip and the decode, -319 ps in  |           | builds of a29db61.                           |                                      |
+|           | the same trial.                              |           |                                              |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R24       | The orders of threads 20 to 31 loaded into   | moderate  | None in the RTL; the compare of the decode   | The sign-off's slack check of the    |
+|           | the far columns behind the 32-bit prefix     |           | now also stands in that path. It is timed as | top.                                 |
+|           | count, -93.8 ps in the same trial.           |           | a single cycle and met by the repairs.       |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R25       | The column gates' clocks arrive about 140 ps | moderate  | The gate copies of the clock tree stay in    | The sign-off's slack check of the    |
+|           | before their registers' clocks, and the      |           | the column of their registers                | top.                                 |
+|           | enable of the far stage-1 gate crossed 330   |           | (clock_top.tcl). The enables are timed as    |                                      |
+|           | um, -160 ps in the same trial.               |           | single-cycle paths and met by the repairs.   |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R26       | Section 6.5 gave no usable tracks and no     | moderate  | Section 6.6 gives the tracks and shares of   | make strip-tracks, and the region    |
+|           | share, named a section 6.6 that did not      |           | the routed top. The column regions leave the | report of the placement stage.       |
+|           | exist, and the control stood in column 1's   |           | control's zone around the channel of columns |                                      |
+|           | region in the trial.                         |           | 0 and 1 free (control_zone).                 |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R27       | The top synthesizes to 45,836 cells against  | moderate  | Open. The rank and member copies are gone    | The cell count of the synthesized    |
+|           | the specification's ceiling of 40,000        |           | with the decoded selects, but each column's  | top in runs/networks_by_column.rst.  |
+|           | (section 1.2), where release 1.0 had 38,536. |           | reduction adds an OR per lane bit, and the   |                                      |
+|           |                                              |           | control still decodes its own select for the |                                      |
+|           |                                              |           | pass descriptor. The ceiling is the          |                                      |
+|           |                                              |           | specification's guard against a broken       |                                      |
+|           |                                              |           | netlist, and the sign-off's size check,      |                                      |
+|           |                                              |           | which allows 1.5 times 40,000, passes.       |                                      |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
+| R28       | The expansion's select was written as an if  | minor     | The select is written as AND-OR terms        | No committed test. The review's      |
+|           | statement on the route bits, so a four-state |           | (a29db61).                                   | four-state run in lockstep with      |
+|           | simulation read 0 where release 1.0 read X   |           |                                              | release 1.0 showed the difference,   |
+|           | until every queue entry was written.         |           |                                              | and was not run again.               |
++-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+

@@ -185,13 +185,14 @@ Pass planner               maps the k-th active thread not yet served to the
                            k-th enabled lane by prefix counts, from the mask
                            of the query's first beat
 Compaction network         two register stages from 32 thread words to the
-                           lane buses, the second driving the tiles
+                           lane buses, the second driving the tiles, built by
+                           column (section 6.5)
 Pass descriptor queue      thread map, write mask, tag and destination of each
                            pass, popped when its results arrive (R5), with
-                           the head's map registered as one route bit per
-                           thread and lane
+                           the head's map sent to the columns in compact form
 Expansion network          two register stages from the lane results to the
-                           32 thread positions of the write port
+                           32 thread positions of the write port, built by
+                           column (section 6.5)
 Write-port reservation     delays a pass start so that result beats of
                            different queries never meet on the write port
 Lane vector                captures the sixteen held disable bits as one word
@@ -526,11 +527,10 @@ wires there for the operands and 512 for the results, 1,024 in all.
 
 A 50.016 um strip has 1,042 M4 and 781 M6 tracks. At 60% use that is about
 1,090 wires. The top may also route M6 over the south row of tiles, which adds
-about 670 wires at the same use. Both networks are built as one-hot AND-OR
-selections, 32 ways into each lane bus and 16 ways into each thread word, and
-the placement is free to gather them by column. A log shifter laid out in
-thread order would need about 1,570 crossing wires per network and would not
-fit. These wire counts are estimates, because the top has not been routed yet.
+about 670 wires at the same use. Both networks are built by column, so that
+each carries exactly 512 wires across every column boundary (section 6.5). A
+log shifter laid out in thread order would need about 1,570 crossing wires per
+network and would not fit.
 
 6.3 Pins
 --------
@@ -594,6 +594,122 @@ north and south edges are M5 stubs of 0.17 um, and the top lands V4 cuts on
 them as well, so the tile keeps the same 0.2 um V4 keep-out around every M5
 signal pin and reaches those pins on M5. Supply pins take no keep-out. A
 north-row tile is reached by M6 and M7 over the south-row tile of its column.
+
+
+6.5 Networks by column
+----------------------
+
+Both networks are built in the column structure that the pin plan gives. The
+operand and result words of threads c, c + 8, c + 16 and c + 24 stand under
+column c, as do the lane buses of lanes c and c + 8, so every word that a
+network moves sideways starts and ends under a known column. Synthesis keeps
+one module of each network for each column as a level of its own, and the
+placement bounds each of them to the strip below its column and the channel
+east of it (``flow/column_regions.tcl``). The parts of column c are listed
+below.
+
+==================================  ==============================================  ====================
+Part                                Under column c                                  Instance
+==================================  ==============================================  ====================
+Operand pin registers               words of threads c, c + 8, c + 16, c + 24,      ``operand_pins``
+                                    with their clock gate
+Compaction, stage 1                 the same four words                             ``compaction.
+                                                                                    g_column[c].column``
+Compaction map copy                 a select bit for each of the 16 lanes and       same
+                                    the four threads, and the member bit of each
+                                    lane
+Compaction, partial select          for each of the 16 lanes, the OR of the four    same
+                                    words that the map selects for it
+Compaction, reduction               partials of lanes east of c passed east, of     same
+                                    lanes west of c passed west, and those of
+                                    lanes c and c + 8 gathered
+Lane bus registers                  lanes c and c + 8, with valid, type, beat,      same
+                                    active and enable
+Expansion, stage 1                  results of lanes c and c + 8, sent both ways    ``expansion.
+                                    along the strip                                 g_column[c].column``
+Expansion route copy                one route bit for each of the four threads      same
+                                    and 16 lanes, and their served bits
+Expansion, select                   16 ways into the words of the four threads      same
+Thread and result pin registers     those four words and their mask bits            same
+==================================  ==============================================  ====================
+
+The control (issue sequencer, pass planner, pass descriptor queue, lane
+vector, flags, ring segment and reset pipeline) stays beside its pins in the
+channel of columns 0 and 1. The write-port control (``res_valid``,
+``res_tag``, ``res_reg``) keeps one register each in the control.
+
+Each column keeps two copies of its part of the pass map, one for each
+network, because a full wave's second pass has entered the compaction before
+the first pass's results reach the expansion (R5). The compaction copy is
+loaded when a pass starts, in the same cycle as the control's map registers
+and from the same inputs: the thread order and pending bit of the column's
+four threads and the rank and member bit of every lane. Each column decodes
+its 64 selects as the copy loads, so stage 2 starts from registers. The
+expansion copy follows the head of the pass descriptor queue every cycle.
+The head leaves the queue in compact form, a thread index and an active bit
+for each lane, and each column decodes and registers the routes of its own
+four threads. Neither copy adds a cycle, so the box latency stays at 17
+cycles (section 4.1).
+
+The wires that cross the boundary between columns c and c + 1 are listed
+below. The counts follow from the RTL, and the routed counts are in section
+6.6.
+
+==================================  ==========================================
+Signal group                        Wires across the boundary of c and c + 1
+==================================  ==========================================
+Compaction reduction                512: 32 bits of each of the 16 lanes
+Expansion broadcast                 512: 32 bits of each of the 16 lanes
+Lane ranks and members              96, to every column
+Head of the queue, compact          96, to every column
+Map of the columns east             36 for each column east of the boundary
+                                    (4 orders of 6 bits, 4 pending and 4
+                                    served bits, 2 lane enables and 2 uses)
+Controls                            15 (stage valid, beat and type,
+                                    loads, captures, selects, reset, enables)
+==================================  ==========================================
+
+East of the control this gives 1,024 + 207 + 36 × (7 − c) wires, 1,447 at
+the boundary of columns 1 and 2 and 1,267 at that of columns 6 and 7. The
+reduction and the broadcast each cross at most seven columns (363 um) in one
+cycle.
+
+6.6 Strip tracks
+----------------
+
+The grid leaves fewer horizontal tracks in the strip than its height gives.
+Each M6 strap closes about 11 of the 782 M6 tracks, so the ten straps of the
+strip leave 671. M4 tracks are closed only where a via stack joins an M2 rail
+to an M5 strap, so the narrowest line of a column channel lies on one strap
+of its pair, where 856 of the 1,042 M4 tracks remain. A wire that keeps its
+track past both straps of a pair has 694. ``scripts/strip_tracks.py``
+(``make strip-tracks``) counts the usable tracks of the built grid and the
+routed wires that cross the middle line of each column channel, with the
+strip's own local wiring included. The counts of the routed top of run
+columns-2 are given below against release 1.0, on M2, M4 and M6
+together, whose 2,824 tracks leave 2,638 on the narrowest line.
+
+=======  =====================  ======================  =====================
+Channel  Release 1.0 wires      Columns-2 wires         Columns-2
+         (share)                (share)                 M4 / M6 share
+=======  =====================  ======================  =====================
+0|1      401 (14.2%)            1,783 (63.1%)           60.1% / 83.5%
+1|2      1,297 (45.9%)          1,560 (55.2%)           55.6% / 70.6%
+2|3      1,871 (66.3%)          1,495 (52.9%)           54.2% / 69.0%
+3|4      1,553 (55.0%)          1,387 (49.1%)           51.2% / 65.0%
+4|5      1,611 (57.0%)          1,391 (49.3%)           50.0% / 63.6%
+5|6      1,216 (43.1%)          1,335 (47.3%)           49.4% / 63.6%
+6|7      345 (12.2%)            1,271 (45.0%)           51.1% / 60.4%
+=======  =====================  ======================  =====================
+
+The crossings now stand evenly along the strip, about 1,300 to 1,500 at each
+boundary east of the control, and most at the control's own channel, where
+the map and the controls leave for every column. M6 over the south row
+carries at most 12% of its 983 usable tracks. Global routing of
+run columns-2 ends with 367 congested edges (release 1.0: 259), spread
+over the strips of columns 1 to 6 rather than gathered in column 3, and all
+within the quarter of each layer that global routing keeps for the detailed
+router.
 
 
 7. Timing Budgets
