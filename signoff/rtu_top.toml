@@ -154,3 +154,22 @@ reason = "the held clear bits are read by the core only on a change of the synch
 scheme = "qualified"
 from   = ["g_lane[*].tile.ring_disable"]
 reason = "the sixteen held disable bits of the tiles are captured together only on a change of the synchronized update toggle, or once after a core reset while the ring holds them"
+
+# ============================================================================
+# Goals of the networks by column
+# ============================================================================
+# Release 1.0 (closure-final) gave a cell area of 9,610.6 um2, 58.08 mW, of
+# which the tiles took 45.29 mW, and 925,000 um of wire. Each goal is 15% below
+# the top's own share of it.
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8170
+
+[[goal]]
+figure = "power_mw"
+max    = 56.16
+
+[[goal]]
+figure = "wire_length_um"
+max    = 786000
