@@ -80,6 +80,12 @@ fill.
 | closure-final    | 58ee1b3 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
 |                  |         | rtu_top  | GDS        | +15.0    | 0         | +12.7| 229 edges| 0   | 58,296    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-0        | 25eb7e2 | rtu_top  | GDS        | +15.0    | 0         | +10.4| −        | 0   | 59,157    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-1        | 363cba8 | rtu_top  | GDS        | +15.0    | 0         | +10.0| 320 edges| 0   | 58,676    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-2        | a86edc8 | rtu_top  | GDS        | +15.0    | 0         | +6.6 | 367 edges| 0   | 58,226    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -106,3 +112,9 @@ The records below give the cause and the fix of each decisive run:
   levels from an empty build folder, with its extra drc draws
 - release_1_0.rst: the release run of release 1.0 (f44da61) on the layouts of closure-final,
   SIGNOFF PASS at both levels
+- hold_buffers.rst: the cause of release 1.0's 10,656 hold buffers, and the
+  hold repair with delay cells and the Vt recovery on the sign-off's
+  extraction, tried on release 1.0's placement
+- networks_by_column.rst: columns-0 to columns-2, the networks built and
+  placed by column, their proof against release 1.0 and the goals of the
+  change

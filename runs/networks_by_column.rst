@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. networks_by_column.rst  Networks built and placed by column, attempts
+.. ===========================================================================
+
+=========================
+Networks by Column, Runs
+=========================
+
+Release 1.0 gathered the compaction and expansion networks under columns 1 to
+5, where its top spent 26,372 repair and 10,656 hold buffers. The networks are
+now built by column (Peccary-RTU Specification, section 6.5), each column's
+part placed under its column, and the hold repair was reworked
+(``runs/hold_buffers.rst``). This record gives the proof against release 1.0,
+the builds that were made on the way and the goals of the change.
+
+1. Function
+===========
+
+The locked testbench passes every run on the RTL of a29db61 with a box
+latency of 17 cycles, 2.0000 cycles per box node and 1.2500 per triangle (the
+sign-off's bench check). ``make lane-counts`` passes the masks and workload
+runs with ``LANES`` at 12 and 14.
+
+No stage was added, so the RTL is proved equal to release 1.0's (f44da61)
+with the equivalence checker, unit by unit (``make equiv-release``, run on
+a29db61). The units are the operand pins, the compaction and the result path
+(the pass descriptor queue and the expansion, joined by the wrappers in
+``tests/cases/equiv_release``). The top's own text must equal release 1.0's
+but for the lane count of the operand pins and the queue wiring, which the
+script checks, and which it was seen to refuse with an inverted ring output.
+
+.. code-block:: text
+
+   equiv_release: rtu_top equals the release but for the operand pins' lane count and the queue wiring
+   equiv_release: rtu_operand_pins against f44da61: equivalent
+   equiv_release: rtu_compaction against f44da61: equivalent
+   equiv_release: rtu_result_path against f44da61: equivalent
+
+Each proof compares free registers after eight cycles of reset, with
+``scan_en`` held low, and lets registers that no reset sets (operand and
+result words, map orders, queue entries) power up alike in both designs.
+Without that the compaction's search ended with no relation between the
+registers after 2,454 s, and the whole top's after 2,686 s.
+
+2. Builds
+=========
+
+Each build ran the top from synthesis to its final database with the tile of
+release 1.0, which is unchanged, at eight threads. Its cells, area and wire
+were counted by ``scripts/top_cells.py``, and its power by the sign-off's power
+check (``signoff run signoff/rtu_top.toml --only power``), which gives the
+top's own cells alone in such a run. The builds are listed below.
+
+===========  =====================================================================
+Build        What changed
+===========  =====================================================================
+columns-0    RTL 25eb7e2 (column copies of orders, ranks and members), the
+             column modules kept as hierarchy, no regions
+columns-1    RTL 363cba8 (the column copy holds decoded selects), column regions
+             (d4168cb)
+columns-2    RTL a86edc8 (the copy's clock gate), hold repair with delay cells
+             and the Vt recovery on the sign-off's extraction (3553eb6)
+===========  =====================================================================
+
+Their figures are given below against release 1.0. Power is that of the
+top's own cells in the sign-off's power check.
+
+==========================  ============  ===========  ===========  ===========
+Figure                      Release 1.0   columns-0    columns-1    columns-2
+==========================  ============  ===========  ===========  ===========
+Cells of the top            77,785        92,797       84,926       77,635
+Cell area (um2)             9,610.6       10,471.7     9,990.7      9,540.8
+Registers (um2)             2,726.3       3,047.3      2,978.6      2,977.7
+Network logic (um2)         2,767.3       3,297.4      3,477.2      3,472.7
+Repair buffers (um2)        2,881.2       2,379.5      2,135.4      2,244.0
+Hold buffers                10,656        17,066       14,028       6,811
+Wire (um)                   925,000       873,203      1,046,836    1,056,155
+Power of the top (mW)       12.795        not run      11.711       10.073
+Congested edges, global     259           not read     320          367
+route
+==========================  ============  ===========  ===========  ===========
+
+Without regions (columns-0) the placer gathered each column's modules in
+columns 1 to 6 again, because the broadcast of every lane result to all eight
+columns pulls the select logic toward the middle, and the 992 copy registers
+of the first RTL made the top larger than release 1.0. With regions every
+column's part stands under its column. At global route of columns-1 the
+reduction then missed setup by 271 ps, seven columns of OR gates behind the
+select decode, and the copy holding decoded selects took the decode out of
+that path. In columns-1 the copy's 640 registers loaded through a feedback
+mux every cycle and took the top's registers to 5.52 mW; with a clock gate in
+columns-2 they take 4.85 mW.
+
+The power of the top fell from 12.80 to 10.07 mW in columns-2. Its repair
+buffers take 1.24 mW (release 1.0: 4.47) and its hold buffers 0.27 mW (1.01),
+while its registers take 4.85 mW (3.81) and its network logic 0.63 mW
+(0.33). The sign-off's slack check of columns-2 passed all 36 items.
+
+3. By Column
+============
+
+The cells, power and wire of the top by column are given below for release
+1.0 and columns-2, with each channel counted with the column to its west.
+
+=======  ======================  =========================  =====================
+Column   Cells, 1.0 / columns-2  Power (mW), 1.0 / col.-2   Wire (mm), 1.0 /
+                                                            col.-2
+=======  ======================  =========================  =====================
+0        3,928 / 15,465          0.901 / 1.570              31.1 / 158.5
+1        14,137 / 11,768         2.171 / 1.431              122.4 / 173.4
+2        14,484 / 9,476          2.711 / 1.480              213.3 / 148.3
+3        14,350 / 8,626          2.461 / 1.172              203.1 / 134.7
+4        11,469 / 8,490          1.729 / 1.199              156.1 / 134.3
+5        12,516 / 8,532          1.653 / 1.140              125.1 / 129.6
+6        5,090 / 8,478           0.811 / 1.159              57.0 / 125.8
+7        1,811 / 6,800           0.356 / 0.923              16.9 / 51.6
+=======  ======================  =========================  =====================
+
+Column 0 holds the control as well as its own part.
+
+4. Goals
+========
+
+The goals of the change are held against release 1.0 in
+``signoff/rtu_top.toml``. The figures of columns-2 are given below, with the
+tiles' 45.29 mW of release 1.0 added to the top's own power.
+
+======================  ==========  ============  ==========  ================
+Goal                    Limit       Release 1.0   columns-2   Result
+======================  ==========  ============  ==========  ================
+``cell_area_um2``       8,170       9,610.6       9,540.8     missed
+``power_mw``            56.16       58.08         55.36       met
+``wire_length_um``      786,000     925,000       1,056,155   missed
+======================  ==========  ============  ==========  ================
+
+The area goal is missed because the column structure adds cells that the
+buffers it saves do not make up for. The registers grow by 528 (the decoded
+select copies), each column's reduction adds an OR for every lane bit, and the
+route decode stands in every column, so network logic and registers take
+6,450 um2 against 5,494. The wire goal is missed because the structure puts
+long nets along the whole strip: the reduction and the broadcast are 512 nets
+each that cross every column channel, and every column's map copy is fed
+from the control. Both stand in ``signoff/pending``.
+
+5. Not Run
+==========
+
+The top's synthesized count, 45,836 cells at a29db61, stands above the
+specification's ceiling of 40,000 (R27 of the design review). The four-state
+run in lockstep with release 1.0 of the design review was not committed and
+was not run again after the select of the expansion was rewritten.
