@@ -59,20 +59,20 @@ routed top of signoff-closure:
 ===============================================  ============  ===========
 Session                                          Reference     res_data[4]
 ===============================================  ============  ===========
-laypnr, views, own SPEF (the flat script)        409.0 ps      -24.0 ps
-openroad, signoff's layout, own SPEF             475.9 ps      +23.9 ps
-openroad, signoff's layout, signoff's SPEF       503.4 ps      +30.5 ps
+router's timer, views, own SPEF (flat script)    409.0 ps      -24.0 ps
+sign-off's timer, its layout, own SPEF           475.9 ps      +23.9 ps
+sign-off's timer, its layout, its SPEF           503.4 ps      +30.5 ps
 ===============================================  ============  ===========
 
 The mean clock arrival, which the port budgets count from, came out alike:
-laypnr found 442.9 ps over 7,235 registers, and its chosen reference register
-(``expansion.thread_data[922]``) arrives at 409.0 ps early and 476.8 ps late
-with the 5% derates. For an output's setup check laypnr times that reference
-at its early arrival and credits 18.9 ps of common path; OpenSTA, which the
-sign-off uses, times it at its late arrival with no credit. That accounts
-for 48.0 of the 47.9 ps between the first two rows; the rest (6.6 ps) is the
-difference between the two extractions. The flat script keeps laypnr's
-reading, which is the stricter one.
+the router's timer found 442.9 ps over 7,235 registers, and its chosen
+reference register (``expansion.thread_data[922]``) arrives at 409.0 ps early
+and 476.8 ps late with the 5% derates. For an output's setup check the
+router's timer times that reference at its early arrival and credits 18.9 ps
+of common path; the sign-off's timer times it at its late arrival with no
+credit. That accounts for 48.0 of the 47.9 ps between the first two rows; the rest (6.6 ps) is the
+difference between the two extractions. The flat script keeps the router's
+timer's reading, which is the stricter one.
 
 The cause of the miss was the placement: the result registers stood a median
 67 um and up to 262 um from their pins, with up to eight buffers (584 ps)

@@ -242,8 +242,9 @@ the extraction and 0.7 ps in the timers, which pick different registers
 nearest the same mean arrival of 471.5 ps. The router's extraction
 takes no via resistance, while the sign-off's sets the kit's (17.2 ohm on V1
 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), which puts the mean
-arrival at SS 26.6 ps later. OpenROAD's extraction of the routed DEF with the
-kit's via resistances wrote the same parasitics as the sign-off's.
+arrival at SS 26.6 ps later. The open extractor of the flow
+(``EXTRACT_RUN``, ``tools/README.rst``) on the routed DEF with the kit's via
+resistances wrote the same parasitics as the sign-off's.
 
 The two extractions do not bound each other. In hold-r1 the recovery timed
 only the sign-off's extraction and stopped at 16.0 ps there, while the
