@@ -797,7 +797,10 @@ with the tiles, and on-chip variation adds little skew between them.
 Each channel node drives six buffers of equal input load: one for each of its
 four tile pins, one for the top's free registers and one for the top's clock
 gates, of which every gate that serves registers under several nodes has a
-copy under each. The tree builder then builds a tree below each free leaf and
+copy under each. A register in a column channel counts with the column beside
+it where most of its gate's registers stand, so the registers in the channels
+around one column stay with that column, and its gate gets no copy across a
+channel. Each copy stands at the centre of its registers. The tree builder then builds a tree below each free leaf and
 each gate. Those trees come out at different delays, because each is built
 alone, so every branch (a tile pin, a free leaf or a gate) is padded with
 buffers at its root until the mean late arrival of its registers meets the
@@ -997,7 +1000,12 @@ is left on leakage.
 The stage runs on the routed database of each level, the tile first and then
 the top against the tile's new views. It swaps LVT cells to RVT, then SLVT
 cells to RVT and the remaining SLVT cells to LVT, in batches of 200 in order
-of falling setup slack, on extracted wires at both corners. A swap changes
+of falling setup slack. Each batch is timed at SS and FF on two extractions
+of the routed layout: the flow's own, which the flat timing reads, and one
+that sets the kit's via resistances as the sign-off's extraction does, which
+the flow's leaves out. Neither bounds the other: on the released top of
+release 1.0 the first read the worst setup 7.0 ps better than the second,
+and on a later layout 27 ps worse (``runs/hold_buffers.rst``). A swap changes
 only the cell's master, because the flavours share their footprints and pin
 shapes, so no cell moves and no wire is rerouted. A batch is kept when every
 figure below holds in the functional mode, and the shift mode is checked
@@ -1007,18 +1015,22 @@ to single cells.
 ======================================  ======================================
 Figure after a batch                    Floor
 ======================================  ======================================
-Worst setup slack at SS                 15 ps, or the slack before recovery
-                                        where that is smaller
-Worst hold slack at FF                  5 ps, or the slack before recovery
-                                        where that is smaller
+Worst setup slack at SS, flow's         15 ps, or the slack before recovery
+extraction                              where that is smaller
+Worst setup slack at SS, sign-off's     16 ps, or the slack before recovery
+extraction                              where that is smaller
+Worst hold slack at FF, both            5 ps, or the slack before recovery
+extractions                             where that is smaller
 Total negative slack, setup and hold    as before recovery (zero on a closed
                                         level)
 Slew, capacitance and fanout            no more violations than before
 ======================================  ======================================
 
-The 15 ps of setup is kept for the flat timing across both levels, in which a
-tile's paths see the top's clock tree, and for the difference between the
-flow's extraction and the sign-off's, 11.2 ps on the tile at signoff-main. A cell on
+The 15 ps of setup on the flow's extraction is kept for the flat timing
+across both levels, in which a tile's paths see the top's clock tree. The
+16 ps on the sign-off's extraction leaves each level at least 15 ps of setup
+at SS in the sign-off's own timing, whose timer reads up to 1 ps differently
+on the same parasitics (``runs/hold_buffers.rst``). A cell on
 a clock net keeps its master, so clock buffers, clock gates and the
 registers' clock pin loads stay as the tree was balanced. Taps, fill and tie
 cells are not swapped. The run records give the mix and the slow-corner WNS
