@@ -161,3 +161,33 @@ the script exited 1. ``make test-mutant-equiv`` expects that verdict and passed 
 expectation on the proved mutant 8 failed, as it must. The tile alone with
 the top's mutant 109 gave no answer in 571 s without reset, so the tile
 testbench's catch of 109 is not repeated by a proof.
+
+4. Release 1.1
+==============
+
+The sign-off's mutant check of the top on the RTL of release 1.1 (the
+compaction and expansion built by column, Peccary-RTU Specification, section
+6.5) drew the same four survivors in the tiles as release 1.0, each one place
+later in the draw: 4 (``select.pipe[14]`` of lane 15), 17 (the ring
+synchronizer of lane 5, release 1.0's 16), 110 (the sequencer's ``busy`` of
+lane 2, 109) and 111 (the result load of lane 9, 110). The draw held 24
+mutants in the top's own units, three of them in the new column modules
+(6, 10 and 99), and the locked bench caught all of them but two: 106 (in the
+issue sequencer), which the check proved equivalent, and 102 (``map_load``
+of column 0 stuck at 1 in the compaction), which it set aside by its own
+rule without a proof. No mutant of the new RTL survived, so
+no bench was added. The tile's draw is unchanged (8, 99 and 102). These are
+the lines of the CI run of c456c47 in a fresh clone (``make ci``, step
+mutants-rtu_top: 28 of 30 caught in all and 18 of 20 in control logic):
+
+.. code-block:: text
+
+   note: survivor 4 (all): rtl/rtu_select.sv:63: g_lane[15].tile.select.pipe[14] stuck at 1
+   note: survivor 17 (all): rtl/rtu_sync.sv:17: g_lane[5].tile.ring.toggle_sync.first inverted
+   note: survivor 110 (control): rtl/rtu_sequencer.sv:92: '|token' stuck at 1, in the logic of g_lane[2].tile.sequencer.busy
+   note: survivor 111 (control): rtl/rtu_result.sv:86: '|beat' stuck at 1, in the logic of g_lane[9].tile.result.load
+
+The names in ``tools/mutant_equiv.py`` keep release 1.0's numbers. ``make
+mutant-equiv`` on the RTL of c456c47 proved both mutants again (the top's
+16, now 17, in 21 s of synthesis and 30 s of proof, and the tile's 8 in 13 s
+and 7 s), with the tool's checker accepting both certificates.
