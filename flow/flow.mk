@@ -168,7 +168,7 @@ $(TILE_VIEWS)_tt.lib: $(VIEW_DB) flow/abstract.tcl
 # ------------------------------------------------------------------------------
 # Picture and floorplan check
 # ------------------------------------------------------------------------------
-picture: $(TOP_DIR)/3_place.png $(TILE_DIR)/3_place.png $(TOP_DIR)/6_final.png
+picture: $(TOP_DIR)/3_place.png $(TILE_DIR)/3_place.png $(TOP_DIR)/5_1_congestion.png $(TOP_DIR)/6_final.png
 
 # The routed top from its merged GDS, M4 to M7, below the power straps
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.gds scripts/gds_picture.py
@@ -182,6 +182,11 @@ $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb scripts/layout_picture.py
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/3_place.def \
 	  --lef $(KIT_LEFS) $(TILE_VIEWS).lef --out $@ --width 1600
+
+# The top's global routes with their congested edges over the placed cells
+$(TOP_DIR)/5_1_congestion.png: $(TOP_DIR)/5_1_grt.odb scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/5_1_grt.def \
+	  --lef $(KIT_LEFS) $(TILE_VIEWS).lef --congestion $(TOP_DIR)/5_1_congestion.rpt --out $@ --width 1600
 
 check-floorplan-$(TILE): $(TILE_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(TILE) --build $(TILE_DIR) --lef $(KIT_LEFS)

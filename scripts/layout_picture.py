@@ -2,6 +2,8 @@
 # ==============================================================================
 # layout_picture.py : placed level with tiles and registers by unit
 # ==============================================================================
+# With --congestion, the congested edges of a global-route congestion report
+# are drawn over the cells as red boxes.
 
 import argparse
 import re
@@ -14,6 +16,7 @@ import klayout.lay as lay
 # the largest units come first. Other cells are grey.
 PALETTE = [0x2E86DE, 0x27AE60, 0xE67E22, 0x8E44AD, 0xF1C40F, 0x16A085, 0xC0392B, 0x7B241C, 0x1ABC9C, 0xD35400]
 LOGIC_COLOUR = 0x5D6D7E
+CONGESTION_COLOUR = 0xFF0000
 TILE_COLOUR = 0xF5B7B1
 TILE_FRAME = 0xC0392B
 
@@ -43,6 +46,17 @@ def read_placement(path):
     return die, cells
 
 
+def read_congestion(path):
+    """Boxes of the congested edges; a report whose entries and boxes don't pair is refused."""
+    text = Path(path).read_text()
+    entries = len(re.findall(r"^violation type:", text, re.M))
+    boxes = [tuple(float(v) for v in m.groups()) for m in re.finditer(
+        r"^\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", text, re.M)]
+    if entries != len(boxes):
+        raise SystemExit(f"layout_picture: {path} has {entries} entries and {len(boxes)} boxes")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a placed level.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -50,6 +64,7 @@ def main():
     parser.add_argument("--tile", default="rtu_lane")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--congestion", help="congestion report of global routing")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -92,6 +107,15 @@ def main():
         key = unit if unit in unit_colours and "." in name else "logic"
         top.shapes(layer(key)).insert(box(x, y, width, height))
 
+    congested = read_congestion(args.congestion) if args.congestion else []
+    for x0, y0, x1, y1 in congested:
+        # An edge is a single global-route cell; drawn 2 um wide so it shows.
+        grow = max(0.0, (2.0 - (x1 - x0)) / 2)
+        top.shapes(layer("congestion")).insert(db.DBox(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+    if args.congestion:
+        top.shapes(layer("label")).insert(db.DText(f"{len(congested)} congested edges",
+                                                   db.DTrans(die[2] + 0.025 * (die[2] - die[0]), die[1] + 0.05 * (die[3] - die[1]))))
+
     # Legend beside the die
     step = 0.025 * (die[2] - die[0])
     legend_x = die[2] + step
@@ -125,6 +149,10 @@ def main():
             props.dither_pattern = 0
         elif key == "label":
             props.frame_color = 0x17202A
+        elif key == "congestion":
+            props.fill_color = CONGESTION_COLOUR
+            props.frame_color = CONGESTION_COLOUR
+            props.dither_pattern = 0
         else:
             colour = unit_colours.get(key, LOGIC_COLOUR)
             props.fill_color = colour
