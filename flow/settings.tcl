@@ -91,8 +91,13 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set route_setup_margin(rtu_lane) 10
 set route_setup_margin(rtu_top)  10
 
+# At the top the flat timing of both levels counts the input ports' budgets
+# from the mean clock arrival over the tiles' registers as well, which stood
+# 10.0 ps earlier at FF than the top's own in columns-final: its operand
+# inputs then read -3.2 ps of hold where the tiles' views read 6.8 ps. The
+# repair keeps that difference and 4 ps for the sign-off's extraction.
 set route_hold_margin(rtu_lane) 5
-set route_hold_margin(rtu_top)  5
+set route_hold_margin(rtu_top)  14
 
 # Setup slack that the repair on extracted wires keeps. The top's worst setup
 # slack fell from 71.8 ps on global routes to 5.8 ps on detailed ones, and
@@ -105,10 +110,12 @@ set routed_setup_margin(rtu_top)  25
 # ------------------------------------------------------------------------------
 # Slack in ps that every kept batch leaves at SS (setup) and FF (hold). The
 # flow's extraction keeps 15 ps of setup for the flat timing across both levels.
-# On the sign-off's extraction of the released top the router's timer read
-# 0.7 ps more setup than the sign-off's timer, so 16 ps hands off 15.
+# On the sign-off's extraction the router's timer read 0.7 ps more setup than
+# the sign-off's timer on the released top of release 1.0, and 1.7 ps more on
+# columns-final (14.3 ps in the sign-off against a floor of 16 ps), so 18 ps
+# hands off 15 with 1.3 ps to spare.
 set vt_setup_margin         15.0
-set vt_signoff_setup_margin 16.0
+set vt_signoff_setup_margin 18.0
 set vt_hold_margin          5.0
 set vt_batch_size           200
 
