@@ -1017,7 +1017,7 @@ Figure after a batch                    Floor
 ======================================  ======================================
 Worst setup slack at SS, flow's         15 ps, or the slack before recovery
 extraction                              where that is smaller
-Worst setup slack at SS, sign-off's     16 ps, or the slack before recovery
+Worst setup slack at SS, sign-off's     18 ps, or the slack before recovery
 extraction                              where that is smaller
 Worst hold slack at FF, both            5 ps, or the slack before recovery
 extractions                             where that is smaller
@@ -1028,9 +1028,10 @@ Slew, capacitance and fanout            no more violations than before
 
 The 15 ps of setup on the flow's extraction is kept for the flat timing
 across both levels, in which a tile's paths see the top's clock tree. The
-16 ps on the sign-off's extraction leaves each level at least 15 ps of setup
-at SS in the sign-off's own timing, whose timer reads up to 1 ps differently
-on the same parasitics (``runs/hold_buffers.rst``). A cell on
+18 ps on the sign-off's extraction leaves each level at least 15 ps of setup
+at SS in the sign-off's own timing, whose timer read 0.7 ps less on the same
+parasitics on release 1.0's top (``runs/hold_buffers.rst``) and 1.7 ps less
+on the top of columns-final (``runs/networks_by_column.rst``). A cell on
 a clock net keeps its master, so clock buffers, clock gates and the
 registers' clock pin loads stay as the tree was balanced. Taps, fill and tie
 cells are not swapped. The run records give the mix and the slow-corner WNS

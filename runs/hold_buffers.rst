@@ -255,7 +255,8 @@ times four corners: slow and fast on the router's extraction and
 signoff_slow and signoff_fast on the sign-off's. A batch is kept only when
 setup holds 15 ps on the router's extraction (for the flat timing) and 16 ps
 on the sign-off's (``vt_signoff_setup_margin``, 15 ps plus the timers'
-0.7 ps), and hold 5 ps on both. The extraction stops the stage with an error
+0.7 ps; 18 ps from 9473411, after the sign-off read 14.3 ps on the top of
+columns-final, ``runs/networks_by_column.rst``), and hold 5 ps on both. The extraction stops the stage with an error
 when it can't run, as it did with a failing extraction command. hold-r3 read::
 
     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   11.3 TNS    0.0 at fast, sign-off's extraction   18.1   11.0

@@ -60,6 +60,8 @@ columns-1    RTL 363cba8 (the column copy holds decoded selects), column regions
              (d4168cb)
 columns-2    RTL a86edc8 (the copy's clock gate), hold repair with delay cells
              and the Vt recovery on the sign-off's extraction (3553eb6)
+columns-3    as columns-final, with the top's placement density raised from
+             0.50 to 0.70; judged at global route (section 5)
 ===========  =====================================================================
 
 Their figures are given below against release 1.0. Power is that of the
@@ -118,7 +120,42 @@ Column   Cells, 1.0 / columns-2  Power (mW), 1.0 / col.-2   Wire (mm), 1.0 /
 
 Column 0 holds the control as well as its own part.
 
-4. Goals
+4. A Denser Placement
+=====================
+
+In columns-2 the top's cells stood at a placement density of 0.50, so the
+placer spread each column's part over its strip and up its channel. The
+third attempt at the area and wire goals, columns-3, raised the density to
+0.70 to hold each part closer together, with the aim of shorter wires and
+fewer repair buffers on them. It ran from the same synthesized netlist as
+columns-final (c456c47) to global route, where the guide of the flow judges
+a change, and was stopped there. Both builds ran at eight threads.
+
+===================================  ===============  ===============
+Figure at global route               columns-final    columns-3
+===================================  ===============  ===============
+Placement density of the top         0.50             0.70
+Wire, legalized placement (HPWL)     890,258 um       890,110 um
+Wire, global route                   1,312,813 um     1,347,645 um
+Cell area of the top, movable        9,398.0 um2      9,212.9 um2
+Congested edges                      436              1,150
+Tightest area                        119%             122%
+Worst setup at SS after repair       +49.8 ps         -193.3 ps
+===================================  ===============  ===============
+
+The denser placement gave the same placed wire and 35 mm more global
+routes, because the long nets of the networks run along the strip however
+tightly the cells of a column stand, and the cells in the strip crowd its
+routes: congested edges grew from 436 to 1,150, of which 1,053 lie in the
+strip below y = 50 um (columns-final: 431). Setup then missed by 193 ps on
+``compaction.g_column[0].column/select[63]`` to
+``compaction.g_column[7].column/g_row[1].word[22]``, a reduction that
+crosses the whole strip, and the repair at global route was taken back
+because it cost hold. The area fell by 185 um2 only, 2% of the 1,228 um2
+that the goal asks of columns-final. The run was not routed, and the
+density stays 0.50.
+
+5. Goals
 ========
 
 The goals of the change are held against release 1.0 in
@@ -142,7 +179,7 @@ long nets along the whole strip: the reduction and the broadcast are 512 nets
 each that cross every column channel, and every column's map copy is fed
 from the control. Both stand in ``signoff/pending``.
 
-5. Not Run
+6. Not Run
 ==========
 
 The top's synthesized count, 45,836 cells at a29db61, stands above the
