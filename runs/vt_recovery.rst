@@ -134,3 +134,39 @@ release's sign-off read setup +21.4 ps and hold +21.5 ps in the tile and
 leakage, and 58.08 mW for the top with 0.0170 mW of leakage in the top's own
 cells (the sixteen tiles count as 45.29 mW of macro power). The sign-off's
 leakage before recovery was not measured in this build either.
+
+6. Release 1.1
+==============
+
+From 3553eb6 the stage times each batch on two extractions of the routed
+layout, the flow's and one with the kit's via resistances as the sign-off's
+extraction sets them, at SS and FF (Peccary-RTU Specification, section
+10.2). From 9473411 a batch is kept only when setup holds 15 ps on the
+flow's extraction and 18 ps on the sign-off's, and hold 5 ps on both. The
+lines below are those of the release build of release 1.1, made with ``make
+THREADS=8 signoff`` at 9473411 in the build folder of columns-final; the
+tile, whose inputs did not change, came out as in release 1.0.
+
+.. code-block:: text
+
+   rtu_lane
+     cells before   13294 cells  SLVT   1239   9.3 %  LVT   2230  16.8 %  RVT   9825  73.9 %
+     cells after    13294 cells  SLVT    653   4.9 %  LVT    770   5.8 %  RVT  11871  89.3 %
+     func before   setup WNS   43.6 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast, sign-off's extraction   54.2   21.5
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast, sign-off's extraction   21.1   21.5
+     leakage       89.679 uW before, 72.494 uW after at slow (-19.2 %)
+   rtu_top
+     cells before   77797 cells  SLVT  11187  14.4 %  LVT   8325  10.7 %  RVT  58285  74.9 %
+     cells after    77797 cells  SLVT   3935   5.1 %  LVT   2475   3.2 %  RVT  71387  91.8 %
+     func before   setup WNS   38.4 TNS    0.0 at slow, hold WNS   13.8 TNS    0.0 at fast, sign-off's extraction   49.3   11.9
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   13.8 TNS    0.0 at fast, sign-off's extraction   18.1   11.9
+     shift before  setup WNS  320.8 TNS    0.0 at slow, hold WNS   13.8 TNS    0.0 at fast, sign-off's extraction  313.7   11.9
+     shift after   setup WNS  320.8 TNS    0.0 at slow, hold WNS   13.8 TNS    0.0 at fast, sign-off's extraction  313.7   11.9
+     leakage       1297.300 uW before, 674.410 uW after at slow (-48.0 %)
+
+The tile's shift lines equal those of release 1.0. No slew, capacitance or
+fanout limit was broken after either stage; the top's stage took 19,734
+timing updates in 244 s. The top reaches the stage with more SLVT cells than
+release 1.0's (14.4% against 1.2%), and leaves it with 5.1% SLVT and 91.8%
+RVT, within the limits of 32% and 30%. Which repairs chose the SLVT cells was
+not traced.
