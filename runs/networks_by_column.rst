@@ -120,6 +120,41 @@ Column   Cells, 1.0 / columns-2  Power (mW), 1.0 / col.-2   Wire (mm), 1.0 /
 
 Column 0 holds the control as well as its own part.
 
+The placed top of release 1.0 (the picture drawn at its build,
+``doc/img/rtu_top_placed.png``) and of columns-final
+(``doc/img/rtu_top_placed_columns.png``, ``make picture``) are shown below,
+registers coloured by unit and other cells grey. In release 1.0 the networks
+filled the strip under columns 1 to 5 and climbed the channels beside lanes
+2 to 5; in columns-final each column's compaction (green) and expansion
+(blue) stand in the strip under that column, and the channels hold little
+but repair buffers.
+
+.. image:: ../doc/img/rtu_top_placed.png
+   :width: 640
+   :alt: Placed top of release 1.0
+
+.. image:: ../doc/img/rtu_top_placed_columns.png
+   :width: 640
+   :alt: Placed top of columns-final
+
+The congested edges of global routing are drawn in red over the cells of the
+routed stage for a rebuild of release 1.0 from f44da61 (229 edges,
+``doc/img/rtu_top_congestion_1_0.png``) and for columns-final (436 edges,
+``doc/img/rtu_top_congestion_columns.png``). Release 1.0's edges stood in the
+strip under lanes 2 and 3, where its networks crowded. Those of columns-final
+stand in a narrow band at each column boundary, where the 512 wires of each
+network and the map copies cross from one column to the next (Peccary-RTU
+Specification, section 6.6). Most are horizontal edges (release 1.0: 202 of
+229, columns-final: 379 of 436).
+
+.. image:: ../doc/img/rtu_top_congestion_1_0.png
+   :width: 640
+   :alt: Congested global-route edges of release 1.0
+
+.. image:: ../doc/img/rtu_top_congestion_columns.png
+   :width: 640
+   :alt: Congested global-route edges of columns-final
+
 4. A Denser Placement
 =====================
 
