@@ -60,8 +60,15 @@ columns-1    RTL 363cba8 (the column copy holds decoded selects), column regions
              (d4168cb)
 columns-2    RTL a86edc8 (the copy's clock gate), hold repair with delay cells
              and the Vt recovery on the sign-off's extraction (3553eb6)
+columns-     RTL a29db61 (the lane counts of the review, an AND-OR select in
+final        the expansion), the flow of columns-2; both levels from an empty
+             build folder at c456c47, with the whole sign-off
 columns-3    as columns-final, with the top's placement density raised from
-             0.50 to 0.70; judged at global route (section 5)
+             0.50 to 0.70; judged at global route (section 4)
+release      as columns-final, with 14 ps of hold kept by the top's repair on
+build        extracted wires and 18 ps of setup on the sign-off's extraction
+             kept by the Vt recovery (9473411), rebuilt in the same folder;
+             the layouts of release 1.1
 ===========  =====================================================================
 
 Their figures are given below against release 1.0. Power is that of the
@@ -78,7 +85,7 @@ Repair buffers (um2)        2,881.2       2,379.5      2,135.4      2,244.0
 Hold buffers                10,656        17,066       14,028       6,811
 Wire (um)                   925,000       873,203      1,046,836    1,056,155
 Power of the top (mW)       12.795        not run      11.711       10.073
-Congested edges, global     259           not read     320          367
+Congested edges, global     229           not read     320          367
 route
 ==========================  ============  ===========  ===========  ===========
 
@@ -92,6 +99,43 @@ select decode, and the copy holding decoded selects took the decode out of
 that path. In columns-1 the copy's 640 registers loaded through a feedback
 mux every cycle and took the top's registers to 5.52 mW; with a clock gate in
 columns-2 they take 4.85 mW.
+
+The figures of the last two builds are given below. The release build's
+cells, area and wire were counted by ``make top-cells`` on its final stage
+and equal the sign-off's; of columns-final, whose folder the release build
+reused, only the sign-off's figures were kept.
+
+==========================  ============  ===============  ===============
+Figure                      Release 1.0   columns-final    release build
+==========================  ============  ===============  ===============
+Cells of the top            77,785        not kept         77,797
+Cell area (um2)             9,610.6       9,468.7          9,485.5
+Registers (um2)             2,726.3       not kept         3,011.5
+Network logic (um2)         2,767.3       not kept         3,516.5
+Repair buffers (um2)        2,881.2       not kept         2,198.2
+Hold buffers                10,656        not kept         5,985
+Wire (um)                   925,000       1,072,300        1,072,758
+Power of the top (mW)       12.795        10.096           10.094
+Congested edges, global     229           436              436
+route
+Setup at SS, sign-off       +7.3 ps       +14.3 ps         +16.6 ps
+Hold at FF, sign-off        +11.2 ps      +5.4 ps          +11.8 ps
+Flat hold at FF             +9.4 ps       -3.2 ps          +5.8 ps
+==========================  ============  ===============  ===============
+
+columns-final missed two marks of this release. Its top handed off 14.3 ps
+of setup in the sign-off, under the 15 ps that each level must hand off,
+although the Vt recovery had kept 16.0 ps on the sign-off's extraction by
+the router's timer: the worst path, ``opd_valid`` to the enable of the beat
+gate of column 7 (``operand_pins.g_column[7].beat_gate.gate``), read 1.7 ps
+less in the sign-off's timer. And the project's flat timing read -3.2 ps of
+hold at FF on 57 operand inputs (``opd_data[608]`` the worst), where the
+tiles' views read +6.8 ps: with the tiles' netlists in the design, the port
+budgets count from the mean arrival over 40,675 registers instead of the
+top's 7,763, which stood 10.0 ps earlier at FF. The release build keeps 18 ps
+of setup on the sign-off's extraction and 14 ps of hold in the top's repair
+on extracted wires (``flow/settings.tcl``), and read +16.6 ps and +5.8 ps.
+Both levels then pass every check but the top's two goals.
 
 The power of the top fell from 12.80 to 10.07 mW in columns-2. Its repair
 buffers take 1.24 mW (release 1.0: 4.47) and its hold buffers 0.27 mW (1.01),
@@ -194,30 +238,52 @@ density stays 0.50.
 ========
 
 The goals of the change are held against release 1.0 in
-``signoff/rtu_top.toml``. The figures of columns-2 are given below, with the
-tiles' 45.29 mW of release 1.0 added to the top's own power.
+``signoff/rtu_top.toml``. The sign-off's figures of each build are given
+below; its power holds the tiles' 45.29 mW.
 
-======================  ==========  ============  ==========  ================
-Goal                    Limit       Release 1.0   columns-2   Result
-======================  ==========  ============  ==========  ================
-``cell_area_um2``       8,170       9,610.6       9,540.8     missed
-``power_mw``            56.16       58.08         55.36       met
-``wire_length_um``      786,000     925,000       1,056,155   missed
-======================  ==========  ============  ==========  ================
+======================  ========  ===========  ==========  ===========  ==========  =======
+Goal                    Limit     Release 1.0  columns-2   columns-3,   release     Result
+                                                           global       build
+                                                           route
+======================  ========  ===========  ==========  ===========  ==========  =======
+``cell_area_um2``       8,170     9,610.6      9,540.8     9,212.9      9,485.5     missed
+``power_mw``            56.16     58.08        55.36       not run      55.38       met
+``wire_length_um``      786,000   925,000      1,056,155   1,347,645    1,072,758   missed
+======================  ========  ===========  ==========  ===========  ==========  =======
+
+Three attempts aimed at the area and wire: the regions that hold each
+column's part under its column (columns-1), the rework of the hold repair
+and of the copy's clock gate (columns-2, which met the power goal) and the
+denser placement (columns-3). None came near the two goals, and the release
+build lies 16% over the area goal and 36% over the wire goal.
 
 The area goal is missed because the column structure adds cells that the
-buffers it saves do not make up for. The registers grow by 528 (the decoded
-select copies), each column's reduction adds an OR for every lane bit, and the
-route decode stands in every column, so network logic and registers take
-6,450 um2 against 5,494. The wire goal is missed because the structure puts
-long nets along the whole strip: the reduction and the broadcast are 512 nets
-each that cross every column channel, and every column's map copy is fed
-from the control. Both stand in ``signoff/pending``.
+buffers it saves do not make up for. In the release build the repair and
+hold buffers take 2,637 um2 against release 1.0's 3,723, but the registers
+grow by 528 (the decoded select copies), each column's reduction adds an OR
+for every lane bit and the route decode stands in every column, so
+registers and network logic take 6,528 um2 against 5,494. The wire goal is
+missed because the structure puts long nets along the whole strip: the
+reduction and the broadcast are 512 nets each that cross every column
+channel, and every column's map copy is fed from the control, so 1,280 to
+1,780 routed wires cross the strip at each column channel (``make
+strip-tracks`` on the release build). Both goals stand in
+``signoff/pending`` with these figures, so the top's verdict is SIGNOFF OPEN
+on them while every other check passes.
+
+The strip's horizontal tracks are where the crossings crowd: 433 of the
+release build's 436 congested edges lie in the strip, 379 of them
+horizontal. Over the
+south row the top's M6 is almost free at every column channel (0 to 218 of
+983 usable tracks taken), so wires of the networks raised to M6 over the
+tiles would relieve the strip, though not shorten the wire. That was not
+tried.
 
 6. Not Run
 ==========
 
-The top's synthesized count, 45,836 cells at a29db61, stands above the
-specification's ceiling of 40,000 (R27 of the design review). The four-state
+The top's synthesized count, 45,836 cells at a29db61 (45,820 in the
+sign-off's count), stands above the specification's ceiling of 40,000 (R27
+of the design review). The four-state
 run in lockstep with release 1.0 of the design review was not committed and
 was not run again after the select of the expansion was rewritten.
