@@ -148,12 +148,13 @@ mean late arrival of its registers meets the latest branch. The measured
 figures are listed below. They are flat figures across both levels at SS,
 with the 5% derates, on extracted wires.
 
-===================================  =======  =============
-Figure                               Limit    closure-final
-===================================  =======  =============
-Insertion, pin to the latest flop    595 ps   504.3 ps
-Skew across all tiles and the top    100 ps   94.5 ps
-===================================  =======  =============
+===================================  =======  ==============
+Figure                               Limit    release build
+                                              of release 1.1
+===================================  =======  ==============
+Insertion, pin to the latest flop    595 ps   495.6 ps
+Skew across all tiles and the top    100 ps   90.3 ps
+===================================  =======  ==============
 
 The balancing counts a tile's registers at 158 ps behind its clock pin,
 their mean late arrival in a flat run of both levels at SS.
@@ -169,9 +170,10 @@ edge of the neighbouring logic. The timing models give this insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
 which a chip clock tree builder reads as the macro's pin delay. The mean
 arrival at the top's own registers at SS and at FF is printed by
-``make handoff`` in its log. On the layouts of closure-final it was
-456.3 ps late and 392.7 ps early at SS, and 296.6 ps and 257.0 ps at FF,
-over the top's 7,235 registers. The spine must take it from the models of
+``make handoff`` in its log. On the layouts of release 1.1 it was
+445.0 ps late and 381.4 ps early at SS, and 297.7 ps and 256.4 ps at FF,
+over the top's 7,763 registers (release 1.0: 456.3 and 392.7 ps at SS,
+296.6 and 257.0 ps at FF, over 7,235). The spine must take it from the models of
 the release that it balances.
 
 3.3 ring_clk
@@ -228,8 +230,9 @@ the chip times its own.
 The time left inside the block in ``func`` after the setup uncertainty is
 554.6 ps for the operand port, 449.6 ps for the issue port, 607.6 ps for the
 result port and 679.6 ps for the core scan ports. The worst setup slack of
-the block was +7.3 ps and the worst hold slack +11.2 ps in its sign-off run,
-and +4.2 ps and +9.4 ps in the flat timing of both levels (closure-final).
+the block was +16.6 ps and the worst hold slack +11.8 ps in its sign-off
+run, and +4.2 ps and +5.8 ps in the flat timing of both levels (release
+build of release 1.1; release 1.0: +7.3, +11.2, +4.2 and +9.4 ps).
 The registers of the data ports stand at their pins (specification, section
 7.1), so the ``res_data`` outputs and ``opd_data`` inputs are no longer the
 worst paths.
@@ -290,17 +293,17 @@ gate is open. The chains, their ports and their lengths are listed below.
 | 3c + 2          | ``ring_clk`` | south, then north tile of   | 22          | north edge above  |
 |                 |              | column c                    |             | column c, M7      |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
-| 24 to 28        | ``core_clk`` | the top's own flops         | 1,447 each  | east edge, M6     |
+| 24 to 28        | ``core_clk`` | the top's own flops         | 1,552 or    | east edge, M6     |
+|                 |              |                             | 1,553       |                   |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
 | 29              | ``ring_clk`` | the top's own flops         | 17          | east edge, M6     |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
 
-The column chains and chain 29 were counted on the placed layouts of
-placed-main, and the top's core chains in signoff-main, where the longest
-chain also held 2,058 flops. A full load therefore takes 2,058 cycles, 20.6 us
-at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at ``scan_out[n]``.
-The project's scan shift check passed on every chain of the final netlists
-of closure-final.
+The chains were counted by the project's scan shift check on the final
+netlists of the release build of release 1.1, which passed on every chain.
+The longest chain holds 2,058 flops, so a full load takes 2,058 cycles,
+20.6 us at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at
+``scan_out[n]``.
 
 
 7. Views
@@ -349,9 +352,9 @@ parasitics and the functional constraints less their driving cells.
 +------------------------+----------------------------------------+----------------------+
 
 The threshold mix is counted on the final netlists, taps and fill left out
-and the tiles counted in their own level. After Vt recovery in
-closure-final the tile held 4.9% SLVT and 89.3% RVT cells and the top 0.1%
-SLVT and 98.2% RVT, against at most 32% SLVT and at least 30% RVT.
+and the tiles counted in their own level. After Vt recovery in the release
+build of release 1.1 the tile held 4.9% SLVT and 89.3% RVT cells and the top
+5.1% SLVT and 91.8% RVT, against at most 32% SLVT and at least 30% RVT.
 
 ``make check-handoff`` holds the views of each level against each other and
 fails on any missing file, section or line that it cannot read. Its checks

@@ -953,30 +953,39 @@ a strap pair every 10.8 um instead of 5.4 um would double the strap figures.
 ------------------------
 
 The plan sized the block at sixteen tiles of about 26,000 cells and a top of
-about 20,000, 436,000 cells in all. The built block is about half that size.
-The counts are compared with the plan below, with the run that gave each.
+about 20,000, 436,000 cells in all. The built block is about two thirds of
+that size. The counts are compared with the plan below, with the run that
+gave each; routed counts leave taps and fill out.
 
 ==============================  ========  ========  ==========================
 Level                           Plan      Built     Run
 ==============================  ========  ========  ==========================
-Tile, synthesized               26,000    11,028    placed-main
-Tile, placed                              11,533    placed-main
-Top's own logic, synthesized    20,000    38,532    placed-main
-Top's own logic, placed                   66,715    placed-main
+Tile, synthesized               26,000    11,065    release build of release
+                                                    1.1 (9473411)
+Tile, routed                              13,294    same
+Top's own logic, synthesized    20,000    45,820    same
+Top's own logic, placed                   66,357    same
+Top's own logic, routed                   77,797    same
 Block, flat synthesis           436,000   217,217   trial-synthesis, at
                                                     afbc417
-Block, placed with its tiles              251,000   placed-main
+Block, routed with its tiles              290,501   release build of release
+                                                    1.1
 ==============================  ========  ========  ==========================
 
 The tile holds what its static schedules need and no more: one dot-product
 unit, one adder-comparator, a plain comparator for the hit tests, the sorting
 network and the eight staging words that a box and a triangle share. Nothing
-was added to bring the count up to the plan. The top holds nearly twice its
-planned count, mostly in the 32-way AND-OR networks of the compaction (about
-17,400 cells) and the expansion (about 16,000 cells). The specification's
-ceilings of 52,000 cells per tile and 40,000 for the top guard against a
-broken netlist (R12). The tile lies far below its ceiling, and the top's
-38,532 synthesized cells leave it about 4% below its own.
+was added to bring the count up to the plan. The top holds more than twice
+its planned count, mostly in the compaction (17,894 synthesized cells) and
+the expansion (14,822) built by column (section 6.5), which release 1.0
+built as flat 32-way AND-OR networks of 38,536 cells in all. The
+specification's ceilings of 52,000 cells per tile and 40,000 for the top
+guard against a broken netlist (R12). The tile lies far below its ceiling,
+but the top's 45,820 synthesized cells stand 15% above its own: the column
+structure adds a reduction OR for every lane bit in each column, the route
+decode in every column and 528 registers of decoded selects (R27 of the
+design review, open). The count is the sign-off's; the synthesis log of
+the same netlist gives 45,836.
 
 ``LANES`` stays 16. The flat syntheses of trial-synthesis give 164,698 cells
 at 12 lanes, 189,484 at 14 and 217,217 at 16, so 16 is the allowed count
