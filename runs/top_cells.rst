@@ -12,8 +12,9 @@ final stage. They are counted by ``scripts/top_cells.py`` from the top's
 stage files, by kind, by stage and by column, with their area, their routed
 wire and the power of the sign-off's power check. The figures of release 1.0
 in section 2 are the starting point of release 1.1, in which the compaction
-and expansion networks are rebuilt as one module per column. Section 3
-keeps the earlier counts of a build of commit a37e777.
+and expansion networks are rebuilt as one module per column, and section 3
+counts release 1.1's database. Section 4 keeps the earlier counts of a build
+of commit a37e777.
 
 1. Counting
 ===========
@@ -356,10 +357,117 @@ other logic, the 65 tie cells and the scan-enable root. Its five parts add
 up to 12.74 mW, because it left out the 25 clock gates and their 31 copies,
 which take the other 0.055 mW.
 
-3. Build of a37e777
+3. Release 1.1
+==============
+
+The release database of release 1.1 is the release build (commit 9473411,
+``runs/networks_by_column.rst``), whose compaction and expansion are built
+by column (Peccary-RTU Specification, section 6.5). The tables below were
+written by the same command on its stage files and on the power list and
+report of its recording run, with OUT outside the build. Every total equals
+the sign-off's: 77,797 cells, 9,485.471 um2, 1,072,757.705 um of wire,
+1,024,512 vias and 55.383 mW for the block with the tiles' 45.289 mW.
+
+3.1 Cells by Kind
+-----------------
+
+The DEF of the final stage also holds 16 tiles, 9,766 taps and 725,918 fill
+cells.
+
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+Kind                           Synthesized  Placed  Clock tree  Global route  Routed  Final   Area (um2)  Power (mW)
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+Registers                      7,780        7,780   7,780       7,780         7,780   7,780   3,011.5     4.962
+Clock gates                    71           71      71          71            71      71      18.6        0.072
+Clock gate copies              0            0       5           5             5       5       1.3         0.002
+Clock trunk, H-tree and nodes  0            0       33          33            33      33      8.3         0.451
+Clock tree buffers             0            0       751         751           751     751     142.5       2.075
+Clock balance pads             0            0       213         213           213     213     15.5        0.364
+Synthesized logic, networks    36,583       34,766  34,249      33,874        33,874  33,874  3,038.4     0.632
+Rebuilt logic, networks        0            3,554   4,729       5,620         5,620   5,620   478.1       0.040
+Synthesized logic, other       1,385        1,361   1,343       1,342         1,342   1,342   123.1       0.010
+Rebuilt logic, other           0            62      95          98            98      98      7.8         0.001
+Design and setup repair        0            5,181   7,565       7,536         7,983   7,983   772.0       0.574
+Design repair, slew and load   0            12,904  12,215      12,189        12,240  12,240  1,275.9     0.450
+Long-wire repeaters            0            612     614         603           657     657     71.1        0.030
+Port buffers                   0            0       1,079       1,079         1,079   1,079   79.2        0.134
+Hold buffers                   0            0       5,164       5,644         5,985   5,985   439.2       0.296
+Tie cells                      1            65      65          65            65      65      2.8         0.000
+Scan-enable root               0            1       1           1             1       1       0.1         0.000
+Total                          45,820       66,357  75,972      76,904        77,797  77,797  9,485.5     10.094
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+
+===============================  ======  ==========  ==========  =====
+Group                            Cells   Area (um2)  Power (mW)  Share
+===============================  ======  ==========  ==========  =====
+Registers                        7,780   3,011.5     4.962       49.2%
+Clock tree and clock gates       1,073   186.2       2.965       29.4%
+Network logic                    39,494  3,516.5     0.672       6.7%
+Other logic                      1,440   130.9       0.011       0.1%
+Design and setup repair buffers  21,959  2,198.2     1.188       11.8%
+Hold buffers                     5,985   439.2       0.296       2.9%
+Tie cells                        65      2.8         0.000       0.0%
+Other                            1       0.1         0.000       0.0%
+===============================  ======  ==========  ==========  =====
+
+Against release 1.0 the top's own power fell from 12.795 to 10.094 mW. The
+repair buffers take 1.188 mW (4.472) and the hold buffers 0.296 mW (1.012),
+while the registers, 528 more with the column copies, take 4.962 mW (3.810)
+and the network logic 0.672 mW (0.329). Of the 5,705 cells that the hold repair named ``hold``, 2,361 trace
+back through buffers to an ``opd_data`` pin (release 1.0: 6,001 of 10,656
+hold buffers, ``runs/hold_buffers.rst``); that trace was run once on the
+final netlist and is not a committed script.
+
+3.2 Cells by Column
+-------------------
+
+The columns and their channels are those of release 1.0. The cells of each
+column at placement and at the final stage, the final ones by region and by
+group, are given below.
+
+======  =============  ======  ======  ======  ========  ======  =====  =========  =======  ======  =====  =====
+Column  x (um)         Placed  Final   Strip   Channels  Synth.  Added  Registers  Network  Repair  Hold   Clock
+======  =============  ======  ======  ======  ========  ======  =====  =========  =======  ======  =====  =====
+0       0.00-51.84     13,512  15,949  11,762  4,187     8,498   7,451  1,326      8,613    3,830   1,274  179
+1       51.84-103.68   10,028  12,110  11,142  968       6,330   5,780  1,356      5,296    3,752   1,190  143
+2       103.68-155.52  8,302   9,628   8,224   1,404     5,173   4,455  1,028      4,390    3,144   580    163
+3       155.52-207.36  7,443   8,490   7,902   588       4,828   3,662  864        4,308    2,634   498    120
+4       207.36-259.20  7,200   8,269   7,794   475       4,734   3,535  814        4,331    2,478   513    123
+5       259.20-311.04  6,939   8,211   7,866   345       4,684   3,527  806        4,267    2,318   708    110
+6       311.04-362.88  7,154   8,337   8,089   248       4,621   3,716  795        4,381    2,489   541    129
+7       362.88-405.00  5,779   6,803   6,691   112       4,200   2,603  791        3,908    1,314   681    106
+======  =============  ======  ======  ======  ========  ======  =====  =========  =======  ======  =====  =====
+
+======  ==========  ==========  =========
+Column  Area (um2)  Power (mW)  Wire (um)
+======  ==========  ==========  =========
+0       1,816.4     1.528       168,950
+1       1,513.7     1.505       185,402
+2       1,199.7     1.479       151,302
+3       1,064.5     1.211       133,779
+4       1,032.1     1.206       132,028
+5       1,011.8     1.064       125,198
+6       1,010.9     1.165       123,727
+7       836.4       0.936       52,373
+======  ==========  ==========  =========
+
+Column 0 holds the control (the placement's control zone, x 26 to 68 um,
+covers its channel and the strip on both sides) as well as its own part of
+the networks,
+so it carries the most cells, 4,187 of them in its channel. Columns 1 to 7
+hold 6,803 to 12,110 cells each, where release 1.0 held 1,811 to 14,484.
+
+3.3 Wire
+--------
+
+By layer the release build routes 179,284 um on M2, 189,402 on M3, 270,025
+on M4, 138,208 on M5, 186,481 on M6 and 109,357 on M7, of which 20,634 um
+are clock nets.
+
+4. Build of a37e777
 ===================
 
-3.1 Build
+4.1 Build
 ---------
 
 The figures of this section come from the stage files of one build of
@@ -378,13 +486,13 @@ tile.
 
 These counts were first made with scripts kept outside the repository.
 ``scripts/top_cells.py``, run on the stage files of the same build, gives
-every count of the table in section 3.2, the same strip and channel totals
+every count of the table in section 4.2, the same strip and channel totals
 at the final stage (67,404 and 11,479 cells) and the same M6 and M7 lengths.
 It counts the two kinds of ``rebuffer`` cells as one, with 26,548, 25,064,
 25,055 and 25,055 cells from placement to routing. Its network rule gives
 that build 28,817 cells of network logic at the final stage.
 
-3.2 Counts by Stage
+4.2 Counts by Stage
 -------------------
 
 Design repair and setup repair both name their buffers ``rebuffer<n>``. The
@@ -456,7 +564,7 @@ The scripts' own lines for the clock tree read::
     clock_top: 25 clock gates, 29 copies
     clock balance: 348 pad buffers, branches from 509.1 to 542.8 ps
 
-3.3 Swaps
+4.3 Swaps
 ---------
 
 The steps below change masters and keep the count. A change was counted
@@ -489,7 +597,7 @@ the top from 88.0% to 97.8% RVT, and its lines read::
       cells before   78883 cells  SLVT   2846   3.6 %  LVT   6624   8.4 %  RVT  69413  88.0 %
       cells after    78883 cells  SLVT    260   0.3 %  LVT   1502   1.9 %  RVT  77121  97.8 %
 
-3.4 Placement on the Die
+4.4 Placement on the Die
 ------------------------
 
 The regions are taken from the tile placements in the DEF. Tiles are 42.12
@@ -572,7 +680,7 @@ clock tree and the global route. At placement the five densest squares held
 62.6 to 65.4 um2 and lay at y = 32.4 to 43.2 um, under columns 1, 3 and 4
 and the channel between lanes 3 and 4.
 
-3.5 Wiring and Congestion
+4.5 Wiring and Congestion
 -------------------------
 
 The M6 and M7 wires were measured in the final DEF. M6 holds 175,164 um, of
@@ -594,7 +702,7 @@ lanes 2 and 3 and the channel between, and one lies over lane 3. The
 report names no layer for an entry. The congestion therefore lies under the
 densest M6, but on the table's count it is mostly on M4 and M2.
 
-4. Not Checked
+5. Not Checked
 ==============
 
 - The power of each tile is not known, because the power list gives the
@@ -608,9 +716,9 @@ densest M6, but on the table's count it is mostly on M4 and M2.
 - No count was made at the floorplan, antenna and Vt recovery stages of
   release 1.0.
 - The split of ``rebuffer`` cells between design and setup repair in
-  section 3.2 rests on the counter order, which the logs give no count to
+  section 4.2 rests on the counter order, which the logs give no count to
   check, and the committed script does not make it.
-- In section 3, the master changes, the kinds by region, the densest squares
+- In section 4, the master changes, the kinds by region, the densest squares
   and the wire by region and lane were not counted again. Master changes
   within a stage were not counted, only those between consecutive stage
   DEFs. The congestion report gives no layer per entry, and the per-layer
