@@ -127,11 +127,12 @@ VDD    7.6 + 21.6 i            16.4 + 21.6 j           19 × 9 = 171
 =====  ======================  ======================  ====================
 
 Here i runs from 0 to 18 and j from 0 to 8. With these points the worst
-static drop of the top was 0.853% against 1.5% (closure-final), on the
+static drop of the top was 0.853% against 1.5% (release 1.1, as in release
+1.0), on the
 grid with its M6 and M7 straps. That figure takes the tiles' power from
 their Liberty views, so it is an estimate. A chip grid that feeds fewer points must be checked again by
 the chip's own analysis. The tile's share of the drop, 0.194% against 0.5%,
-was measured with the tile fed at the top's vias (closure-final).
+was measured with the tile fed at the top's vias (release 1.1).
 
 
 3. Clocks
@@ -399,10 +400,14 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-Release 1.0 (commit f44da61) is signed off: its release run
-ended in SIGNOFF PASS at both levels with no open item, and the project's own
-checks passed on the same layouts (``runs/release_1_0.rst``). The items below
-remain open for the chip's integration.
+Release 1.1 (commit 3b7f95a) ended its release run in SIGNOFF PASS at the
+tile and SIGNOFF FAIL at the top, where every check passed but the goals
+check, which failed on the release's own goals of cell area and wire; they
+stand open in ``signoff/pending`` (``runs/release_1_1.rst``), so the top of
+release 1.1 is not signed off. The project's own checks passed on the same
+layouts. Those goals change no figure that the chip integrates against. Release 1.0 (commit f44da61) is signed off at both
+levels (``runs/release_1_0.rst``). The items below remain open for the
+chip's integration.
 
 - The edge rails and the ends of the M9 straps overhang the south and north
   die edges slightly, and the abstract's obstructions and supply pins follow

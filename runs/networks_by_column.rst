@@ -268,8 +268,9 @@ reduction and the broadcast are 512 nets each that cross every column
 channel, and every column's map copy is fed from the control, so 1,280 to
 1,780 routed wires cross the strip at each column channel (``make
 strip-tracks`` on the release build). Both goals stand in
-``signoff/pending`` with these figures, so the top's verdict is SIGNOFF OPEN
-on them while every other check passes.
+``signoff/pending`` with these figures, so the top's recording run ended in
+SIGNOFF OPEN on them while every other check passed, and its release run,
+which admits no open item, in SIGNOFF FAIL (``runs/release_1_1.rst``).
 
 The strip's horizontal tracks are where the crossings crowd: 433 of the
 release build's 436 congested edges lie in the strip, 379 of them

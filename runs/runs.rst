@@ -86,6 +86,15 @@ fill.
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 | columns-2        | a86edc8 | rtu_top  | GDS        | +15.0    | 0         | +6.6 | 367 edges| 0   | 58,226    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-final    | c456c47 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +6.8 | 436 edges| 0   | 58,154    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-3        | c456c47 | rtu_top  | global     | −193.3   | −11,353   | +5.4 | 1,150    | −   | 57,907    |
+|                  |         |          | route      |          |           |      | edges    |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| release build    | 9473411 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +14.0| 436 edges| 0   | 58,171    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -115,6 +124,10 @@ The records below give the cause and the fix of each decisive run:
 - hold_buffers.rst: the cause of release 1.0's 10,656 hold buffers, and the
   hold repair with delay cells and the Vt recovery on the sign-off's
   extraction, tried on release 1.0's placement
-- networks_by_column.rst: columns-0 to columns-2, the networks built and
-  placed by column, their proof against release 1.0 and the goals of the
-  change
+- networks_by_column.rst: columns-0 to columns-3, columns-final and the
+  release build, the networks built and placed by column, their proof
+  against release 1.0, the placed pictures and congestion before and after,
+  and the goals of the change after three attempts
+- release_1_1.rst: the release run of release 1.1 (3b7f95a) on the layouts
+  of the release build, SIGNOFF PASS at the tile and SIGNOFF FAIL at the top
+  on its two open goals alone
