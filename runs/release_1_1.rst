@@ -24,9 +24,10 @@ clone of the repository:
   setup, under the 15 ps that each level must hand off, and the project's
   flat timing failed with -3.2 ps of hold at FF on the operand inputs
   (``runs/networks_by_column.rst``, section 2).
-- the release build, at 9473411, which changed only ``flow/settings.tcl``
-  (14 ps of hold kept by the top's repair on extracted wires, 18 ps of setup
-  on the sign-off's extraction kept by the Vt recovery). Make rebuilt every
+- the release build, at 9473411, whose only change to an input of a layout
+  stage was ``flow/settings.tcl`` (14 ps of hold kept by the top's repair on
+  extracted wires, 18 ps of setup on the sign-off's extraction kept by the
+  Vt recovery). Make rebuilt every
   stage of both levels after synthesis; the tile came out as before. This
   run's own record renewed ``runs/signoff.csv`` (committed in 926a9c7):
   SIGNOFF PASS at rtu_lane, SIGNOFF OPEN at rtu_top on the two goals that
