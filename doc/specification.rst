@@ -651,6 +651,29 @@ for each lane, and each column decodes and registers the routes of its own
 four threads. Neither copy adds a cycle, so the box latency stays at 17
 cycles (section 4.1).
 
+The strip below each column is 51.84 um wide (column 7 42.12 um) and 50.016
+um high. The top's cells of each column in the release build of release 1.1
+(9473411) are given below against that area, counted by ``make top-cells``
+by cell centre at the final stage, with the column's channel counted in its
+x range. Column 0 also holds the control. Every column but 0 fills less than
+60% of its strip with cells, so the strip, not the channel, carries each
+column's part, as the regions ask; the channels hold 8,327 of the top's
+77,797 cells, 4,187 of them in the control's.
+
+======  =============  ===========  ==========  =====  =======  ========
+Column  x (um)         Strip area   Cell area   Share  Cells,   Cells,
+                       (um2)        (um2)              strip    channel
+======  =============  ===========  ==========  =====  =======  ========
+0       0.00-51.84     2,592.8      1,816.4     70%    11,762   4,187
+1       51.84-103.68   2,592.8      1,513.7     58%    11,142   968
+2       103.68-155.52  2,592.8      1,199.7     46%    8,224    1,404
+3       155.52-207.36  2,592.8      1,064.5     41%    7,902    588
+4       207.36-259.20  2,592.8      1,032.1     40%    7,794    475
+5       259.20-311.04  2,592.8      1,011.8     39%    7,866    345
+6       311.04-362.88  2,592.8      1,010.9     39%    8,089    248
+7       362.88-405.00  2,106.7      836.4       40%    6,691    112
+======  =============  ===========  ==========  =====  =======  ========
+
 The wires that cross the boundary between columns c and c + 1 are listed
 below. The counts follow from the RTL, and the routed counts are in section
 6.6.
@@ -685,31 +708,32 @@ of its pair, where 856 of the 1,042 M4 tracks remain. A wire that keeps its
 track past both straps of a pair has 694. ``scripts/strip_tracks.py``
 (``make strip-tracks``) counts the usable tracks of the built grid and the
 routed wires that cross the middle line of each column channel, with the
-strip's own local wiring included. The counts of the routed top of run
-columns-2 are given below against release 1.0, on M2, M4 and M6
-together, whose 2,824 tracks leave 2,638 on the narrowest line.
+strip's own local wiring included. The counts of the routed top of the
+release build of release 1.1 (9473411) are given below against release 1.0
+and run columns-2, on M2, M4 and M6 together, whose 2,824 tracks leave 2,638
+on the narrowest line.
 
-=======  =====================  ======================  =====================
-Channel  Release 1.0 wires      Columns-2 wires         Columns-2
-         (share)                (share)                 M4 / M6 share
-=======  =====================  ======================  =====================
-0|1      401 (14.2%)            1,783 (63.1%)           60.1% / 83.5%
-1|2      1,297 (45.9%)          1,560 (55.2%)           55.6% / 70.6%
-2|3      1,871 (66.3%)          1,495 (52.9%)           54.2% / 69.0%
-3|4      1,553 (55.0%)          1,387 (49.1%)           51.2% / 65.0%
-4|5      1,611 (57.0%)          1,391 (49.3%)           50.0% / 63.6%
-5|6      1,216 (43.1%)          1,335 (47.3%)           49.4% / 63.6%
-6|7      345 (12.2%)            1,271 (45.0%)           51.1% / 60.4%
-=======  =====================  ======================  =====================
+=======  ================  ================  ================  ==============
+Channel  Release 1.0       Columns-2         Release 1.1       Release 1.1
+         wires (share)     wires (share)     wires (share)     M4 / M6 share
+=======  ================  ================  ================  ==============
+0|1      401 (14.2%)       1,783 (63.1%)     1,798 (63.7%)     59.8% / 84.6%
+1|2      1,297 (45.9%)     1,560 (55.2%)     1,522 (53.9%)     55.5% / 65.0%
+2|3      1,871 (66.3%)     1,495 (52.9%)     1,386 (49.1%)     47.7% / 60.8%
+3|4      1,553 (55.0%)     1,387 (49.1%)     1,374 (48.7%)     50.0% / 61.0%
+4|5      1,611 (57.0%)     1,391 (49.3%)     1,351 (47.8%)     50.5% / 58.4%
+5|6      1,216 (43.1%)     1,335 (47.3%)     1,315 (46.6%)     50.1% / 59.3%
+6|7      345 (12.2%)       1,271 (45.0%)     1,284 (45.5%)     52.3% / 58.4%
+=======  ================  ================  ================  ==============
 
 The crossings now stand evenly along the strip, about 1,300 to 1,500 at each
 boundary east of the control, and most at the control's own channel, where
 the map and the controls leave for every column. M6 over the south row
-carries at most 12% of its 983 usable tracks. Global routing of
-run columns-2 ends with 367 congested edges (release 1.0: 259), spread
-over the strips of columns 1 to 6 rather than gathered in column 3, and all
-within the quarter of each layer that global routing keeps for the detailed
-router.
+carries at most 22% of its 983 usable tracks (218 wires, at the control's
+channel) and under 4% at the other channels. Global routing of release 1.1
+ends with 436 congested edges (release 1.0: 229), 433 of them in the strip
+and spread over columns 1 to 6 rather than gathered in column 3
+(``runs/networks_by_column.rst``, section 3).
 
 
 7. Timing Budgets
