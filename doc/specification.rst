@@ -655,10 +655,10 @@ The strip below each column is 51.84 um wide (column 7 42.12 um) and 50.016
 um high. The top's cells of each column in the release build of release 1.1
 (9473411) are given below against that area, counted by ``make top-cells``
 by cell centre at the final stage, with the column's channel counted in its
-x range. Column 0 also holds the control. Every column but 0 fills less than
-60% of its strip with cells, so the strip, not the channel, carries each
-column's part, as the regions ask; the channels hold 8,327 of the top's
-77,797 cells, 4,187 of them in the control's.
+x range. Column 0 also holds the control. Every column but 0 has cells of
+less than 60% of its strip's area, so each column's part fits the strip
+below it with room to spare; the channels hold 8,327 of the top's 77,797
+cells, 4,187 of them in the control's.
 
 ======  =============  ===========  ==========  =====  =======  ========
 Column  x (um)         Strip area   Cell area   Share  Cells,   Cells,
