@@ -65,6 +65,8 @@ final        the expansion), the flow of columns-2; both levels from an empty
              build folder at c456c47, with the whole sign-off
 columns-3    as columns-final, with the top's placement density raised from
              0.50 to 0.70; judged at global route (section 4)
+columns-4    as the release build, with the operand and result pins of each
+             column ordered by bit; judged at global route (section 5)
 release      as columns-final, with 14 ps of hold kept by the top's repair on
 build        extracted wires and 18 ps of setup on the sign-off's extraction
              kept by the Vt recovery (9473411), rebuilt in the same folder;
@@ -234,28 +236,60 @@ because it cost hold. The area fell by 185 um2 only, 2% of the 1,228 um2
 that the goal asks of columns-final. The run was not routed, and the
 density stays 0.50.
 
-5. Goals
+5. Pins by Bit
+==============
+
+The operand and result pins of a column stood thread by thread, each
+thread's 32 bits beside each other (Peccary-RTU Specification, section 6.3),
+so bit b of the column's four threads lay up to 31 um apart. Every bit of a
+lane's reduction and of the broadcast then had to reach four places spread
+over the column, and the routed nets of the broadcast's buffers alone took
+421.6 mm in 9,912 nets (one count of the release build's final DEF, made
+with a script outside the repository and not kept). The fourth attempt,
+columns-4, ordered the pins of each column by bit, with bit b of all four
+threads side by side, so that each column's part could line up bit by bit
+under a straight crossing. The resulting run, from the same synthesized
+netlist at eight threads, was judged at global route and stopped there.
+
+===================================  ===============  ===============
+Figure at global route               release build    columns-4
+===================================  ===============  ===============
+Wire, legalized placement (HPWL)     890,258 um       912,909 um
+Wire, global route                   1,312,813 um     1,408,067 um
+Congested edges                      436              1,404
+Cell area of the top, movable        about 9,398 um2  about 9,288 um2
+Worst setup at SS after repair       +49.8 ps         -225.6 ps
+===================================  ===============  ===============
+
+The placer did not line the columns up by bit. Placed wire grew by 2.5%,
+global routes by 7.3%, and congested edges tripled. Setup missed by 226 ps
+on the reduction into ``compaction.g_column[7].column/g_row[1].word[21]``,
+the path that columns-3 missed on, and the repair at global route was taken
+back because it cost hold. The pins keep their thread order.
+
+6. Goals
 ========
 
 The goals of the change are held against release 1.0 in
 ``signoff/rtu_top.toml``. The sign-off's figures of each build are given
 below; its power holds the tiles' 45.29 mW.
 
-======================  ========  ===========  ==========  ===========  ==========  =======
-Goal                    Limit     Release 1.0  columns-2   columns-3,   release     Result
-                                                           global       build
-                                                           route
-======================  ========  ===========  ==========  ===========  ==========  =======
-``cell_area_um2``       8,170     9,610.6      9,540.8     9,212.9      9,485.5     missed
-``power_mw``            56.16     58.08        55.36       not run      55.38       met
-``wire_length_um``      786,000   925,000      1,056,155   1,347,645    1,072,758   missed
-======================  ========  ===========  ==========  ===========  ==========  =======
+======================  ========  ===========  ==========  ===========  ===========  ==========  =======
+Goal                    Limit     Release 1.0  columns-2   columns-3,   columns-4,   release     Result
+                                                           global       global       build
+                                                           route        route
+======================  ========  ===========  ==========  ===========  ===========  ==========  =======
+``cell_area_um2``       8,170     9,610.6      9,540.8     9,212.9      about 9,288  9,485.5     missed
+``power_mw``            56.16     58.08        55.36       not run      not run      55.38       met
+``wire_length_um``      786,000   925,000      1,056,155   1,347,645    1,408,067    1,072,758   missed
+======================  ========  ===========  ==========  ===========  ===========  ==========  =======
 
-Three attempts aimed at the area and wire: the regions that hold each
+Four attempts aimed at the area and wire: the regions that hold each
 column's part under its column (columns-1), the rework of the hold repair
-and of the copy's clock gate (columns-2, which met the power goal) and the
-denser placement (columns-3). None came near the two goals, and the release
-build lies 16% over the area goal and 36% over the wire goal.
+and of the copy's clock gate (columns-2, which met the power goal), the
+denser placement (columns-3) and the pins ordered by bit (columns-4). None
+came near the two goals, and the release build lies 16% over the area goal
+and 36% over the wire goal.
 
 The area goal is missed because the column structure adds cells that the
 buffers it saves do not make up for. In the release build the repair and
@@ -280,7 +314,7 @@ south row the top's M6 is almost free at every column channel (0 to 218 of
 tiles would relieve the strip, though not shorten the wire. That was not
 tried.
 
-6. Not Run
+7. Not Run
 ==========
 
 The top's synthesized count, 45,836 cells at a29db61 (45,820 in the
