@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# clock_tree.py : core_clk insertion and skew across both levels
+# clock_tree.py : clock insertion and skew across both levels
 # ==============================================================================
 
 import argparse
@@ -15,6 +15,7 @@ from flat_timing import CheckError, ROOT, require, run_session  # noqa: E402
 INSERTION_MAX = 595.0
 SKEW_MAX = 100.0
 CLOCK = "core_clk"
+RING_CLOCK = "ring_clk"
 CANDIDATES = 50
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
@@ -99,7 +100,7 @@ def trace(module, net):
     raise CheckError(f"clock path from {net} does not end")
 
 
-def clock_sinks(top_modules, tile_modules, top, tile):
+def clock_sinks(top_modules, tile_modules, top, tile, clock=CLOCK):
     top_module = top_modules[top]
     tile_module = tile_modules.get(tile)
     if tile_module is None:
@@ -109,7 +110,7 @@ def clock_sinks(top_modules, tile_modules, top, tile):
 
     for name, net in top_module["sinks"]:
         path, root = trace(top_module, net)
-        if root == CLOCK:
+        if root == clock:
             sinks[f"{name}/CLK"] = ("top", path)
         elif root is None:
             unrooted.append(name)
@@ -117,7 +118,7 @@ def clock_sinks(top_modules, tile_modules, top, tile):
     tile_paths = []
     for name, net in tile_module["sinks"]:
         path, root = trace(tile_module, net)
-        if root == CLOCK:
+        if root == clock:
             tile_paths.append((name, path))
         elif root is None:
             unrooted.append(f"{tile}/{name}")
@@ -125,18 +126,18 @@ def clock_sinks(top_modules, tile_modules, top, tile):
     if not tiles:
         raise CheckError(f"no {tile} instance in {top}")
     for instance, pins in tiles:
-        if CLOCK not in pins:
-            raise CheckError(f"{instance} has no {CLOCK} connection")
-        upper, root = trace(top_module, pins[CLOCK])
-        if root != CLOCK:
-            raise CheckError(f"{instance}/{CLOCK} is not driven from the {CLOCK} port")
+        if clock not in pins:
+            raise CheckError(f"{instance} has no {clock} connection")
+        upper, root = trace(top_module, pins[clock])
+        if root != clock:
+            raise CheckError(f"{instance}/{clock} is not driven from the {clock} port")
         for name, path in tile_paths:
             local = [(f"{instance}/{pin}", inverting) for pin, inverting in path]
             sinks[f"{instance}/{name}/CLK"] = (instance, local + upper)
     if unrooted:
         raise CheckError(f"{len(unrooted)} flops with a clock from no port, such as {unrooted[0]}")
     if not sinks:
-        raise CheckError(f"no flop on {CLOCK}")
+        raise CheckError(f"no flop on {clock}")
     return sinks
 
 
@@ -229,6 +230,29 @@ def judge(sinks, arrivals, stage):
     return lines, misses
 
 
+# ring_clk has no insertion or skew limit, so its tree is only reported.
+def report_ring(sinks, arrivals, stage):
+    late = {pin: arrivals[pin][0] for pin in sinks}
+    early = {pin: arrivals[pin][2] for pin in sinks}
+    groups = {}
+    for pin, (group, _) in sinks.items():
+        groups.setdefault(group, []).append(pin)
+    lines = [f"{RING_CLOCK} tree of {stage}, flat at SS with the 5% derates, in ps, not judged", "",
+             f"{'group':<20} {'flops':>6} {'late max':>9} {'early min':>10} {'spread':>8}"]
+    for group in sorted(groups, key=lambda name: (name != "top", name)):
+        members = groups[group]
+        highest = max(late[pin] for pin in members)
+        lowest = min(early[pin] for pin in members)
+        lines.append(f"{group:<20} {len(members):6d} {highest:9.1f} {lowest:10.1f} {highest - lowest:8.1f}")
+    insertion_pin = max(late, key=late.get)
+    earliest_pin = min(early, key=early.get)
+    lines += ["",
+              f"insertion  {late[insertion_pin]:7.1f}   at {insertion_pin}",
+              f"earliest   {early[earliest_pin]:7.1f}   at {earliest_pin}",
+              f"{RING_CLOCK}: {len(sinks)} flops, spread {late[insertion_pin] - early[earliest_pin]:.1f} ps", ""]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -270,8 +294,11 @@ def main():
     if args.top_netlist:
         views[args.top] = (require(args.top_netlist), views[args.top][1])
 
-    sinks = clock_sinks(read_modules(views[args.top][0]), read_modules(views[args.tile][0]), args.top, args.tile)
-    pins = sorted(set(sinks) | {node for _, path in sinks.values() for node, _ in path})
+    top_modules, tile_modules = read_modules(views[args.top][0]), read_modules(views[args.tile][0])
+    sinks = clock_sinks(top_modules, tile_modules, args.top, args.tile)
+    ring_sinks = clock_sinks(top_modules, tile_modules, args.top, args.tile, RING_CLOCK)
+    pins = sorted(set(sinks) | set(ring_sinks)
+                  | {node for _, path in list(sinks.values()) + list(ring_sinks.values()) for node, _ in path})
     (out / "pins.txt").write_text("\n".join(pins) + "\n")
 
     environment = {"LIBRARIES": libraries, "TOP": args.top, "TILE": args.tile,
@@ -286,6 +313,7 @@ def main():
         raise CheckError(f"no arrival for {len(missing)} pins, such as {missing[0]}")
 
     lines, misses = judge(sinks, arrivals, args.stage)
+    lines = report_ring(ring_sinks, arrivals, args.stage) + lines
     (out / "clock_tree.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if misses else 0

@@ -86,6 +86,17 @@ class ClockTree(unittest.TestCase):
         nodes = [node for node, _ in sinks["g_lane[0].tile/held[0]$_DFF_P_/CLK"][1]]
         self.assertEqual(nodes, ["g_lane[0].tile/clkbuf_0/Y", "clock_trunk/Y"])
 
+    def test_ring_tree_reported(self):
+        with tempfile.TemporaryDirectory() as folder:
+            (Path(folder) / "top.v").write_text(TOP)
+            (Path(folder) / "tile.v").write_text(TILE)
+            sinks = clock_tree.clock_sinks(clock_tree.read_modules(Path(folder) / "top.v"),
+                                           clock_tree.read_modules(Path(folder) / "tile.v"), "rtu_top",
+                                           "rtu_lane", "ring_clk")
+        self.assertEqual(sorted(sinks), ["g_lane[0].tile/ring_flop/CLK"])
+        lines = clock_tree.report_ring(sinks, {"g_lane[0].tile/ring_flop/CLK": (40.0, 41.0, 35.0, 36.0)}, "test")
+        self.assertIn("ring_clk: 1 flops, spread 5.0 ps", lines)
+
     def test_pass_with_shared_trunk_credited(self):
         lines, misses = clock_tree.judge(sinks_of(), ARRIVALS, "test")
         self.assertEqual(misses, [])
