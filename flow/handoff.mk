@@ -4,7 +4,7 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-HANDOFF_TOP  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .func.sdc .shift.sdc)
+HANDOFF_TOP  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib _tt.lib .v .spef .func.sdc .shift.sdc)
 HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/$(TILE),.lef _ss.lib _ff.lib _tt.lib .v .spef .func.sdc .shift.sdc)
 
 .PHONY: handoff check-handoff test-check-views $(addprefix check-views-,$(TILE) $(TOP))
@@ -56,6 +56,11 @@ $(HANDOFF_DIR)/$(TOP)_ff.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ff.lib
 	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_ff.log,CORNER=FF HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
 	@grep -E '^handoff ' $(TOP_DIR)/handoff_ff.log
 
+$(HANDOFF_DIR)/$(TOP)_tt.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_tt.lib
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_tt.log,CORNER=TT HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
+	@grep -E '^handoff ' $(TOP_DIR)/handoff_tt.log
+
 # ------------------------------------------------------------------------------
 # Threshold mix of the final netlists
 # ------------------------------------------------------------------------------
@@ -88,5 +93,5 @@ test-check-views: $(HANDOFF_TILE)
 	  --def $(TILE_DIR)/6_final.def > $(RENAMED_DIR)/check.log
 	@grep -q "^MISS pins: not in the LEF: in_data\[7\]$$" $(RENAMED_DIR)/check.log
 	@grep -q "^MISS pins: not in the netlist: in_data_7$$" $(RENAMED_DIR)/check.log
-	@test $$(grep -c "^MISS " $(RENAMED_DIR)/check.log) -eq 4
+	@test $$(grep -c "^MISS " $(RENAMED_DIR)/check.log) -eq 5
 	@echo "check views: the renamed pin fails as it should"
