@@ -162,6 +162,16 @@ test-lane-counts:
 	@echo "lane counts: the short columns fail as they should"
 
 # ------------------------------------------------------------------------------
+# Edge overhang
+# ------------------------------------------------------------------------------
+# How far the top's layout and its abstract reach past the die outline, per
+# layer and edge. It is a record, with no limit on the overhang.
+.PHONY: edge-overhang
+edge-overhang:
+	$(KLAYOUT_PY) scripts/edge_overhang.py --def $(TOP_DIR)/6_final.def --gds $(TOP_DIR)/6_final.gds \
+	  --top rtu_top --lef $(BUILD)/handoff/rtu_top.lef --out $(CHECKS_DIR)/layout/edge_overhang.txt
+
+# ------------------------------------------------------------------------------
 # Negative tests
 # ------------------------------------------------------------------------------
 # The unit tests need no build, the others the placed tile.
