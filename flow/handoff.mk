@@ -4,8 +4,10 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-HANDOFF_TOP  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib _tt.lib .v .spef .func.sdc .shift.sdc)
-HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/$(TILE),.lef _ss.lib _ff.lib _tt.lib .v .spef .func.sdc .shift.sdc)
+HANDOFF_TOP  := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib _tt.lib _shift_ss.lib _shift_ff.lib .v .spef \
+                  .func.sdc .shift.sdc)
+HANDOFF_TILE := $(addprefix $(HANDOFF_DIR)/$(TILE),.lef _ss.lib _ff.lib _tt.lib _shift_ss.lib _shift_ff.lib .v .spef \
+                  .func.sdc .shift.sdc)
 
 .PHONY: handoff check-handoff test-check-views $(addprefix check-views-,$(TILE) $(TOP))
 handoff: $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_DIR)/vt_mix.txt
@@ -62,6 +64,30 @@ $(HANDOFF_DIR)/$(TOP)_tt.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_tt.lib
 	@grep -E '^handoff ' $(TOP_DIR)/handoff_tt.log
 
 # ------------------------------------------------------------------------------
+# Shift-mode models of both levels, one corner a session
+# ------------------------------------------------------------------------------
+# The tile's functional models hold no scan arcs, so the top's shift models
+# are written against the tile's shift models.
+SHIFT_INPUTS = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(SDC_DIR)/$(1).shift.sdc \
+               flow/handoff.tcl flow/common.tcl
+
+$(HANDOFF_DIR)/$(TILE)_shift_ss.lib $(HANDOFF_DIR)/$(TILE)_shift_ff.lib: \
+$(HANDOFF_DIR)/$(TILE)_shift_%.lib: $(call SHIFT_INPUTS,$(TILE))
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TILE),$(TILE_DIR)/handoff_shift_$*.log,CORNER=$(call uc,$*) MODE=shift \
+	  SDC_SHIFT=$(SDC_DIR)/$(TILE).shift.sdc HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
+	@grep -E '^handoff ' $(TILE_DIR)/handoff_shift_$*.log
+
+$(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_DIR)/$(TOP)_shift_ff.lib: \
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(call SHIFT_INPUTS,$(TOP)) $(TILE_VIEWS).lef $(HANDOFF_DIR)/$(TILE)_shift_%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_shift_$*.log,CORNER=$(call uc,$*) MODE=shift \
+	  SDC_SHIFT=$(SDC_DIR)/$(TOP).shift.sdc HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
+	@grep -E '^handoff ' $(TOP_DIR)/handoff_shift_$*.log
+
+uc = $(shell echo $(1) | tr a-z A-Z)
+
+# ------------------------------------------------------------------------------
 # Threshold mix of the final netlists
 # ------------------------------------------------------------------------------
 $(HANDOFF_DIR)/vt_mix.txt: $(TILE_DIR)/6_final.v $(TOP_DIR)/6_final.v scripts/check_views.py scripts/layout_figures.py
@@ -93,5 +119,5 @@ test-check-views: $(HANDOFF_TILE)
 	  --def $(TILE_DIR)/6_final.def > $(RENAMED_DIR)/check.log
 	@grep -q "^MISS pins: not in the LEF: in_data\[7\]$$" $(RENAMED_DIR)/check.log
 	@grep -q "^MISS pins: not in the netlist: in_data_7$$" $(RENAMED_DIR)/check.log
-	@test $$(grep -c "^MISS " $(RENAMED_DIR)/check.log) -eq 5
+	@test $$(grep -c "^MISS " $(RENAMED_DIR)/check.log) -eq 7
 	@echo "check views: the renamed pin fails as it should"

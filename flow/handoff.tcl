@@ -7,14 +7,25 @@ source [file join [file dirname [info script]] common.tcl]
 # One corner per session: with both loaded the fast model would take the
 # slow delays and hide hold misses at the chip.
 set corner  $::env(CORNER)
+set mode    [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set tag     [string tolower $corner]
+set name    [expr {$mode eq "func" ? "${design}_$tag" : "${design}_${mode}_$tag"}]
 set out_dir $::env(HANDOFF_DIR)
+set top_level [info exists ::env(TILE_VIEWS)]
 
+# In shift mode the top reads the tiles' shift models from the hand-off, since
+# their functional models hold no scan arcs.
 read_kit_lefs
-read_tile_lefs
 read_corner_libraries $corner
-foreach tile $::env(TILE_VIEWS) {
-  read_liberty ${tile}_$tag.lib
+if {$top_level} {
+  read_tile_lefs
+  foreach tile $::env(TILE_VIEWS) {
+    if {$mode eq "func"} {
+      read_liberty ${tile}_$tag.lib
+    } else {
+      read_liberty $out_dir/[file tail $tile]_${mode}_$tag.lib
+    }
+  }
 }
 read_db $build_dir/6_final.odb
 
@@ -22,8 +33,8 @@ read_db $build_dir/6_final.odb
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 # The chip's own driver stands at each port, so the model leaves it out.
-set sdc_in  [open $::env(SDC_FUNC)]
-set sdc_out [open $build_dir/handoff_$tag.sdc w]
+set sdc_in  [open [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]]
+set sdc_out [open $build_dir/handoff_${mode}_$tag.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} { puts $sdc_out $line }
 }
@@ -34,16 +45,16 @@ close $sdc_out
 # and the port loads hold only once the parasitics are read again.
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc $build_dir/handoff_$tag.sdc
+read_sdc $build_dir/handoff_${mode}_$tag.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
 # ------------------------------------------------------------------------------
-# Clock arrival at the top's own registers
+# Clock arrival at the level's own registers
 # ------------------------------------------------------------------------------
 # The mean is the point that the chip's clock spine balances against. The
 # tiles' clock pins are no registers of the top.
-set tile_master [file tail [lindex $::env(TILE_VIEWS) 0]]
+set tile_master [expr {$top_level ? [file tail [lindex $::env(TILE_VIEWS) 0]] : ""}]
 set late  {}
 set early {}
 foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
@@ -52,14 +63,14 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered
   lappend early [get_property $pin arrival_min_rise]
 }
 if {![llength $late]} { error "handoff: no core_clk register in $design" }
-puts [format "handoff %s core_clk registers %d, mean late %.1f ps, mean early %.1f ps, earliest %.1f ps, latest %.1f ps" \
-  $corner [llength $late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+puts [format "handoff %s %s core_clk registers %d, mean late %.1f ps, mean early %.1f ps, earliest %.1f ps, latest %.1f ps" \
+  $mode $corner [llength $late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
   [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
   [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-puts [format "handoff %s slack of setup %.1f ps, of hold %.1f ps" $corner \
+puts [format "handoff %s %s slack of setup %.1f ps, of hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-write_timing_model -library_name ${design}_$tag $out_dir/${design}_$tag.lib
+write_timing_model -library_name $name $out_dir/$name.lib
 
 # ------------------------------------------------------------------------------
 # Abstract
@@ -73,7 +84,7 @@ proc um {value} {
   regsub {\.?0+$} [format %.4f [expr {double($value) / $dbu}]] {}
 }
 
-if {$corner eq "SS"} {
+if {$top_level && $mode eq "func" && $corner eq "SS"} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set ::dbu [$block getDbUnitsPerMicron]

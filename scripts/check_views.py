@@ -20,7 +20,7 @@ LEVELS = {
 }
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
 ROUTING = re.compile(r"^M(\d+)$")
-CORNERS = ("ss", "ff", "tt")
+CORNERS = ("ss", "ff", "tt", "shift_ss", "shift_ff")
 
 # The flat report gives no slews, so the Liberty table is read at 20 ps on
 # both pins, where its spread from 0 to 40 ps is about 12 ps. Paths into the
@@ -536,7 +536,7 @@ def main():
 
     views = commands.add_parser("check", help="hold one level's views against each other")
     views.add_argument("--level", required=True, choices=sorted(LEVELS))
-    views.add_argument("--views", required=True, help="folder of LEVEL.lef, LEVEL_ss.lib, LEVEL_ff.lib, LEVEL_tt.lib, LEVEL.v")
+    views.add_argument("--views", required=True, help="folder of LEVEL.lef, the Liberty models LEVEL_ss.lib, _ff, _tt, _shift_ss and _shift_ff, LEVEL.v")
     views.add_argument("--def", dest="def_file", required=True, help="final DEF of the level")
     views.add_argument("--flat-report", help="setup report of the flat timing, func mode at SS")
     views.add_argument("--out")

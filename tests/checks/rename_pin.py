@@ -21,7 +21,7 @@ def main():
     views = Path(args.views)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for suffix in ("_ss.lib", "_ff.lib", "_tt.lib", ".v"):
+    for suffix in ("_ss.lib", "_ff.lib", "_tt.lib", "_shift_ss.lib", "_shift_ff.lib", ".v"):
         shutil.copyfile(views / f"{args.level}{suffix}", out / f"{args.level}{suffix}")
 
     # Only the LEF changes, in the pin's opening and closing lines.

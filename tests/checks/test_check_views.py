@@ -108,6 +108,8 @@ class CheckViews(unittest.TestCase):
             (folder / "rtu_lane_ss.lib").write_text(ss or liberty("ss"))
             (folder / "rtu_lane_ff.lib").write_text(liberty("ff"))
             (folder / "rtu_lane_tt.lib").write_text(liberty("tt"))
+            (folder / "rtu_lane_shift_ss.lib").write_text(liberty("shift_ss"))
+            (folder / "rtu_lane_shift_ff.lib").write_text(liberty("shift_ff"))
             (folder / "rtu_lane.v").write_text(NETLIST)
             (folder / "final.def").write_text(DEF)
             (folder / "flat.setup").write_text(flat or report())
