@@ -181,8 +181,10 @@ the release that it balances.
 ------------
 
 ``ring_clk`` is asynchronous to ``core_clk`` and is distributed by a plain
-tree. Its insertion has not been reported in a run, and its ports have
-budgets of 4.5 ns (section 4).
+tree, and its ports have budgets of 4.5 ns (section 4). The clock tree check
+reports its tree without a limit. On the release build of release 1.1 it
+reached 193 flops, 17 in the top and 11 in each tile, between 282.1 ps and
+340.7 ps at SS with the 5% derates.
 
 
 4. Port Budgets
@@ -313,7 +315,11 @@ The longest chain holds 2,058 flops, so a full load takes 2,058 cycles,
 ``make handoff`` writes the views below into ``build/handoff`` from the
 released database of both levels. The top's abstract and timing models are
 written from the routed top, one corner a session, with its extracted
-parasitics and the functional constraints less their driving cells.
+parasitics and the constraints of the mode less their driving cells. The
+shift-mode models of both levels are written the same way, and the top's
+against the tile's shift models. On the release build of release 1.1 the
+top's shift and functional models at SS differ in six tables, by at most
+0.32 ps.
 
 +------------------------+----------------------------------------+----------------------+
 | File                   | Content                                | Corner               |
@@ -326,6 +332,13 @@ parasitics and the functional constraints less their driving cells.
 | ``rtu_top_ss.lib``     | timing model of ``func``               | SS, 0.63 V, 100 C    |
 +------------------------+----------------------------------------+----------------------+
 | ``rtu_top_ff.lib``     | timing model of ``func``               | FF, 0.77 V, 0 C      |
++------------------------+----------------------------------------+----------------------+
+| ``rtu_top_tt.lib``     | timing model of ``func``               | TT, 0.70 V, 25 C     |
++------------------------+----------------------------------------+----------------------+
+| ``rtu_top_shift_ss``   | timing models of ``shift``             | SS and FF            |
+| ``.lib``,              |                                        |                      |
+| ``rtu_top_shift_ff``   |                                        |                      |
+| ``.lib``               |                                        |                      |
 +------------------------+----------------------------------------+----------------------+
 | ``rtu_top.v``          | final netlist of the top               |                      |
 +------------------------+----------------------------------------+----------------------+
@@ -341,6 +354,11 @@ parasitics and the functional constraints less their driving cells.
 | ``rtu_lane_ss.lib``,   | tile timing models of ``func``         | SS, FF and TT        |
 | ``rtu_lane_ff.lib``,   |                                        | (0.70 V, 25 C)       |
 | ``rtu_lane_tt.lib``    |                                        |                      |
++------------------------+----------------------------------------+----------------------+
+| ``rtu_lane_shift_ss``  | tile timing models of ``shift``        | SS and FF            |
+| ``.lib``,              |                                        |                      |
+| ``rtu_lane_shift_ff``  |                                        |                      |
+| ``.lib``               |                                        |                      |
 +------------------------+----------------------------------------+----------------------+
 | ``rtu_lane.v``,        | final netlist and extracted            |                      |
 | ``rtu_lane.spef``      | parasitics of the tile                 |                      |
@@ -409,8 +427,21 @@ layouts. Those goals change no figure that the chip integrates against. Release 
 levels (``runs/release_1_0.rst``). The items below remain open for the
 chip's integration.
 
-- The edge rails and the ends of the M9 straps overhang the south and north
-  die edges slightly, and the abstract's obstructions and supply pins follow
-  them past the outline. The overhang has not been recorded in a run.
-- The top's timing models are written for ``func`` at SS and FF. ``shift``
-  mode is given by its constraints only, and the top has no typical model.
+- The top's layout and abstract reach past its south and north die edges
+  by the amounts below, while the west and east edges and the tile stay
+  inside. The overhang was recorded by ``make edge-overhang`` on the release
+  build of release 1.1, and the chip must allow for it where another block
+  abuts those edges. Its cause was traced for no layer.
+
+  ======================================  ======================
+  Shapes                                  South and north (nm)
+  ======================================  ======================
+  GDS layer 10/0 of the cells             22
+  GDS M3                                  17
+  GDS V3, M4, V4 and M5                   12
+  GDS V0, M1, V1, M2, V2 and M9           9
+  GDS cell layers 7/0 and 16/0            5.5 and 8
+  LEF obstructions, M1 to M7 and the      17
+  threshold layers
+  LEF supply pins on M9                   9
+  ======================================  ======================
