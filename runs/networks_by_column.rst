@@ -301,7 +301,11 @@ missed because the structure puts long nets along the whole strip: the
 reduction and the broadcast are 512 nets each that cross every column
 channel, and every column's map copy is fed from the control, so 1,280 to
 1,780 routed wires cross the strip at each column channel (``make
-strip-tracks`` on the release build). Both goals stand in
+strip-tracks`` on the release build). Any design that keeps each network's
+part under its column carries at least 512 wires of each network across
+each of the seven column boundaries. With each part at the middle of its
+column, 51.84 um from the next, that is 371.6 mm of wire before any wire
+reaches a pin, a tile or the control, 47% of the wire goal. Both goals stand in
 ``signoff/pending`` with these figures, so the top's recording run ended in
 SIGNOFF OPEN on them while every other check passed, and its release run,
 which admits no open item, in SIGNOFF FAIL (``runs/release_1_1.rst``).
