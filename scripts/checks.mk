@@ -162,6 +162,30 @@ test-lane-counts:
 	@echo "lane counts: the short columns fail as they should"
 
 # ------------------------------------------------------------------------------
+# Lockstep with release 1.0
+# ------------------------------------------------------------------------------
+# Every run of the top's bench with release 1.0 beside the current top, their
+# outputs compared in four states at each core clock edge.
+lockstep_dir = $(CHECKS_DIR)/lockstep/$(1)
+
+.PHONY: lockstep test-lockstep
+lockstep:
+	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,rtl) \
+	  --simulate "$(call sim_run,{files},rtu_top_tb,1)"
+
+# The expansion column from before a29db61 selects with an if on the route, so
+# it reads 0 where release 1.0 reads X, and must fail.
+test-lockstep:
+	@mkdir -p $(call lockstep_dir,if_select)
+	git show a29db61^:rtl/rtu_expansion_column.sv > $(call lockstep_dir,if_select)/rtu_expansion_column.sv
+	@! $(PYTHON) scripts/lockstep.py --tests masks --out $(call lockstep_dir,if_select) \
+	  --replace rtl/rtu_expansion_column.sv=$(call lockstep_dir,if_select)/rtu_expansion_column.sv \
+	  --simulate "$(call sim_run,{files},rtu_top_tb,1)" \
+	  > $(call lockstep_dir,if_select)/check.log
+	@grep -q "^lockstep: FAIL: masks [0-9]* mismatches (res_data" $(call lockstep_dir,if_select)/check.log
+	@echo "lockstep: the if select fails as it should"
+
+# ------------------------------------------------------------------------------
 # Edge overhang
 # ------------------------------------------------------------------------------
 # How far the top's layout and its abstract reach past the die outline, per
