@@ -283,8 +283,10 @@ trial, before the later changes named in the fixes.
 |           |                                              |           | netlist, and the sign-off's size check,      |                                      |
 |           |                                              |           | which allows 1.5 times 40,000, passes.       |                                      |
 +-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+
-| R28       | The expansion's select was written as an if  | minor     | The select is written as AND-OR terms        | No committed test. The review's      |
-|           | statement on the route bits, so a four-state |           | (a29db61).                                   | four-state run in lockstep with      |
-|           | simulation read 0 where release 1.0 read X   |           |                                              | release 1.0 showed the difference,   |
-|           | until every queue entry was written.         |           |                                              | and was not run again.               |
+| R28       | The expansion's select was written as an if  | minor     | The select is written as AND-OR terms        | ``make lockstep`` runs every run of  |
+|           | statement on the route bits, so a four-state |           | (a29db61).                                   | the top's bench with release 1.0     |
+|           | simulation read 0 where release 1.0 read X   |           |                                              | beside the top and compares their    |
+|           | until every queue entry was written.         |           |                                              | outputs in four states, and fails on |
+|           |                                              |           |                                              | the column from before a29db61       |
+|           |                                              |           |                                              | (``make test-lockstep``).            |
 +-----------+----------------------------------------------+-----------+----------------------------------------------+--------------------------------------+

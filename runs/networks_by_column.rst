@@ -324,5 +324,8 @@ tried.
 The top's synthesized count, 45,836 cells at a29db61 (45,820 in the
 sign-off's count), stands above the specification's ceiling of 40,000 (R27
 of the design review). The four-state
-run in lockstep with release 1.0 of the design review was not committed and
-was not run again after the select of the expansion was rewritten.
+run in lockstep with release 1.0 of the design review is now ``make
+lockstep``. On the RTL of release 1.1 it compared 159,396 core clock cycles
+over the bench's ten runs with no mismatch, and ``make test-lockstep`` saw it
+fail on the expansion column from before a29db61 (1,072 cycles of
+``res_data`` at 0 where release 1.0 gave X in the masks run).
