@@ -186,7 +186,54 @@ The project's scripts on the release build:
   writing the figures of ``runs/signoff.csv`` that the release's record
   check then held.
 
-6. Release 1.0
+6. Added After the Release
+==========================
+
+The checks below were written after the release commit and run on the same
+layouts, from a copy of the release build with the later scripts. ``make
+handoff check-handoff`` wrote the top's TT model and the shift-mode models
+of both levels (``flow/handoff.tcl``), each corner in a session of its own,
+and the view check read all five models of each level:
+
+.. code-block:: text
+
+   handoff func TT core_clk registers 7763, mean late 351.6 ps, mean early 302.1 ps, earliest 285.7 ps, latest 380.1 ps
+   handoff shift SS slack of setup 355.7 ps, of hold 16.6 ps
+   handoff shift FF slack of setup 640.3 ps, of hold 13.7 ps
+   check views: PASS rtu_lane, 0 misses
+   check views: PASS rtu_top, 0 misses
+
+The clock tree check, which now also reports ``ring_clk``, gave the
+``core_clk`` figures of section 4 again and these lines for the ring clock:
+
+.. code-block:: text
+
+   insertion    340.7   at top_ring.clear_held[0]$_SDFFE_PP0P_/CLK
+   earliest     282.1   at g_lane[11].tile/ring.flag_sync.second[1]$_SDFF_PP0_/CLK
+   ring_clk: 193 flops, spread 58.6 ps
+
+``make edge-overhang`` recorded how far the top's GDS and abstract reach
+past the die outline:
+
+.. code-block:: text
+
+   edge overhang: GDS rtu_top 17 of 50 layers past the outline, at most 22 nm (10/0, south)
+   edge overhang: LEF rtu_top 14 of 15 layers past the outline, at most 17 nm (M6 OBS, south)
+
+``make lockstep`` ran the top's bench with release 1.0 beside the RTL of
+this release, and ``make test-lockstep`` saw it fail on the expansion column
+from before a29db61:
+
+.. code-block:: text
+
+   lockstep: PASS: workload, masks, corners, disable, flag_clears, reset_domains, ring_resets, random, slab_infinite, stream_gaps, 159396 cycles equal to f44da61 in four states
+   lockstep: the if select fails as it should
+
+A fourth attempt at the goals, columns-4 with the pins of each column
+ordered by bit, was judged at global route and missed both
+(``runs/networks_by_column.rst``, section 5).
+
+7. Release 1.0
 ==============
 
 A clone of f44da61 was built in a folder of its own with ``make THREADS=4
@@ -197,7 +244,7 @@ setup +21.375 ps and hold +21.517 ps in the tile, +7.314 ps and +11.158 ps
 at the top. Its global route showed the 229 congested edges of
 closure-final. The whole sign-off was not run on that rebuild.
 
-7. Not Run, and Open
+8. Not Run, and Open
 ====================
 
 - The top's two goals of cell area and wire are open, with their figures
@@ -214,5 +261,5 @@ closure-final. The whole sign-off was not run on that rebuild.
 - Over the south row the top's M6 is almost free at every column channel,
   while the strip's horizontal tracks hold the congestion; moving the
   networks' crossing wires there was not tried.
-- The open items of the datasheet (``doc/integration.rst``, section 8)
-  stand.
+- The open item of the datasheet (``doc/integration.rst``, section 8), the
+  overhang past the south and north die edges, stands in these layouts.
