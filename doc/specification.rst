@@ -490,10 +490,14 @@ lane c in the south row and lane c + 8 in the north row. The tiles stand flush
 with the west and east edges, and cells of the top are placed only in the
 strip and the channels. Tile origins lie on the site grid and the M5 track
 grid in x and on the M4 track grid in y. The steps are rounded down, so no
-channel is wider than 10 um. The outline of placed-main is derived below.
+channel is wider than 10 um. The cell rows stop one row short of the south
+and north edges, because a row on the edge puts its cells' layers, its rails
+and the vias of the strip's straps up to 22 nm past the die (release 1.1).
+The north row then stands 48 nm lower, within the rows. The outline is
+derived below.
 
 =============================  ===============================================
-Item                           placed-main
+Item                           Value
 =============================  ===============================================
 Column step                    42.12 + 10 um rounded down to the 0.432 um grid
                                (8 sites, 9 M5 tracks), 51.84 um
@@ -502,11 +506,14 @@ Array and die width            7 × 51.84 + 42.12 = 405.00 um
 Strip height                   50 um rounded up to the 0.048 um M4 track
                                grid, 50.016 um
 South row                      from 50.016 to 121.836 um
-North row                      from 131.808 to 203.628 um, its origin
-                               rounded down to the M4 track grid
-Row channel                    9.972 um
-Die height                     203.628 um rounded up to a 0.27 um row,
-                               203.85 um
+Die height                     121.836 + 10 um rounded down to the M4 track
+                               grid, plus the tile, 203.628 um, rounded up to
+                               a 0.27 um row, 203.85 um
+Cell rows                      from 0.27 to 203.58 um, one row inside the
+                               south and north edges
+North row                      from 131.760 to 203.580 um, its top within the
+                               rows and its origin on the M4 track grid
+Row channel                    9.924 um
 Die                            405.00 × 203.85 um, 1.99 : 1, 0.083 mm²
 =============================  ===============================================
 

@@ -164,7 +164,7 @@ def plan_top(args, sizes):
     tile_width, tile_height = sizes[args.tile]
     columns = tile_count // 2
 
-    # Tiles stand flush with the west, east and north edges. Their origins lie on
+    # Tiles stand flush with the west and east edges. Their origins lie on
     # the site and M5 track grids in x and on the M4 track grid in y; steps round
     # down, so no channel is wider than planned.
     column_step = snap(tile_width + CHANNEL, COLUMN_GRID, up=False)
@@ -172,6 +172,11 @@ def plan_top(args, sizes):
     north_y = snap(strip_top + tile_height + CHANNEL, TRACK_GRID, up=False)
     die_width = snap((columns - 1) * column_step + tile_width, SITE_WIDTH)
     die_height = snap(north_y + tile_height, ROW_HEIGHT)
+
+    # The rows stop one row short of the south and north edges, so no cell or
+    # rail reaches past the die, and the north tiles stand within the core.
+    core_top = round(die_height - ROW_HEIGHT, 4)
+    north_y = min(north_y, snap(core_top - tile_height, TRACK_GRID, up=False))
 
     slots = []
     for column in range(columns):
@@ -212,7 +217,7 @@ def plan_top(args, sizes):
         "channel": CHANNEL,
         "strip_top": strip_top,
         "tile_halo": TILE_HALO,
-        "core": [0.0, 0.0, die_width, die_height],
+        "core": [0.0, ROW_HEIGHT, die_width, core_top],
         "die": [0.0, 0.0, die_width, die_height],
         "slots": slots,
     }

@@ -25,8 +25,11 @@ add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spaci
 # M6 runs under each M8 strap and crosses every M5 strap of the tiles and the
 # strip. M7 joins M6 to M8 at the M9 pitch. Via stacks alone would leave M6
 # pads as tall as the M8 strap, beyond the M6 width limit.
+# Offsets count from the core, which starts one row above the die edge. The
+# horizontal straps keep their places on the die.
+set core_bottom [lindex $core_area 1]
 add_pdn_stripe -grid top -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing \
-  -pitch $grid_m6_pitch -offset $grid_m6_offset
+  -pitch $grid_m6_pitch -offset [expr {$grid_m6_offset - $core_bottom}]
 add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -spacing $grid_m7_spacing \
   -pitch $grid_m7_pitch -offset $grid_m7_offset
 
@@ -34,7 +37,7 @@ add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -spacing $grid_m7_spaci
 # Mesh over the whole die
 # ------------------------------------------------------------------------------
 add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -spacing $grid_m8_spacing \
-  -pitch $grid_m8_pitch -offset $grid_m8_offset
+  -pitch $grid_m8_pitch -offset [expr {$grid_m8_offset - $core_bottom}]
 add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -spacing $grid_m9_spacing \
   -pitch $grid_m9_pitch -offset $grid_m9_offset
 
