@@ -9,7 +9,7 @@ CHECKS_DIR  := $(BUILD)/checks
 CHECK_STAGE ?= 3_place
 
 .PHONY: checks test-checks
-checks: scan-shift reset-sim layout-figures clock-tree flat-timing
+checks: scan-shift reset-sim layout-figures clock-tree flat-timing edge-overhang
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -189,11 +189,11 @@ test-lockstep:
 # Edge overhang
 # ------------------------------------------------------------------------------
 # How far the top's layout and its abstract reach past the die outline, per
-# layer and edge. It is a record, with no limit on the overhang.
+# layer and edge. Every shape must stay within the outline.
 .PHONY: edge-overhang
-edge-overhang:
+edge-overhang: $(BUILD)/handoff/rtu_top.lef
 	$(KLAYOUT_PY) scripts/edge_overhang.py --def $(TOP_DIR)/6_final.def --gds $(TOP_DIR)/6_final.gds \
-	  --top rtu_top --lef $(BUILD)/handoff/rtu_top.lef --out $(CHECKS_DIR)/layout/edge_overhang.txt
+	  --top rtu_top --lef $(BUILD)/handoff/rtu_top.lef --out $(CHECKS_DIR)/layout/edge_overhang.txt --inside
 
 # ------------------------------------------------------------------------------
 # Negative tests

@@ -278,6 +278,7 @@ def main():
     parser.add_argument("--top", required=True, help="top cell and LEF macro")
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--out", required=True, help="table written here")
+    parser.add_argument("--inside", action="store_true", help="fail if any shape reaches past the outline")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -324,6 +325,15 @@ def main():
     print(gds_line)
     print(lef_line)
     print(f"edge overhang: table in {out}")
+    if args.inside:
+        past = [f"{view} {' '.join(part for part in label if part)} {edge}"
+                for view, measured in (("GDS", gds_measured), ("LEF", lef_measured))
+                for label, reach in measured for edge in EDGES if reach[edge] > 0]
+        if past:
+            more = f" and {len(past) - 3} more" if len(past) > 3 else ""
+            print(f"FAIL edge overhang: {len(past)} layer edges past the outline, {', '.join(past[:3])}{more}")
+            return 1
+        print("edge overhang: PASS, every shape within the outline")
     return 0
 
 

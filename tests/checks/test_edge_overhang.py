@@ -98,7 +98,7 @@ def write_gds(path, top, boxes, row_places):
 class EdgeOverhang(unittest.TestCase):
 
     def run_script(self, boxes=OVERHANG, rows=((False, 2, 7.95), (True, 3, 0.05)), gds_top="blk",
-                   edits=(), remove=(), write=None):
+                   edits=(), remove=(), write=None, extra=()):
         """Each edit is (file, old, new) on the written inputs, the files named
         in remove are deleted and those in write replaced by its text."""
         self.folder = Path(tempfile.mkdtemp())
@@ -120,7 +120,7 @@ class EdgeOverhang(unittest.TestCase):
         self.out.write_text("earlier run\n")
         command = [sys.executable, str(SCRIPT), "--def", str(self.folder / "blk.def"),
                    "--gds", str(self.folder / "blk.gds"), "--top", "blk",
-                   "--lef", str(self.folder / "blk.lef"), "--out", str(self.out)]
+                   "--lef", str(self.folder / "blk.lef"), "--out", str(self.out), *extra]
         result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout + result.stderr
 
@@ -175,6 +175,20 @@ class EdgeOverhang(unittest.TestCase):
                 self.assertEqual(values, ("0", "0", "0", "0"), key)
         self.assertIn("edge overhang: GDS blk 0 of 4 layers past the outline\n", output)
         self.assertIn("edge overhang: LEF blk 0 of 4 layers past the outline\n", output)
+
+    def test_inside_required(self):
+        status, output = self.run_script(INSIDE, ((False, 2, 7.9),), extra=["--inside"],
+                                         edits=[("blk.lef", old, new) for old, new in LEF_INSIDE])
+        self.assertEqual(status, 0, output)
+        self.assertIn("edge overhang: PASS, every shape within the outline", output)
+
+    def test_overhang_fails_when_inside_required(self):
+        status, output = self.run_script(extra=["--inside"])
+        self.assertEqual(status, 1, output)
+        # Seven layer edges of the GDS and six of the abstract
+        self.assertIn("FAIL edge overhang: 13 layer edges past the outline, GDS 10/0 west, GDS 10/0 east, "
+                      "GDS 19/0 M1 south and 10 more", output)
+        self.assertTrue(self.out.exists())
 
     # ORIGIN moves the abstract's shapes 5 nm east before they are compared.
     def test_origin(self):
