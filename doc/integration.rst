@@ -32,9 +32,12 @@ Die                            405.00 × 203.85 um, origin at the south-west
                                corner
 Control strip                  0 to 50.016 um, full width
 South tile row                 50.016 to 121.836 um
-North tile row                 131.808 to 203.628 um
+North tile row                 131.760 to 203.580 um (131.808 to 203.628 um in
+                               release 1.1)
+Cell rows                      0.27 to 203.58 um, full width
 Tile columns                   8, at x = 51.84 c um (c = 0 to 7)
-Channels                       9.72 um between columns, 9.972 um between rows
+Channels                       9.72 um between columns, 9.924 um between rows
+                               (9.972 um in release 1.1)
 Routing inside the block       M1 to M7
 =============================  ==============================================
 
@@ -427,11 +430,14 @@ layouts. Those goals change no figure that the chip integrates against. Release 
 levels (``runs/release_1_0.rst``). The items below remain open for the
 chip's integration.
 
-- The top's layout and abstract reach past its south and north die edges
+- The layouts of release 1.1 reach past the top's south and north die edges
   by the amounts below, while the west and east edges and the tile stay
   inside. The overhang was recorded by ``make edge-overhang`` on the release
   build of release 1.1, and the chip must allow for it where another block
-  abuts those edges. Its cause was traced for no layer.
+  abuts those edges. The top's cell rows stood on those edges. The flow now
+  keeps them one row inside, and a build of the top with that flow had no
+  shape past the outline (``runs/die_edges.rst``). No release carries it
+  yet.
 
   ======================================  ======================
   Shapes                                  South and north (nm)

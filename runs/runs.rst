@@ -95,6 +95,11 @@ fill.
 | release build    | 9473411 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
 |                  |         | rtu_top  | GDS        | +15.0    | 0         | +14.0| 436 edges| 0   | 58,171    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| columns-4        | a7ccc07 | rtu_top  | global     | −225.6   | −15,460   | +0.8 | 1,404    | −   | 57,982    |
+|                  |         |          | route      |          |           |      | edges    |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| die-edges        | 285e00f | rtu_top  | GDS        | +15.0    | 0         | +13.1| 323 edges| 0   | 58,008    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -124,10 +129,12 @@ The records below give the cause and the fix of each decisive run:
 - hold_buffers.rst: the cause of release 1.0's 10,656 hold buffers, and the
   hold repair with delay cells and the Vt recovery on the sign-off's
   extraction, tried on release 1.0's placement
-- networks_by_column.rst: columns-0 to columns-3, columns-final and the
+- networks_by_column.rst: columns-0 to columns-4, columns-final and the
   release build, the networks built and placed by column, their proof
   against release 1.0, the placed pictures and congestion before and after,
-  and the goals of the change after three attempts
+  and the goals of the change after four attempts
 - release_1_1.rst: the release run of release 1.1 (3b7f95a) on the layouts
   of the release build, SIGNOFF PASS at the tile and SIGNOFF FAIL at the top
   on its two open goals alone
+- die_edges.rst: die-edges, the top with its cell rows one row inside the
+  south and north edges, and its whole sign-off run
