@@ -172,15 +172,15 @@ The project's scripts on the release build:
 5. Also Run on These Layouts
 ============================
 
-- drc with ``--seed`` 2 to 8 on the release GDS of the top (``signoff run
+- drc with ``--seed`` 2 to 10 on the release GDS of the top (``signoff run
   signoff/rtu_top.toml --only drc --seed N``, each with its own ``--out``,
   beside the other runs): each passed, with no marker beyond the rules that
-  stock blocks break too. With the release run's own draw the eight covered
-  418 of the die's 861 windows; the seeds added 63, 40, 31, 31, 33, 28 and 19
-  windows that no earlier draw had checked. Seeds 6 to 8 ran after the
-  release, at 2,060 to 2,091 s each. The windows of each draw are listed in
-  ``runs/drc_windows_release_1_1.txt`` (written by
-  ``scripts/drc_windows.py``). 443 windows were checked by no draw.
+  stock blocks break too. With the release run's own draw the ten covered
+  459 of the die's 861 windows; the seeds added 63, 40, 31, 31, 33, 28, 19,
+  24 and 17 windows that no earlier draw had checked. Seeds 6 to 10 ran after
+  the release, at 2,060 to 2,730 s each. The windows of each draw are listed
+  in ``runs/drc_windows_release_1_1.txt`` (written by
+  ``scripts/drc_windows.py``). 402 windows were checked by no draw.
 - The recording run of the release build (9473411): SIGNOFF PASS at the
   tile (27 passed) and SIGNOFF OPEN at the top (28 passed; open: goals),
   writing the figures of ``runs/signoff.csv`` that the release's record
