@@ -72,9 +72,29 @@ The release build kept +5.8 ps there with the same hold margin, so the
 figure moves by several picoseconds from one placement to the next. The
 flat check passes, but with no margin.
 
-3. Not Run
+3. From a Clean Checkout
+========================
+
+``make THREADS=8 signoff`` in a fresh clone of cd8b349, with an empty build
+folder, rebuilt both levels from synthesis and ran the whole sign-off of
+each and the own checks in 67.5 minutes. The top's final DEF equals that of
+die-edges line for line, dates aside, so the run repeated every figure of
+section 1. Its lines read:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rtu_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   func   SS     flat          4.2          0.0       16.8          0.0
+   func   FF     flat        247.7          0.0        0.1          0.0
+   flat timing: PASS, 0 misses
+   clock tree: PASS, 40675 flops, 0 misses
+   edge overhang: PASS, every shape within the outline
+   3 passed, 0 failed
+
+4. Not Run
 ==========
 
-The tile was not rebuilt, and drc ran on no other draw. ``make signoff``
-from a clean checkout of 285e00f or later was not run, so no release
-carries the change yet, and the README's table remains that of release 1.1.
+drc ran on no draw but the sign-off's own on these layouts, and no release
+run was made, so no release carries the change yet and the README's table
+remains that of release 1.1.
