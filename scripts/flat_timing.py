@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"SS": ("LIB_SLOW", "ss"), "FF": ("LIB_FAST", "ff")}
 MODES = ("func", "shift")
-FIGURES = ("tiles", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "done")
+FIGURES = ("tiles", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "input_hold_wns", "done")
 FIGURE_LINE = re.compile(r"^figure (\w+) (-?[\d.]+(?:e[-+]?\d+)?)$")
 
 
@@ -123,13 +123,13 @@ def main():
     # Report
     lines = [f"Flat timing of {args.stage}, {'propagated' if propagated else 'ideal'} clocks, in ps",
              "", f"{'mode':<6} {'corner':<6} {'':<6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} "
-             f"{'hold TNS':>12}"]
+             f"{'hold TNS':>12} {'inputs hold':>12}"]
     misses = []
     for mode, corner, result in rows:
         for view in ("flat", "views"):
             figures = result[view]
             lines.append(f"{mode:<6} {corner:<6} {view:<6} {figures['setup_wns']:10.1f} {figures['setup_tns']:12.1f} "
-                         f"{figures['hold_wns']:10.1f} {figures['hold_tns']:12.1f}")
+                         f"{figures['hold_wns']:10.1f} {figures['hold_tns']:12.1f} {figures['input_hold_wns']:12.1f}")
         flat, views = result["flat"], result["views"]
         lines.append(f"{'':<13} flat less views {flat['setup_wns'] - views['setup_wns']:.1f} ps setup, "
                      f"{flat['hold_wns'] - views['hold_wns']:.1f} ps hold")

@@ -56,10 +56,17 @@ puts "figure setup_wns [format %.2f [sta::worst_slack -max]]"
 puts "figure setup_tns [format %.2f [sta::total_negative_slack -max]]"
 puts "figure hold_wns [format %.2f [sta::worst_slack -min]]"
 puts "figure hold_tns [format %.2f [sta::total_negative_slack -min]]"
+# Hold of the paths from the data inputs, whose budgets count from the mean
+# arrival over both levels here and over the top's own registers with views
+set input_paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1]
+if {![llength $input_paths]} { error "flat_timing: no hold path from an input port" }
+puts "figure input_hold_wns [format %.2f [tcl::mathfunc::min {*}[lmap path $input_paths { get_property $path slack }]]]"
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $::env(REPORT).setup
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $::env(REPORT).hold
+report_checks -path_delay min -from [all_inputs -no_clocks] -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -digits 1 > $::env(REPORT).hold_inputs
 report_parasitic_annotation > $::env(REPORT).parasitics
 puts "figure done 1"

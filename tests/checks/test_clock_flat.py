@@ -134,7 +134,8 @@ class ClockTree(unittest.TestCase):
 class FlatFigures(unittest.TestCase):
 
     GOOD = "\n".join(["figure tiles 16", "figure setup_wns 12.50", "figure setup_tns 0.00",
-                      "figure hold_wns 3.10", "figure hold_tns 0.00", "figure done 1"])
+                      "figure hold_wns 3.10", "figure hold_tns 0.00", "figure input_hold_wns 5.20",
+                      "figure done 1"])
 
     def test_good(self):
         figures = flat_timing.read_figures(self.GOOD, "log")
@@ -143,6 +144,10 @@ class FlatFigures(unittest.TestCase):
     def test_missing_figure(self):
         with self.assertRaisesRegex(flat_timing.CheckError, "no figure done"):
             flat_timing.read_figures(self.GOOD.replace("figure done 1", ""), "log")
+
+    def test_missing_input_hold(self):
+        with self.assertRaisesRegex(flat_timing.CheckError, "no figure input_hold_wns"):
+            flat_timing.read_figures(self.GOOD.replace("figure input_hold_wns 5.20", ""), "log")
 
     def test_unparsed_figure(self):
         with self.assertRaisesRegex(flat_timing.CheckError, "unparsed figure"):
