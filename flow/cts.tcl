@@ -70,6 +70,7 @@ if {$top_level} {
 setup_tree_timing
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+port_hold_reference
 report_stage cts_before_repair
 
 # ------------------------------------------------------------------------------

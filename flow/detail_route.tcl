@@ -20,6 +20,10 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
 # ------------------------------------------------------------------------------
 # Setup and hold on extracted wires
 # ------------------------------------------------------------------------------
+# The input ports' hold reference is found on the extracted wires.
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+port_hold_reference
+
 # Clock wires as routed move the port registers off the mean arrival that the
 # input budgets count from, which can cost a few picoseconds of hold.
 # The repair's own reroutes can leave a few markers where pins crowd, which

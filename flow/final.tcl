@@ -44,3 +44,10 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   >> $build_dir/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Hold with the input ports counted from the mean arrival over both levels,
+# as the flat timing and the repairs count them
+if {[info exists ::env(TILE_VIEWS)]} {
+  port_hold_reference
+  puts [format "final fast hold with the input budgets over both levels %.1f" [worst_slack -min -corner fast]]
+}

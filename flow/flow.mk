@@ -92,7 +92,7 @@ ROUTE_TCL := flow/common.tcl flow/settings.tcl
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb flow/cts.tcl $(ROUTE_TCL)
 	$(call run_stage,$(TILE),$(TILE_DIR)/4_cts.log,,flow/cts.tcl)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_VIEWS)_ff.lib flow/cts.tcl flow/clock_top.tcl \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_ff_clock.txt flow/cts.tcl flow/clock_top.tcl \
                       tools/pnr_hooks.tcl $(ROUTE_TCL)
 	$(call run_stage,$(TOP),$(TOP_DIR)/4_cts.log,,flow/cts.tcl)
 
@@ -154,15 +154,17 @@ VIEW_DB    := $(TILE_DIR)/$(VIEW_STAGE).odb
 # A pin's own wire near the edge is written as an obstruction, which puts a
 # false end-of-line keep-out between it and the top's wire on the pin, so the
 # pins take those shapes back.
-$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef &: $(VIEW_DB) flow/abstract.tcl flow/abstract_pins.py
+$(TILE_VIEWS)_ss.lib $(TILE_VIEWS).lef $(TILE_VIEWS)_ss_clock.txt &: $(VIEW_DB) flow/abstract.tcl flow/abstract_pins.py
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_ss.log,CORNER=SS VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
 	$(PYTHON) flow/abstract_pins.py --lef $(TILE_DIR)/$(TILE)_abstract.lef --margin 1.5 --out $(TILE_VIEWS).lef
 
-$(TILE_VIEWS)_ff.lib: $(VIEW_DB) flow/abstract.tcl
+# Each session also writes the tile's mean clock latency behind its pin, from
+# which the top's repairs and hand-off find the mean arrival over both levels.
+$(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_ff_clock.txt &: $(VIEW_DB) flow/abstract.tcl
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_ff.log,CORNER=FF VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
 
 # Typical view for the power figures of the top
-$(TILE_VIEWS)_tt.lib: $(VIEW_DB) flow/abstract.tcl
+$(TILE_VIEWS)_tt.lib $(TILE_VIEWS)_tt_clock.txt &: $(VIEW_DB) flow/abstract.tcl
 	$(call run_stage,$(TILE),$(TILE_DIR)/views_tt.log,CORNER=TT VIEW_STAGE=$(VIEW_STAGE),flow/abstract.tcl)
 
 # ------------------------------------------------------------------------------

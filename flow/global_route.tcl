@@ -25,6 +25,7 @@ foreach {layer share} $route_adjustment($design) {
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+port_hold_reference
 report_stage grt_before_repair
 
 # ------------------------------------------------------------------------------

@@ -48,17 +48,17 @@ $(addprefix $(HANDOFF_DIR)/$(TILE),_ss.lib _ff.lib _tt.lib): $(HANDOFF_DIR)/$(TI
 HANDOFF_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(SDC_DIR)/$(TOP).func.sdc \
                   $(TILE_VIEWS).lef flow/handoff.tcl flow/common.tcl
 
-$(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP).lef &: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ss.lib
+$(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP).lef &: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ss_clock.txt
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_ss.log,CORNER=SS HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
 	@grep -E '^handoff ' $(TOP_DIR)/handoff_ss.log
 
-$(HANDOFF_DIR)/$(TOP)_ff.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ff.lib
+$(HANDOFF_DIR)/$(TOP)_ff.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_ff_clock.txt
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_ff.log,CORNER=FF HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
 	@grep -E '^handoff ' $(TOP_DIR)/handoff_ff.log
 
-$(HANDOFF_DIR)/$(TOP)_tt.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_tt.lib
+$(HANDOFF_DIR)/$(TOP)_tt.lib: $(HANDOFF_INPUTS) $(TILE_VIEWS)_tt.lib $(TILE_VIEWS)_tt_clock.txt
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_tt.log,CORNER=TT HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)
 	@grep -E '^handoff ' $(TOP_DIR)/handoff_tt.log
@@ -79,7 +79,8 @@ $(HANDOFF_DIR)/$(TILE)_shift_%.lib: $(call SHIFT_INPUTS,$(TILE))
 	@grep -E '^handoff ' $(TILE_DIR)/handoff_shift_$*.log
 
 $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_DIR)/$(TOP)_shift_ff.lib: \
-$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(call SHIFT_INPUTS,$(TOP)) $(TILE_VIEWS).lef $(HANDOFF_DIR)/$(TILE)_shift_%.lib
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(call SHIFT_INPUTS,$(TOP)) $(TILE_VIEWS).lef $(HANDOFF_DIR)/$(TILE)_shift_%.lib \
+                                    $(TILE_VIEWS)_%_clock.txt
 	@mkdir -p $(HANDOFF_DIR)
 	$(call run_stage,$(TOP),$(TOP_DIR)/handoff_shift_$*.log,CORNER=$(call uc,$*) MODE=shift \
 	  SDC_SHIFT=$(SDC_DIR)/$(TOP).shift.sdc HANDOFF_DIR=$(HANDOFF_DIR),flow/handoff.tcl)

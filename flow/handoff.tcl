@@ -52,8 +52,8 @@ read_spef $build_dir/6_final.spef
 # ------------------------------------------------------------------------------
 # Clock arrival at the level's own registers
 # ------------------------------------------------------------------------------
-# The mean is the point that the chip's clock spine balances against. The
-# tiles' clock pins are no registers of the top.
+# The level's own mean, from which its own sign-off counts the port budgets.
+# The tiles' clock pins are no registers of the top.
 set tile_master [expr {$top_level ? [file tail [lindex $::env(TILE_VIEWS) 0]] : ""}]
 set late  {}
 set early {}
@@ -67,6 +67,14 @@ puts [format "handoff %s %s core_clk registers %d, mean late %.1f ps, mean early
   $mode $corner [llength $late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
   [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
   [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+# The mean over both levels, which the chip's clock spine balances against:
+# each tile's registers at its pin's arrival plus the tile's mean latency
+# behind the pin, which its view session wrote
+if {$top_level} {
+  lassign [mean_arrival_both_levels "" $corner] count early late
+  puts [format "handoff %s %s core_clk registers of both levels %d, mean late %.1f ps, mean early %.1f ps" \
+    $mode $corner $count $late $early]
+}
 puts [format "handoff %s %s slack of setup %.1f ps, of hold %.1f ps" $mode $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 

@@ -91,13 +91,27 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 set route_setup_margin(rtu_lane) 10
 set route_setup_margin(rtu_top)  10
 
-# At the top the flat timing of both levels counts the input ports' budgets
-# from the mean clock arrival over the tiles' registers as well, which stood
-# 10.0 ps earlier at FF than the top's own in columns-final: its operand
-# inputs then read -3.2 ps of hold where the tiles' views read 6.8 ps. The
-# repair keeps that difference and 4 ps for the sign-off's extraction.
+# Hold slack kept by the repair on extracted wires. The top keeps 14 ps, as in
+# release 1.1, which left the sign-off 11.8 ps of hold at FF: run
+# port-reference kept 10 ps and left 8.7 ps. The top's input ports count from
+# the mean arrival over both levels (port_hold_inputs below), so the margin no
+# longer has to carry the gap between that mean and the top's own, which was
+# 10.0 ps in columns-final and 12.9 ps in die-edges, and the ports' flat hold
+# aims at the margin itself.
 set route_hold_margin(rtu_lane) 5
 set route_hold_margin(rtu_top)  14
+
+# Inputs of the top whose hold repair counts from the early mean arrival over
+# the registers of both levels (flat_port_reference in common.tcl): the issue
+# and operand ports, and the scan inputs of the chains on core_clk, which the
+# constraints give the same hold budget. Chain 3c+2 of tile column c and
+# chain 29 run on ring_clk.
+set port_hold_inputs(rtu_top) {iss_valid iss_op iss_tag* iss_dst* opd_valid opd_data* opd_mask* opd_last}
+for {set chain 0} {$chain < 29} {incr chain} {
+  if {$chain >= 24 || $chain % 3 != 2} {
+    lappend port_hold_inputs(rtu_top) "scan_in\[$chain\]"
+  }
+}
 
 # Setup slack that the repair on extracted wires keeps. The top's worst setup
 # slack fell from 71.8 ps on global routes to 5.8 ps on detailed ones, and

@@ -90,6 +90,7 @@ foreach corner {signoff_slow signoff_fast} {
   read_spef -corner $corner $spef
 }
 setup_tree_timing
+port_hold_reference
 
 # ------------------------------------------------------------------------------
 # Timing figures
@@ -150,6 +151,7 @@ proc leakage_power {corner} {
 proc shift_figures {} {
   read_sdc $::env(SDC_SHIFT)
   set_propagated_clock [all_clocks]
+  if {[info exists ::port_hold_reference]} { port_hold_reference }
   set figures [timing_figures]
   setup_tree_timing
   return $figures
