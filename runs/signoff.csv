@@ -21,17 +21,17 @@ rtu_top,bench_triangle_cycles_per_query,1.25
 rtu_top,bench_window_end_ns,2199.2
 rtu_top,bench_window_start_ns,1093.7
 rtu_top,box_cycles_per_node_at_16_lanes,2
-rtu_top,cell_area_um2,9485.47
-rtu_top,core_area_um2,82559.2
+rtu_top,cell_area_um2,9568.2
+rtu_top,core_area_um2,82340.6
 rtu_top,die_area_um2,82559.2
 rtu_top,excepted_endpoints,110
 rtu_top,exceptions,16
-rtu_top,hold_slack_ns,0.011803
+rtu_top,hold_slack_ns,0.012147
 rtu_top,max_delays_ns,6.5
 rtu_top,period_ns,1.0666
-rtu_top,power_mw,55.3829
-rtu_top,setup_slack_ns,0.01659
+rtu_top,power_mw,55.3985
+rtu_top,setup_slack_ns,0.018149
 rtu_top,synth_cells,45820
-rtu_top,timed_endpoints,34926
+rtu_top,timed_endpoints,34928
 rtu_top,triangle_cycles_per_query_at_16_lanes,1.25
-rtu_top,wire_length_um,1.07276e+06
+rtu_top,wire_length_um,1.06171e+06
