@@ -768,6 +768,14 @@ Ports                        Input       Output      Left inside the block
 In ``func`` mode the scan ports take the budgets of the tile's chain ports
 (section 7.2).
 
+The mean is taken over the registers of both levels, as in the flat timing
+and at the chip's clock spine (Peccary-RTU Integration Datasheet, section
+3.2). The top's own timing sees the tiles through their views and finds the
+mean among its own registers, which at FF stood 12.9 ps after the mean over
+both levels in release 1.2. The top's hold repair therefore counts the
+issue, operand and core scan inputs from the early mean over both levels,
+which it finds on each layout, and keeps 14 ps of hold on extracted wires.
+
 A port's budget leaves the block a little over half the period, while the
 register behind an input or ahead of an output has the whole period on its
 other side. Each register that a data port reaches directly, or through one

@@ -170,3 +170,36 @@ timing updates in 244 s. The top reaches the stage with more SLVT cells than
 release 1.0's (14.4% against 1.2%), and leaves it with 5.1% SLVT and 91.8%
 RVT, within the limits of 32% and 30%. Which repairs chose the SLVT cells was
 not traced.
+
+7. Release 1.2
+==============
+
+The lines below are those of the release build of release 1.2, made with
+``make THREADS=8 signoff`` at fde8731 from a clean clone. The stage and its
+margins are those of release 1.1. From fde8731 the top's hold figures at
+FF count the input ports from the mean arrival over both levels
+(``runs/port_reference.rst``), and the repair before the stage kept 14 ps
+of hold on extracted wires, as in release 1.1.
+
+.. code-block:: text
+
+   rtu_lane
+     cells before   13294 cells  SLVT   1239   9.3 %  LVT   2230  16.8 %  RVT   9825  73.9 %
+     cells after    13294 cells  SLVT    653   4.9 %  LVT    770   5.8 %  RVT  11871  89.3 %
+     func before   setup WNS   43.6 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast, sign-off's extraction   54.2   21.5
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   22.5 TNS    0.0 at fast, sign-off's extraction   21.1   21.5
+     leakage       89.679 uW before, 72.494 uW after at slow (-19.2 %)
+   rtu_top
+     cells before   77572 cells  SLVT  11338  14.6 %  LVT   8697  11.2 %  RVT  57537  74.2 %
+     cells after    77572 cells  SLVT   3773   4.9 %  LVT   2296   3.0 %  RVT  71503  92.2 %
+     func before   setup WNS   43.2 TNS    0.0 at slow, hold WNS   14.1 TNS    0.0 at fast, sign-off's extraction   46.3   12.1
+     func after    setup WNS   15.0 TNS    0.0 at slow, hold WNS   13.9 TNS    0.0 at fast, sign-off's extraction   18.2   12.1
+     shift before  setup WNS  378.8 TNS    0.0 at slow, hold WNS   14.1 TNS    0.0 at fast, sign-off's extraction  389.2   12.1
+     shift after   setup WNS  369.0 TNS    0.0 at slow, hold WNS   13.9 TNS    0.0 at fast, sign-off's extraction  379.7   12.1
+     leakage       1398.300 uW before, 689.610 uW after at slow (-50.7 %)
+
+The tile came out as in release 1.1. The top reaches the stage with 14.6%
+SLVT cells and leaves it with 4.9% SLVT and 92.2% RVT, within the limits of
+32% and 30%, and its leakage at SS fell by half. No slew, capacitance or
+fanout limit was broken after either stage. The top's stage took 18,759
+timing updates in 276 s.
