@@ -100,6 +100,12 @@ fill.
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 | die-edges        | 285e00f | rtu_top  | GDS        | +15.0    | 0         | +13.1| 323 edges| 0   | 58,008    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| port-reference   | fde8731 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+|                  |         | rtu_top  | GDS        | +15.0    | 0         | +9.9 | 484 edges| 0   | 58,238    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| release build    | fde8731 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+| of release 1.2   |         | rtu_top  | GDS        | +15.0    | 0         | +13.9| 484 edges| 0   | 58,253    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -138,3 +144,10 @@ The records below give the cause and the fix of each decisive run:
   on its two open goals alone
 - die_edges.rst: die-edges, the top with its cell rows one row inside the
   south and north edges, and its whole sign-off run
+- port_reference.rst: port-reference and the release build of release 1.2,
+  the top's input ports repaired for hold from the mean clock arrival over
+  both levels, with the flat hold before and after. Port-reference ran the
+  flow of fde8731 before it was committed, with 10 ps of hold kept on
+  extracted wires where the commit keeps 14
+- release_1_2.rst: the release run of release 1.2 (868d7f7) on the layouts
+  of its release build, SIGNOFF PASS at both levels
