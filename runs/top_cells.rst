@@ -13,8 +13,8 @@ stage files, by kind, by stage and by column, with their area, their routed
 wire and the power of the sign-off's power check. The figures of release 1.0
 in section 2 are the starting point of release 1.1, in which the compaction
 and expansion networks are rebuilt as one module per column, and section 3
-counts release 1.1's database. Section 4 keeps the earlier counts of a build
-of commit a37e777.
+counts release 1.1's database and section 4 release 1.2's. Section 5 keeps
+the earlier counts of a build of commit a37e777.
 
 1. Counting
 ===========
@@ -464,10 +464,84 @@ By layer the release build routes 179,284 um on M2, 189,402 on M3, 270,025
 on M4, 138,208 on M5, 186,481 on M6 and 109,357 on M7, of which 20,634 um
 are clock nets.
 
-4. Build of a37e777
+4. Release 1.2
+==============
+
+The release database of release 1.2 is its release build (fde8731,
+``runs/release_1_2.rst``), whose hold repair counts the top's input ports
+from the mean clock arrival over both levels (``runs/port_reference.rst``).
+The tables below were written by the same command on its stage files and on
+the power list and report of its release run, with OUT outside the build.
+Every total equals the sign-off's: 77,572 cells, 9,568.198 um2, 1,061,707.138
+um of wire, 998,724 vias and 55.399 mW for the block with the tiles' 45.289
+mW.
+
+4.1 Cells by Kind
+-----------------
+
+The DEF of the final stage also holds 16 tiles, 9,742 taps and 718,739 fill
+cells.
+
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+Kind                           Synthesized  Placed  Clock tree  Global route  Routed  Final   Area (um2)  Power (mW)
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+Registers                      7,780        7,780   7,780       7,780         7,780   7,780   2,999.6     4.983
+Clock gates                    71           71      71          71            71      71      18.6        0.069
+Clock gate copies              0            0       6           6             6       6       1.6         0.002
+Clock trunk, H-tree and nodes  0            0       33          33            33      33      8.3         0.455
+Clock tree buffers             0            0       624         624           624     624     138.4       2.032
+Clock balance pads             0            0       203         203           203     203     14.8        0.356
+Synthesized logic, networks    36,583       34,845  34,841      34,511        34,511  34,511  3,102.1     0.617
+Rebuilt logic, networks        0            3,393   3,393       4,158         4,158   4,158   358.8       0.025
+Synthesized logic, other       1,385        1,356   1,357       1,357         1,357   1,357   125.6       0.011
+Rebuilt logic, other           0            68      68          68            68      68      6.1         0.001
+Design and setup repair        0            5,166   7,363       7,334         7,334   7,334   714.8       0.549
+Design repair, slew and load   0            12,626  12,437      12,406        12,641  12,641  1,385.3     0.476
+Long-wire repeaters            0            584     583         575           960     960     97.8        0.034
+Port buffers                   0            0       1,078       1,078         1,078   1,078   83.9        0.156
+Hold buffers                   0            0       4,846       6,419         6,682   6,682   509.4       0.342
+Tie cells                      1            65      65          65            65      65      2.8         0.000
+Scan-enable root               0            1       1           1             1       1       0.1         0.000
+Total                          45,820       65,955  74,749      76,689        77,572  77,572  9,568.2     10.110
+=============================  ===========  ======  ==========  ============  ======  ======  ==========  ==========
+
+Against release 1.1 the hold buffers grew from 5,985 to 6,682 cells and from
+439.2 to 509.4 um2, since the input ports' hold now counts from an edge 12.7
+ps earlier at FF. The clock tree buffers fell from 751 to 624 and the
+balance pads from 213 to 203. The top's own power rose from 10.094 to 10.110
+mW.
+
+4.2 Cells by Column
+-------------------
+
+The cells of each column at placement and at the final stage are given below
+by region. No cell of the top stands over a tile.
+
+======  =============  ======  ======  ======  ========
+Column  x (um)         Placed  Final   Strip   Channels
+======  =============  ======  ======  ======  ========
+0       0.00-51.84     13,403  15,664  11,852  3,812
+1       51.84-103.68   10,162  12,021  10,885  1,136
+2       103.68-155.52  8,025   9,196   8,037   1,159
+3       155.52-207.36  7,476   8,813   8,206   607
+4       207.36-259.20  7,043   8,382   7,979   403
+5       259.20-311.04  7,028   8,343   8,057   286
+6       311.04-362.88  7,076   8,408   8,192   216
+7       362.88-405.00  5,742   6,745   6,631   114
+Total                  65,955  77,572  69,839  7,733
+======  =============  ======  ======  ======  ========
+
+4.3 Wire
+--------
+
+By layer the release build routes 175,922 um on M2, 185,745 on M3, 267,795
+on M4, 137,247 on M5, 187,442 on M6 and 107,556 on M7, of which 20,428 um
+are clock nets.
+
+5. Build of a37e777
 ===================
 
-4.1 Build
+5.1 Build
 ---------
 
 The figures of this section come from the stage files of one build of
@@ -486,13 +560,13 @@ tile.
 
 These counts were first made with scripts kept outside the repository.
 ``scripts/top_cells.py``, run on the stage files of the same build, gives
-every count of the table in section 4.2, the same strip and channel totals
+every count of the table in section 5.2, the same strip and channel totals
 at the final stage (67,404 and 11,479 cells) and the same M6 and M7 lengths.
 It counts the two kinds of ``rebuffer`` cells as one, with 26,548, 25,064,
 25,055 and 25,055 cells from placement to routing. Its network rule gives
 that build 28,817 cells of network logic at the final stage.
 
-4.2 Counts by Stage
+5.2 Counts by Stage
 -------------------
 
 Design repair and setup repair both name their buffers ``rebuffer<n>``. The
@@ -564,7 +638,7 @@ The scripts' own lines for the clock tree read::
     clock_top: 25 clock gates, 29 copies
     clock balance: 348 pad buffers, branches from 509.1 to 542.8 ps
 
-4.3 Swaps
+5.3 Swaps
 ---------
 
 The steps below change masters and keep the count. A change was counted
@@ -597,7 +671,7 @@ the top from 88.0% to 97.8% RVT, and its lines read::
       cells before   78883 cells  SLVT   2846   3.6 %  LVT   6624   8.4 %  RVT  69413  88.0 %
       cells after    78883 cells  SLVT    260   0.3 %  LVT   1502   1.9 %  RVT  77121  97.8 %
 
-4.4 Placement on the Die
+5.4 Placement on the Die
 ------------------------
 
 The regions are taken from the tile placements in the DEF. Tiles are 42.12
@@ -680,7 +754,7 @@ clock tree and the global route. At placement the five densest squares held
 62.6 to 65.4 um2 and lay at y = 32.4 to 43.2 um, under columns 1, 3 and 4
 and the channel between lanes 3 and 4.
 
-4.5 Wiring and Congestion
+5.5 Wiring and Congestion
 -------------------------
 
 The M6 and M7 wires were measured in the final DEF. M6 holds 175,164 um, of
@@ -716,9 +790,9 @@ densest M6, but on the table's count it is mostly on M4 and M2.
 - No count was made at the floorplan, antenna and Vt recovery stages of
   release 1.0.
 - The split of ``rebuffer`` cells between design and setup repair in
-  section 4.2 rests on the counter order, which the logs give no count to
+  section 5.2 rests on the counter order, which the logs give no count to
   check, and the committed script does not make it.
-- In section 4, the master changes, the kinds by region, the densest squares
+- In section 5, the master changes, the kinds by region, the densest squares
   and the wire by region and lane were not counted again. Master changes
   within a stage were not counted, only those between consecutive stage
   DEFs. The congestion report gives no layer per entry, and the per-layer
