@@ -130,12 +130,12 @@ VDD    7.6 + 21.6 i            16.4 + 21.6 j           19 × 9 = 171
 =====  ======================  ======================  ====================
 
 Here i runs from 0 to 18 and j from 0 to 8. With these points the worst
-static drop of the top was 0.853% against 1.5% (release 1.1, as in release
-1.0), on the
-grid with its M6 and M7 straps. That figure takes the tiles' power from
-their Liberty views, so it is an estimate. A chip grid that feeds fewer points must be checked again by
-the chip's own analysis. The tile's share of the drop, 0.194% against 0.5%,
-was measured with the tile fed at the top's vias (release 1.1).
+static drop of the top was 0.872% against 1.5% in release 1.2 (0.853% in
+release 1.1), on the grid with its M6 and M7 straps. That figure takes the
+tiles' power from their Liberty views, so it is an estimate. A chip grid
+that feeds fewer points must be checked again by the chip's own analysis.
+The tile's share of the drop, 0.194% against 0.5%, was measured with the
+tile fed at the top's vias (release 1.2).
 
 
 3. Clocks
@@ -154,10 +154,10 @@ with the 5% derates, on extracted wires.
 
 ===================================  =======  ==============
 Figure                               Limit    release build
-                                              of release 1.1
+                                              of release 1.2
 ===================================  =======  ==============
-Insertion, pin to the latest flop    595 ps   495.6 ps
-Skew across all tiles and the top    100 ps   90.3 ps
+Insertion, pin to the latest flop    595 ps   500.1 ps
+Skew across all tiles and the top    100 ps   91.4 ps
 ===================================  =======  ==============
 
 The balancing counts a tile's registers at 158 ps behind its clock pin,
@@ -167,27 +167,45 @@ their mean late arrival in a flat run of both levels at SS.
 -----------------
 
 Every port budget counts from the mean clock arrival at the block's
-registers, not from the ``core_clk`` pin. The shader clock spine must
-therefore treat the ``core_clk`` pin as a sink whose own insertion is that
-mean arrival, so that the spine's edge at the block's registers meets the
-edge of the neighbouring logic. The timing models give this insertion as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
-which a chip clock tree builder reads as the macro's pin delay. The mean
-arrival at the top's own registers at SS and at FF is printed by
-``make handoff`` in its log. On the layouts of release 1.1 it was
-445.0 ps late and 381.4 ps early at SS, and 297.7 ps and 256.4 ps at FF,
-over the top's 7,763 registers (release 1.0: 456.3 and 392.7 ps at SS,
-296.6 and 257.0 ps at FF, over 7,235). The spine must take it from the models of
-the release that it balances.
+registers, not from the ``core_clk`` pin. The block's registers are those of
+both levels, 40,675 in all, of which the tiles hold 32,912. The shader clock
+spine must therefore treat the ``core_clk`` pin as a sink whose own
+insertion is that mean arrival, so that the spine's edge at the block's
+registers meets the edge of the neighbouring logic. The timing models carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``
+(247.1 ps and 311.9 ps at FF for a sharp rising edge in release 1.2), which
+a clock tree builder may read as the macro's pin delay. They are not the
+mean, so the spine's balance point must be set from the figures below.
+``make handoff`` prints the mean over both levels and the mean over the
+top's own registers at each corner in its log. On the layouts of release 1.2
+they were as follows.
+
+======  ======================  ======================
+Corner  Both levels, late and   Top's own registers,
+        early                   late and early
+======  ======================  ======================
+SS      441.2 ps, 377.7 ps      443.7 ps, 380.6 ps
+TT      341.0 ps, 292.8 ps      351.0 ps, 302.1 ps
+FF      283.3 ps, 243.9 ps      297.7 ps, 256.8 ps
+======  ======================  ======================
+
+The tree is balanced at SS, where the two means lie within 3 ps. At FF the
+tiles' registers stand earlier behind their pins, and the mean over both
+levels lies 12.9 ps before the top's own. The block's own sign-off times the
+tiles by their views and counts its budgets from the top's own registers, so
+the flow repairs the hold of the input ports from the mean over both levels,
+which the flat timing of both levels uses too (``runs/port_reference.rst``).
+The spine must take the insertion from the models of the release that it
+balances.
 
 3.3 ring_clk
 ------------
 
 ``ring_clk`` is asynchronous to ``core_clk`` and is distributed by a plain
 tree, and its ports have budgets of 4.5 ns (section 4). The clock tree check
-reports its tree without a limit. On the release build of release 1.1 it
-reached 193 flops, 17 in the top and 11 in each tile, between 282.1 ps and
-340.7 ps at SS with the 5% derates.
+reports its tree without a limit. On the release build of release 1.2 it
+reached 193 flops, 17 in the top and 11 in each tile, between 222.4 ps and
+283.2 ps at SS with the 5% derates.
 
 
 4. Port Budgets
@@ -236,9 +254,10 @@ the chip times its own.
 The time left inside the block in ``func`` after the setup uncertainty is
 554.6 ps for the operand port, 449.6 ps for the issue port, 607.6 ps for the
 result port and 679.6 ps for the core scan ports. The worst setup slack of
-the block was +16.6 ps and the worst hold slack +11.8 ps in its sign-off
-run, and +4.2 ps and +5.8 ps in the flat timing of both levels (release
-build of release 1.1; release 1.0: +7.3, +11.2, +4.2 and +9.4 ps).
+the block was +18.1 ps and the worst hold slack +12.1 ps in its sign-off
+run, and +4.2 ps and +12.3 ps in the flat timing of both levels (release
+build of release 1.2; release 1.1: +16.6, +11.8, +4.2 and +5.8 ps). The
+issue and operand inputs held +16.6 ps of flat hold.
 The registers of the data ports stand at their pins (specification, section
 7.1), so the ``res_data`` outputs and ``opd_data`` inputs are no longer the
 worst paths.
@@ -306,7 +325,7 @@ gate is open. The chains, their ports and their lengths are listed below.
 +-----------------+--------------+-----------------------------+-------------+-------------------+
 
 The chains were counted by the project's scan shift check on the final
-netlists of the release build of release 1.1, which passed on every chain.
+netlists of the release build of release 1.2, which passed on every chain.
 The longest chain holds 2,058 flops, so a full load takes 2,058 cycles,
 20.6 us at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at
 ``scan_out[n]``.
@@ -375,8 +394,8 @@ top's shift and functional models at SS differ in six tables, by at most
 
 The threshold mix is counted on the final netlists, taps and fill left out
 and the tiles counted in their own level. After Vt recovery in the release
-build of release 1.1 the tile held 4.9% SLVT and 89.3% RVT cells and the top
-5.1% SLVT and 91.8% RVT, against at most 32% SLVT and at least 30% RVT.
+build of release 1.2 the tile held 4.9% SLVT and 89.3% RVT cells and the top
+4.9% SLVT and 92.2% RVT, against at most 32% SLVT and at least 30% RVT.
 
 ``make check-handoff`` holds the views of each level against each other and
 fails on any missing file, section or line that it cannot read. Its checks
@@ -421,33 +440,25 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-Release 1.1 (commit 3b7f95a) ended its release run in SIGNOFF PASS at the
-tile and SIGNOFF FAIL at the top, where every check passed but the goals
-check, which failed on the release's own goals of cell area and wire; they
-stand open in ``signoff/pending`` (``runs/release_1_1.rst``), so the top of
-release 1.1 is not signed off. The project's own checks passed on the same
-layouts. Those goals change no figure that the chip integrates against. Release 1.0 (commit f44da61) is signed off at both
-levels (``runs/release_1_0.rst``). The items below remain open for the
-chip's integration.
+Release 1.2 (commit 868d7f7) ended its release run in SIGNOFF PASS at both
+levels with no open item (``runs/release_1_2.rst``), and the project's own
+checks passed on the same layouts. Its views are the ones to integrate. No
+shape of its GDS or abstract reaches past the die outline.
 
-- The layouts of release 1.1 reach past the top's south and north die edges
-  by the amounts below, while the west and east edges and the tile stay
-  inside. The overhang was recorded by ``make edge-overhang`` on the release
-  build of release 1.1, and the chip must allow for it where another block
-  abuts those edges. The top's cell rows stood on those edges. The flow now
-  keeps them one row inside, and a build of the top with that flow had no
-  shape past the outline (``runs/die_edges.rst``). No release carries it
-  yet.
+Release 1.1 (commit 3b7f95a) is not signed off at the top, where its
+release run failed on two goals of that release alone. Its layouts reach up
+to 22 nm past the top's south and north die edges, and its abstract 17 nm,
+because its cell rows stood on those edges (``runs/die_edges.rst``). Its
+views should not be integrated. Release 1.0 (commit f44da61) is signed off
+at both levels (``runs/release_1_0.rst``).
 
-  ======================================  ======================
-  Shapes                                  South and north (nm)
-  ======================================  ======================
-  GDS layer 10/0 of the cells             22
-  GDS M3                                  17
-  GDS V3, M4, V4 and M5                   12
-  GDS V0, M1, V1, M2, V2 and M9           9
-  GDS cell layers 7/0 and 16/0            5.5 and 8
-  LEF obstructions, M1 to M7 and the      17
-  threshold layers
-  LEF supply pins on M9                   9
-  ======================================  ======================
+The items below remain open for the chip's integration.
+
+- The block's own sign-off counts the input ports' hold budgets from the
+  top's own registers, which stand 12.9 ps after the mean over both levels
+  at FF (section 3.2). The chip must balance its spine to the mean over both
+  levels. The ring ports keep the top's own reference, and ``ring_in`` held
+  +12.3 ps of hold in the flat timing of both levels against +19.7 ps by the
+  views.
+- The IR drop of the top takes the tiles' power from their Liberty views
+  (section 2.2), so it is an estimate.
