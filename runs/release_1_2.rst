@@ -203,8 +203,10 @@ sign-off's (``runs/top_cells.rst``, section 4).
 
 - The top's synthesized count, 45,820 cells, stands above the
   specification's ceiling of 40,000 (R27 of the design review, open).
-- The worst setup path of the top still runs from ``opd_valid`` through
-  repair buffers along the strip to the enable of column 7's beat gate.
+- The worst setup paths of the top run the length of the strip in the
+  compaction, from column 7's select registers to column 0's words and
+  back, at +18.1 ps in the sign-off, so the top hands off 3.1 ps above its
+  15 ps.
 - The flat timing reads the top's setup at +4.2 ps, 10.8 ps below the
   tiles' views, on a path inside the tiles (``dot.result`` to
   ``select.exit_value``), as in release 1.1. The sign-off's 15 ps hand-off
