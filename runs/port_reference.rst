@@ -25,16 +25,14 @@ hold margin of its repair on extracted wires, so the flat hold at FF read
 From fde8731 the top's hold repair counts its input ports from the early
 mean arrival over both levels' registers (``flat_port_reference`` in
 ``flow/common.tcl``). Each repairing stage finds it on its own layout, once
-its wires are estimated or extracted:
-
-- the top's own registers at their early arrival at FF as timed;
-- each tile's registers at the early arrival of the tile's clock pin, plus
-  the tile's mean early latency behind the pin, which the tile's view
-  session writes beside each view (``rtu_lane_ff_clock.txt``; 2,057
-  registers);
-- the difference between that mean and the early arrival of the stage's own
-  reference register moves the ``-min`` budget of the issue, operand and
-  core scan inputs, at every corner, for the stage's repairs.
+its wires are estimated or extracted. The top's own registers count at their
+early arrival at FF as timed. Each tile's 2,057 registers count at the early
+arrival of the tile's clock pin plus the tile's mean early latency behind
+the pin, which the tile's view session writes beside each view
+(``rtu_lane_ff_clock.txt``). The difference between that mean and the early
+arrival of the stage's own reference register moves the ``-min`` budget of
+the issue, operand and core scan inputs, at every corner, for the stage's
+repairs.
 
 The tile's latency is measured behind the tile constraints' own clock
 driver, which stands for the top's clock pin buffer, since the latency
@@ -56,8 +54,8 @@ Flat timing's reference, early arrival       248.9 ps
 The mean behind the driver stood 0.5 ps after the flat timing's reference,
 so the flow's input budgets follow the flat timing's to about half a
 picosecond, where the fixed margin had been 2.9 ps short on die-edges. The
-ring ports (``ring_clk``) keep the top's own reference; their flat hold is
-given below.
+ring ports (``ring_clk``) keep the top's own reference, and their flat hold
+is given below.
 
 2. Run port-reference
 =====================
