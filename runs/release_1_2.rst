@@ -174,17 +174,18 @@ sign-off's (``runs/top_cells.rst``, section 4).
 6. Also Run
 ===========
 
-- drc with ``--seed`` 11 to 14 on the release GDS of the top (``signoff run
-  signoff/rtu_top.toml --only drc --seed N``, each with its own ``--out``,
-  two at a time beside the release runs), at 2,645 to 3,084 s each. Each
-  passed, with no marker beyond the rules that stock blocks break too. With
-  the release run's own draw the five covered 353 of the die's 861 windows,
-  38 of them in the south edge row and 11 in the north one. The seeds added
-  69, 43, 37 and 31 windows that no earlier draw had checked. The windows of
-  each draw are listed in ``runs/drc_windows_release_1_2.txt`` (written by
-  ``scripts/drc_windows.py``). 508 windows were checked by no draw of this
+- drc with ``--seed`` 11 to 18 on the release GDS of the top (``signoff run
+  signoff/rtu_top.toml --only drc --seed N``, each with its own ``--out``).
+  Seeds 11 to 14 ran two at a time beside the release runs, at 2,645 to
+  3,084 s each, and seeds 15 to 18 four at a time after the release, at
+  3,168 to 3,194 s. Each passed, with no marker beyond the rules that stock
+  blocks break too. With the release run's own draw the nine covered 445 of
+  the die's 861 windows, 41 of them in the south edge row and 14 in the north
+  one. The seeds added 69, 43, 37, 31, 25, 30, 18 and 19 windows that no
+  earlier draw had checked. The windows of each draw are listed in
+  ``runs/drc_windows_release_1_2.txt`` (written by
+  ``scripts/drc_windows.py``). 416 windows were checked by no draw of this
   GDS.
-
 - A clean clone of 3b7f95a (release 1.1), built with ``make THREADS=4
   gds-rtu_top views`` in a folder of its own in 18 minutes, gave final DEFs
   of both levels and a GDS of the top equal to those of release 1.1's
