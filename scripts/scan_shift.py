@@ -17,6 +17,14 @@ CHAIN_LINE = re.compile(r"^(\d+) (\S+) (\d+) (\S+)$")
 PORT_LINE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 CLOCKS = ("core_clk", "ring_clk")
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", re.M)
+CONSTANT = re.compile(r"^\d*'[bh][01]$")
+SEQUENTIAL = re.compile(r"^(?:DFF|SDF|DHL|DLL|ICG)")
+HELD_SOURCES = {"scan_en"}
+CONE_LIMIT = 64
+
 
 class CheckError(Exception):
     pass
@@ -79,6 +87,111 @@ def rvt_copy(source, target):
     text = Path(source).read_text()
     Path(target).write_text(re.sub(r"_ASAP7_75t_(?:SL|L)\b", "_ASAP7_75t_R", text))
     return text
+
+
+# ------------------------------------------------------------------------------
+# Registers behind the held outputs
+# ------------------------------------------------------------------------------
+def net_name(text):
+    return text.strip().lstrip("\\")
+
+
+def cell_outputs(models):
+    outputs = {}
+    for model in models:
+        for match in re.finditer(r"^module\s+(\w+)\b(.*?)^endmodule", Path(model).read_text(), re.M | re.S):
+            names = []
+            for declaration in re.findall(r"^\s*output\s+(?:reg\s+)?([^;]+);", match[2], re.M):
+                names += [name.strip() for name in declaration.split(",")]
+            outputs[match[1]] = set(names)
+    return outputs
+
+
+def net_drivers(text, outputs):
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        cell = match[1]
+        if cell not in outputs:
+            continue
+        pins = [(pin, net_name(net)) for pin, net in PIN.findall(match[3])]
+        sources = [net for pin, net in pins if pin not in outputs[cell]]
+        for pin, net in pins:
+            if pin in outputs[cell]:
+                drivers[net] = (net_name(match[2]), cell, pin, sources)
+    for target, source in ASSIGN.findall(text):
+        drivers[net_name(target)] = (None, "assign", None, [net_name(source)])
+    return drivers
+
+
+# The output's fan-in cone, cut at registers, must hold exactly one register
+# and reach no input but scan_en, so that the port can follow that register.
+def driving_register(port, drivers, inputs):
+    registers, reached, seen, queue = [], set(), {port}, [port]
+    while queue:
+        net = queue.pop()
+        if CONSTANT.match(net):
+            continue
+        if net in drivers:
+            instance, cell, pin, sources = drivers[net]
+            if SEQUENTIAL.match(cell):
+                registers.append((instance, cell, pin))
+                continue
+            for source in sources:
+                if source not in seen:
+                    seen.add(source)
+                    queue.append(source)
+            if len(seen) > CONE_LIMIT:
+                raise CheckError(f"{port}: fan-in cone over {CONE_LIMIT} nets")
+        elif net.split("[")[0] in inputs:
+            reached.add(net.split("[")[0])
+        else:
+            raise CheckError(f"{port}: net {net} is driven by no kit cell and no assign")
+    if len(registers) != 1:
+        found = ", ".join(instance for instance, _, _ in registers) or "none"
+        raise CheckError(f"{port}: fan-in cone holds {len(registers)} registers ({found}), one expected")
+    if reached - HELD_SOURCES:
+        raise CheckError(f"{port}: fan-in cone reaches the inputs {', '.join(sorted(reached - HELD_SOURCES))}")
+    return registers[0]
+
+
+def held_registers(text, names, ports, chains, models):
+    for name in names:
+        if ports.get(name) != ("output", 1):
+            raise CheckError(f"held output {name} is not a one-bit output of the netlist")
+    outputs = cell_outputs(models)
+    drivers = net_drivers(text, outputs)
+    inputs = {name for name, (direction, _) in ports.items() if direction == "input"}
+    places = {flop: (chain, position) for chain, entry in chains.items()
+              for position, flop in enumerate(entry["flops"])}
+    held = []
+    for name in names:
+        instance, cell, pin = driving_register(name, drivers, inputs)
+        if instance not in places:
+            raise CheckError(f"{name}: register {instance} is on no chain of the level")
+        chain, position = places[instance]
+        held.append({"name": name, "flop": instance, "cell": cell, "pin": pin,
+                     "chain": chain, "position": position})
+    return held
+
+
+def write_held(path, held):
+    slots = max(len(held), 1)
+    names = ", ".join(f'"{entry["name"]}"' for entry in held) or '""'
+    flops = ", ".join(f'"{entry["flop"]}"' for entry in held) or '""'
+    chains = ", ".join(str(entry["chain"]) for entry in held) or "0"
+    positions = ", ".join(str(entry["position"]) for entry in held) or "0"
+    ports = ", ".join(entry["name"] for entry in reversed(held)) or "1'b0"
+    # The register's value is its Q, or the complement of its QN.
+    states = ", ".join(f"{'' if entry['pin'] == 'Q' else '~'}dut.\\{entry['flop']} .{entry['pin']}"
+                       for entry in reversed(held)) or "1'b0"
+    lines = [f"localparam int HELD = {len(held)};",
+             f"localparam string HELD_NAME [{slots}] = '{{{names}}};",
+             f"localparam string HELD_FLOP [{slots}] = '{{{flops}}};",
+             f"localparam int HELD_CHAIN [{slots}] = '{{{chains}}};",
+             f"localparam int HELD_POSITION [{slots}] = '{{{positions}}};",
+             f"wire [{slots - 1}:0] held_port = {{{ports}}};",
+             f"wire [{slots - 1}:0] held_state = {{{states}}};", ""]
+    Path(path, "scan_held.svh").write_text("\n".join(lines))
 
 
 # ------------------------------------------------------------------------------
@@ -145,8 +258,11 @@ def main():
     parser.add_argument("--columns", type=int, default=8)
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command that reads OUT/files.f")
+    parser.add_argument("--held-low", default="", metavar="PORT,...",
+                        help="outputs that must read 0 while shifting and follow their register otherwise")
     parser.add_argument("--timeout", type=int, default=1500)
     args = parser.parse_args()
+    held_names = [name for name in args.held_low.split(",") if name]
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -187,16 +303,34 @@ def main():
     if width != ports.get("scan_out", (None, -1))[1] or sorted(expected) != list(range(width)):
         raise CheckError(f"chains {sorted(expected)} do not match the {width} scan ports")
     write_harness(out, ports, expected, args.level)
+    held = held_registers(sources[0].read_text(), held_names, ports, chains, models) if held_names else []
+    write_held(out, held)
+    for entry in held:
+        print(f"held {entry['name']}: driven by {entry['flop']} ({entry['cell']} {entry['pin']}), "
+              f"chain {entry['chain']} flop {entry['position']}")
 
     # Simulation
     files = out / "files.f"
     files.write_text("\n".join([f"+incdir+{out}", str(BENCH), *map(str, sources), *map(str, models)]) + "\n")
     status = run(shlex.split(args.simulate), out / "run.log", args.timeout)
     report = (out / "run.log").read_text()
-    print("\n".join(line for line in report.splitlines() if line.startswith(("chain", "SCAN"))))
+    print("\n".join(line for line in report.splitlines() if line.startswith(("chain", "SCAN", "held"))))
     passed = any(line.startswith("SCAN PASS") for line in report.splitlines())
-    if status != 0 or not passed or "SCAN FAIL" in report:
-        raise CheckError(f"{args.level}: the scan shift failed (exit {status}), see {out / 'run.log'}")
+    results = {name: (shift, capture) for name, _, shift, capture in
+               re.findall(r"^held (\w+): (PASS|FAIL) shift (.*?); capture (.*)$", report, re.M)}
+    missing = [name for name in held_names if name not in results]
+    shifting = [name for name in held_names if name in results and not results[name][0].startswith("0 in all")]
+    following = [name for name in held_names if name in results and not results[name][1].startswith("follows")]
+    problems = []
+    if shifting:
+        problems.append(f"{', '.join(shifting)} not held low while shifting")
+    if following:
+        problems.append(f"{', '.join(following)} not following the register")
+    if missing:
+        problems.append(f"no result for {', '.join(missing)}")
+    if status != 0 or not passed or "SCAN FAIL" in report or problems:
+        details = "".join(f", {problem}" for problem in problems)
+        raise CheckError(f"{args.level}: the scan shift failed (exit {status}){details}, see {out / 'run.log'}")
 
 
 if __name__ == "__main__":
