@@ -3,13 +3,18 @@
 # ==============================================================================
 
 PYTHON      ?= python3
-CHECKS_DIR  := $(BUILD)/checks
+CHECKS_DIR  := $(BUILD)/checks$(FINAL_TAG)
 
 # Placed views until the flow writes its final ones
 CHECK_STAGE ?= 3_place
 
+# The top's views come from FINAL_TOP_DIR (Makefile). The scripts are given
+# the folder only where it is not the flow's own.
+top_dir_option  = $(if $(filter-out $(TOP_DIR),$(FINAL_TOP_DIR)), --top-dir $(FINAL_TOP_DIR))
+TOP_SCAN_CHECK ?= scan-shift-rtu_top
+
 .PHONY: checks test-checks
-checks: scan-shift reset-sim layout-figures clock-tree flat-timing edge-overhang
+checks: scan-shift-rtu_lane $(TOP_SCAN_CHECK) reset-sim layout-figures clock-tree flat-timing edge-overhang
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -17,6 +22,7 @@ checks: scan-shift reset-sim layout-figures clock-tree flat-timing edge-overhang
 scan_dir = $(CHECKS_DIR)/scan/$(1)
 
 .PHONY: scan-shift scan-shift-rtu_lane scan-shift-rtu_top test-scan-shift
+.PHONY: scan-shift-rtu_top-eco test-scan-held-release
 scan-shift: scan-shift-rtu_lane scan-shift-rtu_top
 
 scan-shift-rtu_lane:
@@ -44,6 +50,38 @@ test-scan-shift:
 	@grep -q "^chain 0: .* as expected" $(call scan_dir,broken)/check.log
 	@echo "scan shift: the cut chain fails as it should"
 
+# The ECO's top holds its handshake outputs low while the chains shift, and
+# each follows its register once scan_en falls.
+SCAN_HELD = res_valid,iss_ready,opd_ready,opd_replay
+
+scan-shift-rtu_top-eco:
+	$(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,rtu_top_eco) \
+	  --netlist $(ECO_DIR)/$(CHECK_STAGE).v --chains $(ECO_DIR)/scan_chains.txt \
+	  --tile-netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --held-low $(SCAN_HELD) \
+	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_top_eco)/files.f,scan_shift_tb,1)"
+
+# Release 1.2's final top drives the four outputs from their registers alone,
+# so each must fail while shifting, follow its register and leave every chain
+# intact.
+test-scan-held-release:
+	@mkdir -p $(call scan_dir,held_release)
+	@! $(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,held_release) \
+	  --netlist $(BUILD)/rtu_top/6_final.v --chains $(BUILD)/rtu_top/scan_chains.txt \
+	  --tile-netlist $(BUILD)/rtu_lane/6_final.v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --held-low $(SCAN_HELD) \
+	  --simulate "$(call sim_netlist,$(call scan_dir,held_release)/files.f,scan_shift_tb,1)" \
+	  > $(call scan_dir,held_release)/check.log
+	@for port in $$(echo $(SCAN_HELD) | tr , ' '); do \
+	  grep -q "^held $$port: FAIL shift not 0 .*; capture follows " $(call scan_dir,held_release)/check.log || exit 1; \
+	done
+	@! grep -q "bits wrong" $(call scan_dir,held_release)/check.log
+	@grep -q "^scan shift: FAIL: rtu_top: .* not held low while shifting" $(call scan_dir,held_release)/check.log
+	@echo "scan shift: release 1.2's handshake outputs fail to hold low as they should"
+
+# Simulator command of the small held-output cases in tests/checks
+SCAN_CASE_SIMULATE = $(call sim_netlist,{files},scan_shift_tb,1)
+
 # ------------------------------------------------------------------------------
 # Four-state reset
 # ------------------------------------------------------------------------------
@@ -53,8 +91,9 @@ reset_bench = $(if $(filter rtu_top,$(1)),top_reset_tb,lane_reset_tb)
 .PHONY: reset-sim reset-sim-rtu_lane reset-sim-rtu_top test-reset-sim
 reset-sim: reset-sim-rtu_lane reset-sim-rtu_top
 
+# RESET_REPLACE_<level> lists RTL=COPY pairs, such as the ECO's patched top.
 reset-sim-rtu_lane reset-sim-rtu_top: reset-sim-%:
-	$(PYTHON) scripts/reset_sim.py --level $* --out $(call reset_dir,$*) \
+	$(PYTHON) scripts/reset_sim.py --level $* --out $(call reset_dir,$*)$(foreach pair,$(RESET_REPLACE_$*), --replace $(pair)) \
 	  --simulate "$(call sim_run,$(call reset_dir,$*)/files.f,$(call reset_bench,$*),1)"
 
 # The tile's schedule token and its ring toggle, each without its reset,
@@ -83,7 +122,7 @@ test-reset-sim:
 # is judged at the stage checked, after recovery once the flow has it.
 .PHONY: layout-figures
 layout-figures:
-	$(PYTHON) scripts/layout_figures.py --top-def $(BUILD)/rtu_top/$(CHECK_STAGE).def \
+	$(PYTHON) scripts/layout_figures.py --top-def $(FINAL_TOP_DIR)/$(CHECK_STAGE).def \
 	  --tile-def $(BUILD)/rtu_lane/$(CHECK_STAGE).def --placed-tile-def $(BUILD)/rtu_lane/3_place.def \
 	  --lef $(LEF_TECH) $(LEF_CELLS) $(BUILD)/rtu_lane/rtu_lane.lef --out $(CHECKS_DIR)/layout/figures.txt
 
@@ -96,12 +135,12 @@ CLOCK_STAGE ?= 4_cts
 
 .PHONY: clock-tree flat-timing
 clock-tree:
-	$(PYTHON) scripts/clock_tree.py --build $(BUILD) --stage $(CLOCK_STAGE) \
+	$(PYTHON) scripts/clock_tree.py --build $(BUILD)$(top_dir_option) --stage $(CLOCK_STAGE) \
 	  --out $(CHECKS_DIR)/clock --run "$(PNR_RUN)" \
 	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --stage $(CHECK_STAGE) \
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD)$(top_dir_option) --stage $(CHECK_STAGE) \
 	  --out $(CHECKS_DIR)/flat --run "$(PNR_RUN)" \
 	  $(if $(TOP_SPEF),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 
@@ -128,7 +167,7 @@ top-cells:
 # channel, and the routed wires across each column channel.
 .PHONY: strip-tracks
 strip-tracks:
-	$(PYTHON) scripts/strip_tracks.py --def $(BUILD)/rtu_top/6_final.def \
+	$(PYTHON) scripts/strip_tracks.py --def $(FINAL_TOP_DIR)/6_final.def \
 	  --grid-def $(BUILD)/rtu_top/2_floorplan.def --lef $(LEF_TECH) \
 	  --tile-lef $(BUILD)/rtu_lane/rtu_lane.lef --congestion $(BUILD)/rtu_top/5_1_congestion.rpt \
 	  --grt-log $(BUILD)/rtu_top/5_1_grt.log --out $(CHECKS_DIR)/strip_tracks
@@ -168,9 +207,16 @@ test-lane-counts:
 # outputs compared in four states at each core clock edge.
 lockstep_dir = $(CHECKS_DIR)/lockstep/$(1)
 
-.PHONY: lockstep test-lockstep
+.PHONY: lockstep test-lockstep lockstep-eco
 lockstep:
 	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,rtl) \
+	  --simulate "$(call sim_run,{files},rtu_top_tb,1)"
+
+# The ECO's patched copy of the RTL in place of rtl/. The design's runs hold
+# scan_en low, so the ECO's top must match release 1.0 in every one of them.
+lockstep-eco: $(RTL_rtu_top_eco)
+	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,eco) \
+	  $(foreach file,$(RTL_rtu_top),--replace $(file)=$(ECO_DIR)/$(file)) \
 	  --simulate "$(call sim_run,{files},rtu_top_tb,1)"
 
 # The expansion column from before a29db61 selects with an if on the route, so
@@ -191,9 +237,9 @@ test-lockstep:
 # How far the top's layout and its abstract reach past the die outline, per
 # layer and edge. Every shape must stay within the outline.
 .PHONY: edge-overhang
-edge-overhang: $(BUILD)/handoff/rtu_top.lef
-	$(KLAYOUT_PY) scripts/edge_overhang.py --def $(TOP_DIR)/6_final.def --gds $(TOP_DIR)/6_final.gds \
-	  --top rtu_top --lef $(BUILD)/handoff/rtu_top.lef --out $(CHECKS_DIR)/layout/edge_overhang.txt --inside
+edge-overhang: $$(HANDOFF_DIR)/rtu_top.lef
+	$(KLAYOUT_PY) scripts/edge_overhang.py --def $(FINAL_TOP_DIR)/6_final.def --gds $(FINAL_TOP_DIR)/6_final.gds \
+	  --top rtu_top --lef $(HANDOFF_DIR)/rtu_top.lef --out $(CHECKS_DIR)/layout/edge_overhang.txt --inside
 
 # ------------------------------------------------------------------------------
 # Negative tests

@@ -259,6 +259,7 @@ def main():
     parser.add_argument("--stage", default="4_cts")
     parser.add_argument("--top", default="rtu_top")
     parser.add_argument("--tile", default="rtu_lane")
+    parser.add_argument("--top-dir", help="folder of the top's stage files; default: BUILD/TOP")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--top-netlist", help="netlist in place of one written from the database")
@@ -271,6 +272,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     build = Path(args.build)
+    folders = {args.tile: build / args.tile, args.top: Path(args.top_dir) if args.top_dir else build / args.top}
     libraries = os.environ.get("LIB_SLOW", "")
     if not libraries.split():
         raise CheckError("no slow libraries in LIB_SLOW")
@@ -280,10 +282,10 @@ def main():
     extracted = {args.tile: args.tile_spef, args.top: args.top_spef}
     for level in (args.tile, args.top):
         if extracted[level]:
-            views[level] = (require(build / level / f"{args.stage}.v"), require(extracted[level]))
+            views[level] = (require(folders[level] / f"{args.stage}.v"), require(extracted[level]))
             continue
         netlist, spef = out / f"{level}.v", out / f"{level}.spef"
-        environment = {"DATABASE": require(build / level / f"{args.stage}.odb"), "SPEF": spef,
+        environment = {"DATABASE": require(folders[level] / f"{args.stage}.odb"), "SPEF": spef,
                        "NETLIST": netlist, "SDC": require(ROOT / "constraints" / f"{level}.func.sdc"),
                        "PROPAGATED": 1}
         if level == args.top:

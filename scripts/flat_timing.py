@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--stage", default="3_place")
     parser.add_argument("--top", default="rtu_top")
     parser.add_argument("--tile", default="rtu_lane")
+    parser.add_argument("--top-dir", help="folder of the top's stage files; default: BUILD/TOP")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--top-spef", help="extracted parasitics; default: estimated from the database")
@@ -74,6 +75,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     build = Path(args.build)
+    folders = {args.tile: build / args.tile, args.top: Path(args.top_dir) if args.top_dir else build / args.top}
     propagated = 0 if args.stage < "4" else 1
     tile_views = build / args.tile / args.tile
     for corner in args.corners:
@@ -84,11 +86,11 @@ def main():
     levels = {}
     for level, spef in ((args.tile, args.tile_spef), (args.top, args.top_spef)):
         if spef:
-            levels[level] = (require(build / level / f"{args.stage}.v"), require(spef))
+            levels[level] = (require(folders[level] / f"{args.stage}.v"), require(spef))
             continue
         netlist = out / f"{level}.v"
         estimate = out / f"{level}.spef"
-        environment = {"DATABASE": require(build / level / f"{args.stage}.odb"), "SPEF": estimate,
+        environment = {"DATABASE": require(folders[level] / f"{args.stage}.odb"), "SPEF": estimate,
                        "NETLIST": netlist, "SDC": require(ROOT / "constraints" / f"{level}.func.sdc"),
                        "PROPAGATED": propagated}
         if level == args.top:
