@@ -330,6 +330,26 @@ The longest chain holds 2,058 flops, so a full load takes 2,058 cycles,
 20.6 us at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at
 ``scan_out[n]``.
 
+From release 1.3 the write strobe and the ready outputs are held at 0 while
+``scan_en`` is 1, so the register-file banks and the warp scheduler see no
+scan data on them. The outputs in each phase of a scan test are listed
+below.
+
+===============================================  ==========================  ==========================
+Outputs                                          Shift (``scan_en`` 1)       Capture (``scan_en`` 0)
+===============================================  ==========================  ==========================
+``res_valid``, ``iss_ready``, ``opd_ready``,     0                           their registers
+``opd_replay``
+``res_data``, ``res_mask``, ``res_tag``,         their registers, which      their registers
+``res_reg``, ``ring_out``                        shift with scan data
+``scan_out``                                     ends of the chains          ends of the chains
+===============================================  ==========================  ==========================
+
+The hold is a gate between each output's register and its pin, with no
+register of its own, so the outputs follow their registers again as soon as
+``scan_en`` falls. In release 1.2 all four follow their registers in shift
+as well.
+
 
 7. Views
 ========

@@ -21,7 +21,9 @@ results is defined in Peccary-RTU Specification, section 5.
 - Every port is sampled and driven at the rising edge of its clock. Cycles are
   ``core_clk`` cycles unless stated.
 - A handshake port transfers in a cycle in which its valid and its ready are
-  both 1. Every output of the top comes from a register.
+  both 1. Every output of the top comes from a register. From release 1.3 the
+  outputs ``res_valid``, ``iss_ready``, ``opd_ready`` and ``opd_replay`` pass
+  a gate that holds them at 0 while ``scan_en`` is 1 (section 2).
 - Thread t's word is ``data[32t+31:32t]``, and bit t of a mask belongs to
   thread t. Lanes are numbered 0 to LANES − 1, lane c in the south row and lane
   c + LANES/2 in the north row of column c.
@@ -81,6 +83,29 @@ Chain        Clock         Path
 24 to 28     ``core_clk``  the top's own flops
 29           ``ring_clk``  the top's own flops
 ===========  ============  ==============================================
+
+While the chains shift, the register-file banks and the warp scheduler stay
+in their own test modes, so the write strobe and the ready outputs must not
+toggle with scan data. From release 1.3 the outputs behave in a scan test as
+listed below. A capture cycle runs with ``scan_en`` at 0, so it sees every
+output as in ``func``.
+
+================================  ==========================  ==========================
+Output                            ``scan_en`` 1 (shift)       ``scan_en`` 0 (func, capture)
+================================  ==========================  ==========================
+``res_valid``                     0                           its register
+``iss_ready``                     0                           its register
+``opd_ready``                     0                           its register
+``opd_replay``                    0                           its register
+``res_data``, ``res_mask``,       its register, which         its register
+``res_tag``, ``res_reg``          shifts with scan data
+``ring_out``                      its register                its register
+``scan_out``                      end of its chain            end of its chain
+================================  ==========================  ==========================
+
+The gate is combinational, so an output returns to its register's value in
+the cycle in which ``scan_en`` falls, with no clock edge. In release 1.2 and
+earlier all four outputs follow their registers in shift too.
 
 
 3. Issue

@@ -1128,3 +1128,35 @@ A tile holds 2,068 flops, about a fifth of its 11,028 cells, and the top
 7,247. The scan shift check shifts a pattern through every chain of both
 placed levels and reads it back after the chain's length, with the inversion
 of each flop. It passed on both levels at commit 6b390ef.
+
+10.4 ECOs
+---------
+
+A change that comes after a release is signed off is made as an ECO on that
+release's routed database. The released RTL and flow scripts stay as they
+are, so that ``make`` rebuilds the released database exactly. A change of RTL
+or of a test is a patch in ``eco/`` that make applies to a copy, and the
+patched copy is synthesized for the equivalence check. The ECO itself is a
+stage script that edits the routed database, places the new cells on free
+sites with every cell of the release held in place, and routes only the
+nets whose pins change. A marker, an open, a short or a moved cell fails the
+stage. Each ECO has a sign-off configuration of its own with the release's
+limits, a ``[frozen]`` table against the routed database that it starts from,
+and goals of its own. The ECOs are listed below.
+
+=======  ============  ===============================================  ==========================
+Release  Starts from   Change                                           Sign-off configuration
+=======  ============  ===============================================  ==========================
+1.3      release 1.2   ``res_valid``, ``iss_ready``, ``opd_ready`` and   ``rtu_top-eco``
+                       ``opd_replay`` held at 0 while ``scan_en`` is 1
+=======  ============  ===============================================  ==========================
+
+In release 1.3 each of the four outputs gets a two-input AND of its former
+pin value and the inverted scan enable, beside the cell that drove the pin.
+The inverter takes the scan enable from the net of the nearest scan flop, so
+eight cells are added and the tile is unchanged. The logic inside the top
+still reads the ungated values, so with ``scan_en`` at 0 the block is the
+same cycle for cycle. Its configuration keeps the release's ports, pins and
+their order, the outline, the placement of every cell and the clock tree,
+and admits no moved cell, at most 16 added cells and the power goal of the
+networks by column.
