@@ -35,3 +35,25 @@ rtu_top,synth_cells,45820
 rtu_top,timed_endpoints,34928
 rtu_top,triangle_cycles_per_query_at_16_lanes,1.25
 rtu_top,wire_length_um,1.06171e+06
+rtu_top-eco,bench_box_cycles_per_node,2
+rtu_top-eco,bench_box_latency_cycles,17
+rtu_top-eco,bench_cycles,3015
+rtu_top-eco,bench_lanes,16
+rtu_top-eco,bench_triangle_cycles_per_query,1.25
+rtu_top-eco,bench_window_end_ns,2199.2
+rtu_top-eco,bench_window_start_ns,1093.7
+rtu_top-eco,box_cycles_per_node_at_16_lanes,2
+rtu_top-eco,cell_area_um2,9568.65
+rtu_top-eco,core_area_um2,82340.6
+rtu_top-eco,die_area_um2,82559.2
+rtu_top-eco,excepted_endpoints,110
+rtu_top-eco,exceptions,16
+rtu_top-eco,hold_slack_ns,0.012147
+rtu_top-eco,max_delays_ns,6.5
+rtu_top-eco,period_ns,1.0666
+rtu_top-eco,power_mw,55.3986
+rtu_top-eco,setup_slack_ns,0.018149
+rtu_top-eco,synth_cells,45817
+rtu_top-eco,timed_endpoints,34924
+rtu_top-eco,triangle_cycles_per_query_at_16_lanes,1.25
+rtu_top-eco,wire_length_um,1.06173e+06
