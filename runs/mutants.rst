@@ -191,3 +191,15 @@ The names in ``tools/mutant_equiv.py`` keep release 1.0's numbers. ``make
 mutant-equiv`` on the RTL of c456c47 proved both mutants again (the top's
 16, now 17, in 21 s of synthesis and 30 s of proof, and the tile's 8 in 13 s
 and 7 s), with the tool's checker accepting both certificates.
+
+5. Release 1.3
+==============
+
+The mutant check of the ECO's configuration runs on the patched copy of the
+RTL, with the ECO's copy of the testbench. In the whole sign-off run of the
+ECO on the working tree at 061db77 it drew one mutant on the new gates,
+``scan_en`` stuck at 1 in ``res_valid``'s gate (27), which ``+test=masks``
+caught, and the same four survivors in the tiles with the same numbers as in
+release 1.1 (4, 17, 110 and 111). Each of the four gates removed by hand was
+caught by the copy's new ``+test=scan_hold`` (``runs/eco_scan_hold.rst``,
+section 6), which the locked testbench has no run for.

@@ -49,3 +49,15 @@ rerouting a database read back from disk.
 No ECO stage was committed, and top-rebuild was not put in place of the
 first routed top. The next attempt should route the two nets inside the
 session that routes the top, ahead of fill.
+
+4. Cause
+========
+
+The attempt was repeated on a rebuild of top-rebuild from a clean clone of
+6cb5d3e, which gave the same two markers. With the routing floor at M1, as
+the flow had it then, the reroute left 2 opens without a move and 11 with
+the move, as in the runs above. With the floor at M2 the same edits routed
+with no open. The other nets' routed M1 wires stood beside the rerouted
+nets' pins, and a reroute keeps the wires of untouched nets, so it could not
+free those tracks. The flow has routed from M2 since a840caa. The release
+1.3 ECO routes with that floor (``runs/eco_scan_hold.rst``, section 4).
