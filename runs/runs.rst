@@ -106,6 +106,9 @@ fill.
 | release build    | fde8731 | rtu_lane | GDS        | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
 | of release 1.2   |         | rtu_top  | GDS        | +15.0    | 0         | +13.9| 484 edges| 0   | 58,253    |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| release build    | 3f2d226 | rtu_top  | ECO, GDS   | +15.0    | 0         | +13.9| −        | 0   | 58,254    |
+| of release 1.3   |         |          |            |          |           |      |          |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -151,3 +154,8 @@ The records below give the cause and the fix of each decisive run:
   extracted wires where the commit keeps 14
 - release_1_2.rst: the release run of release 1.2 (868d7f7) on the layouts
   of its release build, SIGNOFF PASS at both levels
+- eco_scan_hold.rst: the scan hold ECO on release 1.2's routed top, its
+  cells, frozen figures and output slacks, the first version that failed the
+  port buffer check, and the cause of the opens of the attempt on top-rebuild
+- release_1_3.rst: the release build and release run of release 1.3, the
+  tile and the top's ECO
