@@ -460,10 +460,24 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-Release 1.2 (commit 868d7f7) ended its release run in SIGNOFF PASS at both
-levels with no open item (``runs/release_1_2.rst``), and the project's own
-checks passed on the same layouts. Its views are the ones to integrate. No
-shape of its GDS or abstract reaches past the die outline.
+Release 1.3 (commit 6768830) ended its release run in SIGNOFF PASS at the
+tile and at the top's ECO, ``rtu_top-eco``, with no open item
+(``runs/release_1_3.rst``), and the project's own checks passed on the same
+layouts. Its views, written by ``make handoff-eco`` into
+``build/handoff_eco``, are the ones to integrate. It is release 1.2's layout
+with six cells added, which hold ``res_valid``, ``iss_ready``,
+``opd_ready`` and ``opd_replay`` at 0 in scan shift (section 6). Its pins,
+outline, clock tree and the placement of every other cell are release
+1.2's, and the figures that this datasheet gives for release 1.2 were
+measured again on it with the same values (flat timing, clock insertion and
+skew, Vt mix, IR drop, power), except the top's cell count of 77,578 and
+cell area of 9,568.6 um². No shape of its GDS or abstract reaches past the
+die outline.
+
+Release 1.2 (commit 868d7f7) is signed off at both levels
+(``runs/release_1_2.rst``). Its outputs follow their registers in scan
+shift, so it suits a chip only where the banks and the scheduler ignore them
+during the core's scan test.
 
 Release 1.1 (commit 3b7f95a) is not signed off at the top, where its
 release run failed on two goals of that release alone. Its layouts reach up

@@ -176,7 +176,9 @@ from registers. Its units are listed below.
 Unit                       Function
 =========================  ===================================================
 Port registers             operand, issue and result ports, registered at the
-                           pins, ready outputs registered
+                           pins, ready outputs registered (from release 1.3
+                           the ready outputs and ``res_valid`` pass a gate
+                           that holds them low in scan shift, section 10.4)
 Issue sequencer            holds up to two issued queries whose streams have
                            not finished, counts beats and passes, drives
                            ``opd_ready`` and ``opd_replay``, and counts
