@@ -132,15 +132,35 @@ No shape of the ECO's GDS or abstract reaches past the die outline::
    edge overhang: GDS rtu_top 0 of 50 layers past the outline
    edge overhang: LEF rtu_top 0 of 15 layers past the outline
 
-5. Not Run
-==========
+5. Extra DRC Draws
+==================
 
 The sign-off's drc draw of 173 windows held the window of
-``eco_iss_ready_hold`` (two windows overlap there), but not those of the
-other five new cells, near (44, 2), (46, 2) and (84, 7) um. No extra draw
-with ``--seed`` was made on the ECO's GDS, so the kit's deck has not run on
-those three places. The router's own check found no marker there. ``make
-lockstep-eco`` and ``make
-test-scan-held-release`` read release 1.0 from the git history or release
-1.2's final netlist, so they ran outside CI (``runs/eco_scan_hold.rst``,
-section 6).
+``eco_iss_ready_hold`` but not those of the other five new cells. Two more
+draws on the same GDS, ``signoff run signoff/rtu_top_eco.toml --only drc
+--seed 21`` and ``--seed 22``, each passed with no marker beyond the rules
+that stock blocks break too. The windows that held the new cells are listed
+below, found from the cut shapes of each window's GDS.
+
+=================================================  ============  =======  =======
+Cells                                              Release run   Seed 21  Seed 22
+=================================================  ============  =======  =======
+``eco_iss_ready_hold``                             18, 52        16, 48   51
+``eco_res_valid_hold``                             none          63       66
+``eco_opd_ready_hold``, ``eco_opd_ready_driver``   none          none     126
+``eco_opd_replay_scan_en_inv``,                    none          none     126
+``eco_opd_replay_hold``
+=================================================  ============  =======  =======
+
+So the kit's deck has run over every new cell at least once. The three
+draws held 281 of the die's 861 windows (``runs/drc_windows_release_1_3.txt``,
+written by ``scripts/drc_windows.py``). The 14
+rerouted nets reach beyond those windows, and the draws were not checked
+net by net.
+
+6. Not Run
+==========
+
+``make lockstep-eco`` and ``make test-scan-held-release`` read release 1.0
+from the git history or release 1.2's final netlist, so they ran outside CI
+(``runs/eco_scan_hold.rst``, section 6).
