@@ -115,7 +115,8 @@ A query is issued by one handshake on the issue port, which carries
 ``iss_op``, ``iss_tag`` and ``iss_dst``. The top holds up to two issued
 queries whose operand streams have not finished. A query is held from its
 handshake until the last beat of its last pass is accepted, and
-``iss_ready`` is 0 in every cycle in which two queries are held.
+``iss_ready`` is 0 in every cycle in which two queries are held. With fewer
+held it may be 0 in one cycle, never in two cycles running.
 
 The top samples ``iss_op``, ``iss_tag`` and ``iss_dst`` only in the cycle of
 the handshake. The scheduler may therefore change or withdraw a request while
@@ -218,14 +219,15 @@ triangle    triangle    exactly ``TRI_IDLE`` when beat 0 is offered by then,
 triangle    box         at least ``GAP_TRI_TO_BOX``
 ==========  ==========  ======================================================
 
-These rules apply when the next pass belongs to a query issued before the
-cycle in which its beat 0 is offered. When beat 0 arrives in the cycle of its
-own issue handshake, the top may wait for the larger of the gaps that can
+These rules apply when the next pass belongs to a query issued at least two
+cycles before the cycle in which its beat 0 is offered. When beat 0 arrives
+in the cycle of its own issue handshake or in the cycle after it, the top may
+wait for the larger of the gaps that can
 follow the previous pass, because ``opd_ready`` is registered and the type is
 not yet known. A triangle pass that keeps the ``TRI_IDLE`` spacing starts 20
 cycles after the previous one.
 
-``opd_ready`` is also 0 for a few cycles while a newly captured lane vector
+``opd_ready`` is also 0 for one cycle while a newly captured lane vector
 is applied, which happens only between queries (section 7.4). It is 0 while
 the core domain is in reset and until every pipeline stage has left it
 (section 10.1).
@@ -414,20 +416,23 @@ Flag levels reach the ring through a two-flop synchronizer. A capture made 4
 or more ``ring_clk`` cycles after a flag was set, or after an update that
 cleared it, reads the new level.
 
+Either clock may stop while the other runs. The ring takes at most one update
+while ``core_clk`` is stopped.
+
 7.4 Lane disable
 ----------------
 
 A disable bit of 1 disables its lane. All disable bits are 0 after a ring
 reset. A captured word with at least one enabled lane becomes the next vector.
-A word with no enabled lane is refused, the vector in force is kept and
-``no_lane`` is set.
+A word with no enabled lane is refused. It leaves the vector in force and a
+captured vector not yet applied, and ``no_lane`` is set.
 
 The next vector is applied only between queries. A query uses the vector in
 force when its first beat is accepted, for all its passes, and passes already
 in a lane that the new vector disables finish and are written. The first query
 whose beat 0 is accepted after the vector is applied uses the new vector. If
 two updates are captured before a query boundary, only the later word is
-applied. ``opd_ready`` is 0 for a few cycles while the vector changes.
+applied. ``opd_ready`` is 0 for one cycle while the vector changes.
 
 
 8. Errors
@@ -459,8 +464,9 @@ overflow          each      a dot product or addition of a pass in this lane
 
 A plane distance of a box with an infinite inverse direction raises no flag.
 A lane sets its flags only from passes in which it serves a thread, so an
-enabled lane with no thread in a pass sets none from that pass, and a lane
-that is not enabled sets none at all. The triangle flags cover all of its 26
+enabled lane with no thread in a pass sets none from that pass. A lane sets
+no flag from passes that start while it is disabled, and a pass already in it
+when it is disabled sets its flags as usual. The triangle flags cover all of its 26
 operations, D included.
 
 To clear flags, the ring master shifts a frame with 1 at the positions of the
@@ -485,7 +491,8 @@ resource, or states that their order is free.
 | earlier query in the same cycle    | earlier query.                                 |
 +------------------------------------+------------------------------------------------+
 | Issue handshake with beat 0 of the | Allowed. The pass may wait for the larger gap  |
-| same query in the same cycle       | of section 4.4.                                |
+| same query in the same cycle or    | of section 4.4.                                |
+| the next                           |                                                |
 +------------------------------------+------------------------------------------------+
 | Beat with no query held and no     | Accepted when ``opd_ready`` is 1, then         |
 | issue in the same cycle            | dropped, and ``orphan_beat`` is set.           |
@@ -504,7 +511,7 @@ resource, or states that their order is free.
 +------------------------------------+------------------------------------------------+
 | Lane disabled with a pass in it    | The pass finishes and is written.              |
 +------------------------------------+------------------------------------------------+
-| Two updates before a query         | Only the later captured word is applied.       |
+| Two updates before a query         | Only the later accepted word is applied.       |
 | boundary                           |                                                |
 +------------------------------------+------------------------------------------------+
 | Clear and set of a flag in the     | The flag stays set.                            |
