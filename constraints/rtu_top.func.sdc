@@ -136,11 +136,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The update toggles reach the core through two-flop synchronizers, and the
-# sixteen held disable bits and the clear bits are sampled only after a toggle
-# has passed one. The bound of one core period keeps them settled by then.
+# sixteen held disable bits and the held clear and update bits are sampled
+# only after a toggle has passed one. The bound of one core period keeps them
+# settled by then. After a core reset the disable bits also pass a two-flop
+# synchronizer of their own, which takes a word only from two equal samples.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# ring_rst_n also enters the core's ring-reset synchronizer straight from the
-# pin. Its bound is the ring budget at the pin plus the same core period.
-set_max_delay 5500 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, see the bound above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

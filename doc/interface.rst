@@ -411,8 +411,11 @@ within 8 ``core_clk`` cycles of the ``ring_clk`` edge of the update. It then
 clears the sticky flags whose ``clear_held`` bit is 1, and the top captures
 the sixteen ``disable_held`` bits (tile output ``ring_disable``) as one word.
 ``disable_held`` and ``clear_held`` stay stable while the core samples them.
+The top acts on a toggle change only when its ``update_held`` bit, written at
+the same edge as the toggle, is 1 (section 10.2).
 
-Flag levels reach the ring through a two-flop synchronizer. A capture made 4
+Flag levels reach the ring through a two-flop synchronizer, which a ring reset
+leaves as it is. A capture made 4
 or more ``ring_clk`` cycles after a flag was set, or after an update that
 cleared it, reads the new level.
 
@@ -556,8 +559,11 @@ resource, or states that their order is free.
 When ``core_rst_n`` rises, the ready outputs stay 0 until every pipeline stage
 has left reset and rise within 16 cycles. Before they rise, the applied vector
 starts as all lanes enabled and the top captures the held disable bits once,
-as after an update, whatever the number of updates before or during the
-reset. The update toggle of every segment is followed through the core reset
+whatever the number of updates before or during the reset. This capture reads
+the bits through a two-flop synchronizer of its own and takes a word only
+from two successive equal samples, so an update close to the release gives
+the word held before it or the new one. An update whose toggle change reaches
+the core after the release is captured as usual. The update toggle of every segment is followed through the core reset
 without acting on it, so leaving the reset is never taken for an update or a
 clear. A held word with no enabled lane is refused, all lanes stay
 enabled and ``no_lane`` is set. An issue or beat is accepted in the first cycle
@@ -569,15 +575,19 @@ in which the matching ready output is 1.
 ``ring_rst_n`` is synchronous to ``ring_clk``. One rising edge with
 ``ring_rst_n`` at 0 resets the ring, and a command in that cycle is ignored.
 The reset clears ``sh``, ``disable_held``, ``clear_held`` and the update
-toggle in every segment, so ``ring_out`` is 0 after it. The ring takes a
-command, such as a shift, in the first cycle in which ``ring_rst_n`` is 1.
+toggle in every segment, and the top's ``update_held``, so ``ring_out`` is 0
+after it. The flag synchronizers are not reset, so a capture in the first
+cycle after the reset reads the flags. The ring takes a command, such as a
+shift, in the first cycle in which ``ring_rst_n`` is 1.
 
-A ring reset alone changes nothing in the core. The top synchronizes
-``ring_rst_n`` into the core domain, and while it sees the reset and for two
-core cycles after, it follows its update toggle without acting on it, so the
-toggle's fall from 1 to 0 is no update: the applied vector stays in force and
-no flag is cleared, whatever the number of updates before the reset. A tile's
+A ring reset alone changes nothing in the core. Every update sets the top's
+``update_held`` and the reset clears it, and the top acts on a change of its
+update toggle only when the bit is 1. The toggle's fall from 1 to 0 that a
+reset makes is therefore no update: the applied vector stays in force and no
+flag is cleared, whatever the number of updates before the reset. A tile's
 toggle falls together with its held clear bits, so its edge clears nothing.
+An update followed by a ring reset in the next ring cycle is acted on with
+its written bits in every segment.
 The ring then holds 0 in every disable bit, which the core does not apply
 until the next update: a ring master writes the vector that it wants with
 the first update after a ring reset. An update command may come in the first

@@ -120,10 +120,11 @@ shifting during a core reset.
 
 A ring reset clears the ring segments, the held disable and clear bits and the
 update toggles. It leaves the core state, the queries in flight and the sticky
-flags alone. The top synchronizes ``ring_rst_n`` into the core domain and
-ignores the toggle change that the reset makes, so the applied vector stays
-in force until the next update, and a tile's toggle falls with its held clear
-bits, so it clears nothing. The
+flags alone. The top ignores the toggle change that the reset makes, because
+its segment clears a held update bit at the same edge, so the applied vector
+stays in force until the next update. A tile's toggle falls with its held
+clear bits, so it clears nothing. The flag synchronizers of both levels are
+not reset, so a capture right after a ring reset reads the flags. The
 cycle-level behaviour of both resets is given in Peccary-RTU Interface,
 section 10.
 
@@ -145,7 +146,9 @@ flag of a disabled lane is cleared by the ring as in an enabled one.
 
 Every signal between ``core_clk`` and ``ring_clk`` crosses in one of the
 ways below. The bound of 1,000 ps is shorter than one core period, so a held
-bit has settled before the first edge that can sample it.
+bit has settled before the first edge that can sample it, and the sixteen
+disable bits of one ring edge reach their synchronizer within one core
+period, so at most one of its samples mixes two words.
 
 ======================  ================  ========================  ==========
 Signal                  Direction         Structure                 Bound
@@ -155,8 +158,10 @@ update toggle           ring to core      ``rtu_sync``, two flops   1,000 ps
 held bits               ring to core      sampled only after the    1,000 ps
                                           synchronized toggle
                                           changes
+disable word after a    ring to core      ``rtu_sync``, two flops,  1,000 ps
+core reset                                taken from two equal
+                                          successive samples
 ``core_rst_n``          pin to core       ``rtu_reset_sync``        1,000 ps
-``ring_rst_n``          pin to core       ``rtu_sync``, two flops   1,000 ps
 ======================  ================  ========================  ==========
 
 Hold is not checked between the two clocks, because they have no phase
@@ -176,9 +181,9 @@ from registers. Its units are listed below.
 Unit                       Function
 =========================  ===================================================
 Port registers             operand, issue and result ports, registered at the
-                           pins, ready outputs registered (from release 1.3
-                           the ready outputs and ``res_valid`` pass a gate
-                           that holds them low in scan shift, section 10.4)
+                           pins, ready outputs registered, and the ready
+                           outputs and ``res_valid`` held low in scan shift
+                           by a gate after their registers
 Issue sequencer            holds up to two issued queries whose streams have
                            not finished, counts beats and passes, drives
                            ``opd_ready`` and ``opd_replay``, and counts
@@ -259,7 +264,9 @@ Each tile's ring segment holds a disable bit, 0 (enabled) after a ring reset.
 On a ring update the top's core side captures all sixteen held bits together
 as one word, behind the synchronized update toggle. One capture for all lanes
 avoids the transient all-disabled vector that sixteen separate synchronizers
-can show while the one enabled lane is moved (R7). A word with no enabled lane
+can show while the one enabled lane is moved (R7). The capture after a core
+reset has no toggle to wait for, so it reads the word through a synchronizer
+and takes it from two equal samples (section 2.5). A word with no enabled lane
 is refused. The previous vector then stays in force and ``no_lane`` is set.
 
 A captured vector is applied only between queries, so every pass of a query
@@ -603,6 +610,10 @@ north and south edges are M5 stubs of 0.17 um, and the top lands V4 cuts on
 them as well, so the tile keeps the same 0.2 um V4 keep-out around every M5
 signal pin and reaches those pins on M5. Supply pins take no keep-out. A
 north-row tile is reached by M6 and M7 over the south-row tile of its column.
+A pin's own wire in the abstract stays on the pin's track. The abstract
+merges the shapes of its edge band, and a merged shape across the track
+also holds other wires, so it stays an obstruction and the pin stays on the
+track grid that the top's macro placement checks.
 
 
 6.5 Networks by column
@@ -1134,31 +1145,26 @@ of each flop. It passed on both levels at commit 6b390ef.
 10.4 ECOs
 ---------
 
-A change that comes after a release is signed off is made as an ECO on that
-release's routed database. The released RTL and flow scripts stay as they
-are, so that ``make`` rebuilds the released database exactly. A change of RTL
-or of a test is a patch in ``eco/`` that make applies to a copy, and the
-patched copy is synthesized for the equivalence check. The ECO itself is a
-stage script that edits the routed database, places the new cells on free
-sites with every cell of the release held in place, and routes only the
-nets whose pins change. A marker, an open, a short or a moved cell fails the
-stage. Each ECO has a sign-off configuration of its own with the release's
-limits, a ``[frozen]`` table against the routed database that it starts from,
-and goals of its own. The ECOs are listed below.
+A change of a few gates in a signed-off level is made as an ECO on its
+recovered routed database, ahead of the fill, so that the layout keeps every
+other cell and wire. The ECO is a stage script between Vt recovery and the
+final stage. It puts each new cell on the site of the cell that it replaces
+or on the nearest free site, with every cell of the start fixed, and routes
+only the nets whose pins change. A marker, an open, a short or a moved cell
+fails the stage. A change that adds registers is made as a new run of its
+level. The ECO stages are listed below.
 
-=======  ============  ===============================================  ==========================
-Release  Starts from   Change                                           Sign-off configuration
-=======  ============  ===============================================  ==========================
-1.3      release 1.2   ``res_valid``, ``iss_ready``, ``opd_ready`` and   ``rtu_top-eco``
-                       ``opd_replay`` held at 0 while ``scan_en`` is 1
-=======  ============  ===============================================  ==========================
+=========  ===============================================  ======================================
+Level      Change                                           Start
+=========  ===============================================  ======================================
+rtu_lane   the four NOR2 gates that took the ring reset     release 1.3's tile, built from its RTL
+           into the flag synchronizer become inverters on   (commit 6768830)
+           their own sites
+rtu_top    a buffer between each output and the gate that   the top's own run
+           drives it (``opd_ready`` in the release build)
+=========  ===============================================  ======================================
 
-In release 1.3 each of the four outputs gets a two-input AND of its former
-pin value and the inverted scan enable, beside the cell that drove the pin.
-The inverter takes the scan enable from the net of the nearest scan flop, so
-eight cells are added and the tile is unchanged. The logic inside the top
-still reads the ungated values, so with ``scan_en`` at 0 the block is the
-same cycle for cycle. Its configuration keeps the release's ports, pins and
-their order, the outline, the placement of every cell and the clock tree,
-and admits no moved cell, at most 16 added cells and the power goal of the
-networks by column.
+The tile's sign-off proves its final netlist equal to a synthesis of the
+tile's RTL as it is now, and its ``[frozen]`` table keeps the ports, pins and
+their order, the outline and the clock tree of its start and admits no moved
+cell.

@@ -33,27 +33,49 @@ module rtu_lane_config #(
   // ==========================================================================
 
   // The disable bits are ring-domain levels that hold still from the update
-  // command until well after its toggle has passed the synchronizer, so the
-  // whole word is sampled directly on the toggle change. Ranks and counts are
-  // formed in the next cycle, off the crossing.
+  // command until well after its toggle has passed the synchronizer, so on
+  // the toggle change the whole word is sampled directly. The ring may update
+  // at any time around a core reset, so the capture that follows the reset
+  // takes the word through a two-flop synchronizer of its own, which runs
+  // through the reset, and accepts it once two successive samples agree. The
+  // bits of one ring edge reach the first stage within less than a core
+  // period, so at most one sample mixes two words, and two equal samples are
+  // a word that the ring wrote. Ranks and counts are formed in the next
+  // cycle, off the crossing.
   logic                             capture_pending;
   logic                             captured_fresh;
   logic [LANES-1:0]                 captured;
   logic [LANES-1:0][RANK_WIDTH-1:0] captured_rank;
   logic [RANK_WIDTH-1:0]            captured_count;
   logic                             accepted;
+  logic [LANES-1:0]                 disable_synced;
+  logic                             settled;
+
+  rtu_sync #(
+    .WIDTH (LANES)
+  ) disable_sync (
+    .clock    (clock),
+    .reset_n  (1'b1),
+    .data_in  (ring_disable),
+    .data_out (disable_synced)
+  );
+
+  // the synchronized word equals the sample taken in the cycle before
+  assign settled = captured == ~disable_synced;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       captured_fresh <= 1'b0;
     end else begin
-      captured_fresh <= update || capture_pending;
+      captured_fresh <= update || (capture_pending && settled);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (update || capture_pending) begin
+    if (update) begin
       captured <= ~ring_disable;
+    end else if (capture_pending) begin
+      captured <= ~disable_synced;
     end
   end
 
@@ -68,11 +90,12 @@ module rtu_lane_config #(
     .total  (captured_count)
   );
 
-  // one capture after every core reset
+  // one capture after every core reset, by the synchronized word or by an
+  // update that comes first
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       capture_pending <= 1'b1;
-    end else begin
+    end else if (update || settled) begin
       capture_pending <= 1'b0;
     end
   end

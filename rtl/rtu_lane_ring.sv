@@ -66,9 +66,11 @@ module rtu_lane_ring (
   logic       disable_held;
   logic [1:0] flags_synced;
 
+  // The flag synchronizer follows the sticky flags through a ring reset, so
+  // a capture right after the reset still reads them.
   rtu_sync #(.WIDTH(2)) flag_sync (
     .clock    (ring_clk),
-    .reset_n  (ring_rst_n),
+    .reset_n  (1'b1),
     .data_in  (sticky),
     .data_out (flags_synced)
   );

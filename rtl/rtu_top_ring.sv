@@ -43,38 +43,24 @@ module rtu_top_ring (
     .data_out (toggle_synced)
   );
 
-  // A ring reset sets every toggle to 0, which the core would take for an
-  // update when the toggle was 1. The ring reset is synchronized into the
-  // core, and while it is seen there and for two cycles after, toggle_seen
-  // follows the toggle without an update, so that a ring reset alone leaves
-  // the applied vector and the flags as they are. The reset's toggle change
-  // passes the synchronizer within that window, and the first update command
-  // after the reset, one ring cycle later, passes it after the window.
-  logic       ring_run_synced;
-  logic [1:0] ring_quiet;
-  logic       quiet;
+  // A ring reset sets the toggle to 0, which makes a change when the toggle
+  // was 1. update_held is written with the toggle at the same ring edge, 1 by
+  // an update command and 0 by a ring reset, and the core reads it on the
+  // toggle change as it reads clear_held, so a change that a ring reset made
+  // is followed by toggle_seen without an update. A ring reset alone then
+  // leaves the applied vector and the flags as they are, for either value of
+  // the toggle, and an update just before or just after a ring reset is acted
+  // on.
+  logic       update_held;
 
-  rtu_sync #(
-    .WIDTH (1)
-  ) ring_reset_sync (
-    .clock    (core_clk),
-    .reset_n  (1'b1),
-    .data_in  (ring_rst_n),
-    .data_out (ring_run_synced)
-  );
-
-  always_ff @(posedge core_clk) begin
-    ring_quiet <= ring_run_synced ? {ring_quiet[0], 1'b0} : 2'b11;
-  end
-
-  assign quiet  = !ring_run_synced || ring_quiet != 2'b00;
-  assign update = core_rst_n && !quiet && toggle_synced != toggle_seen;
+  assign update = core_rst_n && update_held && toggle_synced != toggle_seen;
 
   always_ff @(posedge core_clk) begin
     toggle_seen <= toggle_synced;
   end
 
-  // clear_held has been stable for two core cycles when the toggle arrives
+  // clear_held and update_held have been stable for two core cycles when the
+  // toggle arrives
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       sticky <= 4'b0000;
@@ -104,16 +90,18 @@ module rtu_top_ring (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      shift      <= 4'b0000;
-      clear_held <= 4'b0000;
-      toggle     <= 1'b0;
+      shift       <= 4'b0000;
+      clear_held  <= 4'b0000;
+      update_held <= 1'b0;
+      toggle      <= 1'b0;
     end else begin
       case ({ring_shift, ring_update})
         2'b10: shift <= {shift[2:0], ring_in};
         2'b11: shift <= flags_synced;
         2'b01: begin
-          clear_held <= shift;
-          toggle     <= !toggle;
+          clear_held  <= shift;
+          update_held <= 1'b1;
+          toggle      <= !toggle;
         end
         default: ;
       endcase

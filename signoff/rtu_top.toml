@@ -140,20 +140,20 @@ from   = ["top_ring.sticky"]
 reason = "the top's sticky flag levels reach the ring through rtu_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["ring_rst_n"]
-to     = ["top_ring.ring_reset_sync.first"]
-reason = "the ring reset level reaches the core through rtu_sync, so that the core ignores the toggle change that a ring reset makes"
+scheme = "qualified"
+from   = ["top_ring.clear_held", "top_ring.update_held"]
+reason = "the held clear and update bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["top_ring.clear_held"]
-reason = "the held clear bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"
+scheme = "synchroniser"
+from   = ["g_lane[*].tile.ring_disable"]
+to     = ["lane_config.disable_sync.first"]
+reason = "after a core reset the sixteen held disable bits of the tiles pass rtu_sync, and the word is taken only when two successive synchronized samples agree"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["g_lane[*].tile.ring_disable"]
-reason = "the sixteen held disable bits of the tiles are captured together only on a change of the synchronized update toggle, or once after a core reset while the ring holds them"
+reason = "the sixteen held disable bits of the tiles are captured together directly only on a change of the synchronized update toggle"
 
 # ============================================================================
 # Goal of the networks by column
