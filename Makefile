@@ -37,10 +37,26 @@ export LIB_SLOW LIB_FAST LEF_TECH LEF_CELLS PLATFORM_DIR THREADS
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-RTL_rtu_lane        := $(call design_files,rtu_lane)
 RTL_rtu_top         := $(call design_files,rtu_top)
 BLACKBOXES_rtu_lane :=
 BLACKBOXES_rtu_top  := rtu_lane
+
+# The tile's layout is release 1.3's with an ECO (flow/flow.mk), so the flow
+# builds the tile from release 1.3's RTL, which differs from rtl/ in the ring
+# segment alone. The tile's RTL as it is now is synthesized in rtu_lane_rtl
+# for the sign-off, which proves the final netlist equal to it.
+TILE_RELEASE   := 6768830
+TILE_START_DIR := $(BUILD)/rtu_lane_start
+TILE_START_RTL := $(TILE_START_DIR)/rtu_lane_ring.sv
+
+RTL_rtu_lane            := $(patsubst rtl/rtu_lane_ring.sv,$(TILE_START_RTL),$(call design_files,rtu_lane))
+RTL_rtu_lane_rtl        := $(call design_files,rtu_lane)
+BLACKBOXES_rtu_lane_rtl :=
+DESIGN_rtu_lane_rtl     := rtu_lane
+
+$(TILE_START_RTL):
+	@mkdir -p $(@D)
+	git show $(TILE_RELEASE):rtl/rtu_lane_ring.sv > $@.part && mv $@.part $@
 
 # Modules that synthesis keeps as a level of their own, so that placement can
 # find each column's cells by name
@@ -50,7 +66,7 @@ KEEP_rtu_top  := rtu_compaction_column rtu_expansion_column
 CLOCK_GATING ?= 0
 
 # A folder of build/ holds one level, and its design is the level's name
-# unless DESIGN_<folder> gives another (the ECO's copy of the top).
+# unless DESIGN_<folder> gives another (the tile's synthesis for the sign-off).
 level_design = $(or $(DESIGN_$(1)),$(1))
 
 synth_env = DESIGN=$(call level_design,$(1)) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
@@ -82,54 +98,53 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.hash
 
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/1_synth.v
 
-.PHONY: synth $(addprefix synth-,$(LEVELS))
+$(BUILD)/rtu_lane/synth.hash: $(TILE_START_RTL)
+
+.PHONY: synth $(addprefix synth-,$(LEVELS)) synth-rtu_lane_rtl
 synth: $(addprefix synth-,$(LEVELS))
-$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
+$(addprefix synth-,$(LEVELS)) synth-rtu_lane_rtl: synth-%: $(BUILD)/%/1_synth.v
 
 # ============================================================================
-# ECO of release 1.2
+# Testbench of the top
 # ============================================================================
-# The frozen RTL and bench stay as they are. The ECO's patches apply to copies
-# in the ECO's folder, and the patched top is synthesized there with the
-# top's own settings, for the equivalence of the ECO's final netlist.
+# The locked bench stays as it is. The tests added since are patches, applied
+# in order to a copy in build/bench, which the sign-off runs.
 
-ECO_DIR        := $(BUILD)/rtu_top_eco
-ECO_RTL_PATCH  ?= eco/scan_hold.rtl.patch
-ECO_TEST_PATCH ?= eco/scan_hold.tests.patch
-ECO_BENCH      := $(ECO_DIR)/tb/rtu_top_tb.sv
+BENCH_DIR     := $(BUILD)/bench
+BENCH_PATCHES := tests/bench/scan_hold.patch tests/bench/ring_crossings.patch
+TOP_BENCH     := $(BENCH_DIR)/tb/rtu_top_tb.sv
 
-RTL_rtu_top_eco        := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_rtu_top))
-BLACKBOXES_rtu_top_eco := $(BLACKBOXES_rtu_top)
-KEEP_rtu_top_eco       := $(KEEP_rtu_top)
-DESIGN_rtu_top_eco     := rtu_top
-
-ECO_PATCH = patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d
+BENCH_PATCH = patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d
 
 # A patch that does not apply removes the copy, so that no unpatched copy is
 # left newer than its sources.
-$(RTL_rtu_top_eco) &: rtl $(wildcard rtl/*) $(ECO_RTL_PATCH)
-	@rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/rtl
-	$(ECO_PATCH) $(ECO_DIR) < $(ECO_RTL_PATCH) || { rm -rf $(ECO_DIR)/rtl; exit 1; }
-
-$(ECO_BENCH): tb/rtu_top_tb.sv $(ECO_TEST_PATCH)
-	@rm -rf $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/tb
+$(TOP_BENCH): tb/rtu_top_tb.sv $(BENCH_PATCHES)
+	@rm -rf $(BENCH_DIR)/tb && mkdir -p $(BENCH_DIR)/tb
 	cp $< $@
-	$(ECO_PATCH) $(ECO_DIR) < $(ECO_TEST_PATCH) || { rm -rf $(ECO_DIR)/tb; exit 1; }
+	@for patch in $(BENCH_PATCHES); do \
+	  echo "applying $$patch"; \
+	  $(BENCH_PATCH) $(BENCH_DIR) < $$patch || { rm -rf $(BENCH_DIR)/tb; exit 1; }; \
+	done
 
-$(ECO_DIR)/synth.hash: $(RTL_rtu_top_eco)
+# The RTL-only run of scripts/checks.mk adds one more patch.
+RTL_BENCH_DIR := $(BENCH_DIR)/rtl
+RTL_BENCH     := $(RTL_BENCH_DIR)/tb/rtu_top_tb.sv
 
-.PHONY: eco-sources synth-rtu_top_eco
-eco-sources: $(RTL_rtu_top_eco) $(ECO_BENCH)
-synth-rtu_top_eco: $(ECO_DIR)/1_synth.v
+$(RTL_BENCH): $(TOP_BENCH) tests/bench/core_reset_word.patch
+	@rm -rf $(RTL_BENCH_DIR) && mkdir -p $(RTL_BENCH_DIR)/tb
+	cp $(TOP_BENCH) $@
+	$(BENCH_PATCH) $(RTL_BENCH_DIR) < tests/bench/core_reset_word.patch || { rm -rf $(RTL_BENCH_DIR); exit 1; }
+
+.PHONY: bench
+bench: $(TOP_BENCH) $(RTL_BENCH)
 
 # ============================================================================
 # Physical flow
 # ============================================================================
 
 # The own checks and the hand-off read the top's final views from
-# FINAL_TOP_DIR. Any other folder than release 1.2's (the ECO's) gets checks
-# and hand-off folders of its own, build/checks_eco and build/handoff_eco.
+# FINAL_TOP_DIR. Any other folder than the flow's own gets checks and hand-off
+# folders of its own, build/checks_<name> and build/handoff_<name>.
 FINAL_TOP_DIR ?= $(BUILD)/rtu_top
 override FINAL_TOP_DIR := $(patsubst %/,%,$(FINAL_TOP_DIR))
 FINAL_TAG := $(if $(filter $(BUILD)/rtu_top,$(FINAL_TOP_DIR)),,_$(patsubst rtu_top_%,%,$(notdir $(FINAL_TOP_DIR))))
@@ -137,7 +152,6 @@ FINAL_TAG := $(if $(filter $(BUILD)/rtu_top,$(FINAL_TOP_DIR)),,_$(patsubst rtu_t
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 # The placement stage writes its DEF and netlist beside the database.
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb
@@ -180,6 +194,8 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 .PHONY: $(addprefix design-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) \
         $(addprefix crossings-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix signoff-,$(LEVELS)) signoff
+design-rtu_top mutants-rtu_top early-rtu_top signoff-rtu_top: $(TOP_BENCH)
+
 $(addprefix design-,$(LEVELS)): design-%:
 	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.design
 
@@ -198,46 +214,24 @@ SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF_RUN) signoff/$*.toml $(SIGNOFF_FLAGS)
 
-# ECO of the top
-.PHONY: design-rtu_top_eco signoff-rtu_top_eco handoff-eco
-design-rtu_top_eco: $(RTL_rtu_top_eco) $(ECO_BENCH)
-	$(SIGNOFF_RUN) signoff/rtu_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/rtu_top_eco.design
-
-signoff-rtu_top_eco: $(ECO_DIR)/1_synth.v $(ECO_BENCH) $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds \
-                     $(BUILD)/rtu_lane/6_final.gds views-rtu_lane
-	$(SIGNOFF_RUN) signoff/rtu_top_eco.toml $(SIGNOFF_FLAGS)
-
-handoff-eco:
-	$(MAKE) --no-print-directory handoff check-handoff FINAL_TOP_DIR=$(ECO_DIR)
-
 # The project's own checks on the final views of both levels
 FINAL_CHECKS := CHECK_STAGE=6_final CLOCK_STAGE=6_final \
                 TOP_SPEF=$(FINAL_TOP_DIR)/6_final.spef TILE_SPEF=$(BUILD)/rtu_lane/6_final.spef
 
-# The ECO's top has a scan check of its own, and its reset runs on the
-# patched RTL.
-ifeq ($(FINAL_TOP_DIR),$(ECO_DIR))
-FINAL_CHECKS += TOP_SCAN_CHECK=scan-shift-rtu_top-eco RESET_REPLACE_rtu_top=rtl/rtu_top.sv=$(ECO_DIR)/rtl/rtu_top.sv
-FINAL_INPUTS := $(addprefix $(ECO_DIR)/6_final.,v def gds) $(ECO_DIR)/scan_chains.txt $(RTL_rtu_top_eco)
-endif
-
 .PHONY: checks-final
-checks-final: $(FINAL_TOP_DIR)/6_final.spef $(BUILD)/rtu_lane/6_final.spef $(FINAL_INPUTS)
+checks-final: $(FINAL_TOP_DIR)/6_final.spef $(BUILD)/rtu_lane/6_final.spef
 	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)
 
-# The tile to GDS, the whole sign-off of the tile and then of the ECO's top,
-# and the own checks on the ECO's views. Every step runs, and the last line
-# counts them. Release 1.2's top is signed off with
-# SIGNOFF_STEPS="signoff-rtu_lane signoff-rtu_top checks-final" and
-# SIGNOFF_TOP_DIR=build/rtu_top.
-SIGNOFF_STEPS   ?= signoff-rtu_lane signoff-rtu_top_eco checks-final
-SIGNOFF_TOP_DIR ?= $(ECO_DIR)
+# The whole sign-off of both levels, which builds them to GDS first, and the
+# own checks on their final views. Every step runs, and the last line counts
+# them.
+SIGNOFF_STEPS ?= signoff-rtu_lane signoff-rtu_top checks-final
 
 signoff:
 	@passed=0; failed=0; missed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step FINAL_TOP_DIR=$(SIGNOFF_TOP_DIR); then \
+	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; result=FAILED; fi; \
 	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
@@ -261,10 +255,10 @@ test-model:
 # Three steps run at once with THREADS (4) each, which keeps 12 of the CI
 # machine's 15 cores on the tools and leaves the rest to make and Python.
 
-CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top design-rtu_top_eco mutants-rtu_top \
+CI_STEPS ?= test-model design-rtu_lane mutants-rtu_lane design-rtu_top mutants-rtu_top \
             place-rtu_lane equiv-rtu_lane early-rtu_lane views-rtu_lane early-rtu_top \
             check-floorplan-rtu_lane scan-shift-rtu_lane reset-sim-rtu_lane test-checks \
-            lane-counts test-lane-counts
+            lane-counts test-lane-counts test-bench-rtl
 CI_JOBS  ?= 3
 CI_DIR   := $(BUILD)/ci
 

@@ -60,7 +60,7 @@
   "bench": {
     "top": "rtu_top_tb",
     "files": [
-      "tb/rtu_top_tb.sv"
+      "build/bench/tb/rtu_top_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -78,7 +78,9 @@
       "+test=ring_resets",
       "+test=random +seed=1",
       "+test=slab_infinite",
-      "+test=stream_gaps"
+      "+test=stream_gaps",
+      "+test=scan_hold",
+      "+test=ring_crossings"
     ]
   },
   "spec": "doc/specification.rst",

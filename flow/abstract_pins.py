@@ -70,6 +70,15 @@ def main():
     # Supply pins are straps across the tile and keep their shapes. A shape
     # that more than one signal pin reaches is a shared strip along the edge,
     # not a pin's own wire, and is left in place.
+    # A pin's own wire also stays on the pin's track. The edge band's shapes
+    # are merged, and one that spreads across the track also holds the wires
+    # of its neighbours. It would take the pin off the track grid, which the
+    # top's macro placement checks, so it stays an obstruction.
+    def on_track(pin_rect, layer, rect):
+        if int(layer.lstrip("M")) % 2:
+            return pin_rect[0] <= rect[0] and rect[2] <= pin_rect[2]
+        return pin_rect[1] <= rect[1] and rect[3] <= pin_rect[3]
+
     signal_pins = {name: data for name, data in pins.items() if not data["supply"]}
     reached = {}
     for name, data in signal_pins.items():
@@ -79,6 +88,8 @@ def main():
                 current = frontier.pop()
                 for number, (shape_layer, shape, _) in enumerate(obstructions):
                     if shape_layer != layer or not in_band(shape) or not touches(current, shape):
+                        continue
+                    if not on_track(rect, layer, shape):
                         continue
                     if name in reached.setdefault(number, set()):
                         continue

@@ -10,7 +10,7 @@ if {[info exists ::env(TILE_VIEWS)]} {
   read_tile_lefs
 }
 read_repair_corners
-read_db $build_dir/5_4_vt.odb
+read_db $build_dir/5_5_eco.odb
 setup_tree_timing
 
 # ------------------------------------------------------------------------------

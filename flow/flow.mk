@@ -34,7 +34,7 @@ define run_stage
 	@grep -E '^(wns|tns|worst slack|scan |clock gates|Design area|antenna|.* worst slack|.* tns )' $(2) || true
 endef
 
-LEVEL_STAGES := floorplan place cts grt route antenna vt final gds
+LEVEL_STAGES := floorplan place cts grt route antenna vt eco final gds
 
 .PHONY: $(LEVEL_STAGES) views picture $(foreach level,$(TILE) $(TOP),check-floorplan-$(level) \
         $(foreach stage,$(LEVEL_STAGES),$(stage)-$(level))) views-$(TILE)
@@ -49,6 +49,7 @@ grt-$(TILE) grt-$(TOP): grt-%: $(BUILD)/%/5_1_grt.odb
 route-$(TILE) route-$(TOP): route-%: $(BUILD)/%/5_2_route.odb
 antenna-$(TILE) antenna-$(TOP): antenna-%: $(BUILD)/%/5_route.odb
 vt-$(TILE) vt-$(TOP): vt-%: $(BUILD)/%/5_4_vt.odb
+eco-$(TILE) eco-$(TOP): eco-%: $(BUILD)/%/5_5_eco.odb
 final-$(TILE) final-$(TOP): final-%: $(BUILD)/%/6_final.odb
 gds-$(TILE) gds-$(TOP): gds-%: $(BUILD)/%/6_final.gds
 views-$(TILE): $(TILE_VIEWS).lef $(TILE_VIEWS)_ss.lib $(TILE_VIEWS)_ff.lib $(TILE_VIEWS)_tt.lib
@@ -111,11 +112,25 @@ $(BUILD)/%/5_4_vt.odb: $(BUILD)/%/5_route.odb flow/vt_recovery.tcl $(SDC_DIR)/%.
 	$(call run_stage,$*,$(BUILD)/$*/5_4_vt.log,SDC_SHIFT=$(SDC_DIR)/$*.shift.sdc,flow/vt_recovery.tcl)
 	@grep -A9 -E '^Vt recovery of' $(BUILD)/$*/5_4_vt.log
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_vt.odb flow/final.tcl $(ROUTE_TCL)
+# ECO stages on the recovered routed database, ahead of the fill. The tile is
+# release 1.3's, built from its RTL (Makefile), and its flag synchronizer
+# loses the ring reset. The top's outputs that a gate drives get a buffer.
+$(TILE_DIR)/5_5_eco.odb: $(TILE_DIR)/5_4_vt.odb flow/eco_flag_sync.tcl tools/eco_hooks.tcl $(ROUTE_TCL)
+	$(call run_stage,$(TILE),$(TILE_DIR)/5_5_eco.log,,flow/eco_flag_sync.tcl)
+	@grep -E '^eco ' $(TILE_DIR)/5_5_eco.log
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_vt.odb flow/eco_port_buffers.tcl tools/eco_hooks.tcl $(ROUTE_TCL)
+	$(call run_stage,$(TOP),$(TOP_DIR)/5_5_eco.log,,flow/eco_port_buffers.tcl)
+	@grep -E '^eco ' $(TOP_DIR)/5_5_eco.log
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_5_eco.odb flow/final.tcl $(ROUTE_TCL)
 	$(call run_stage,$*,$(BUILD)/$*/6_final.log,,flow/final.tcl)
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
 	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(BUILD)/%/5_4_vt.def: $(BUILD)/%/5_4_vt.odb
+	@test -s $@ || { echo "$@ was not written by the recovery stage"; exit 1; }
 
 # Insertion and skew of the routed trees, with the tiles' own trees at the top
 .PHONY: $(foreach level,$(TILE) $(TOP),clock-report-$(level))
@@ -125,7 +140,7 @@ clock-report-$(TILE) clock-report-$(TOP): clock-report-%: $(BUILD)/%/6_final.odb
 
 .PRECIOUS: $(BUILD)/%/floorplan.json $(BUILD)/%/pins.tcl $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
            $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb \
-           $(BUILD)/%/5_4_vt.odb $(BUILD)/%/6_final.odb
+           $(BUILD)/%/5_4_vt.odb $(BUILD)/%/5_5_eco.odb $(BUILD)/%/6_final.odb
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -200,6 +215,6 @@ check-floorplan-$(TOP): $(TOP_DIR)/3_place.odb
 # Sign-off inputs
 # ------------------------------------------------------------------------------
 # A whole sign-off run of one level at a time: the tile, then the top.
-signoff-$(TILE): $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.def
+signoff-$(TILE): $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.def $(TILE_DIR)/5_4_vt.def $(BUILD)/rtu_lane_rtl/1_synth.v
 signoff-$(TOP): $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.def views-$(TILE)
 .NOTPARALLEL: signoff

@@ -2,9 +2,9 @@
 # handoff.mk : block views for chip integration, and their check
 # ==============================================================================
 
-# The top's views come from FINAL_TOP_DIR (Makefile). The ECO leaves the tile
-# as it is, so a hand-off of another top than release 1.2's copies the tile's
-# shift models from release 1.2's hand-off and runs no session of the tile.
+# The top's views come from FINAL_TOP_DIR (Makefile). A hand-off of another
+# top than the flow's own copies the tile's shift models from the flow's
+# hand-off and runs no session of the tile.
 HANDOFF_DIR      := $(BUILD)/handoff$(FINAL_TAG)
 TILE_HANDOFF_DIR := $(BUILD)/handoff
 

@@ -11,10 +11,9 @@ CHECK_STAGE ?= 3_place
 # The top's views come from FINAL_TOP_DIR (Makefile). The scripts are given
 # the folder only where it is not the flow's own.
 top_dir_option  = $(if $(filter-out $(TOP_DIR),$(FINAL_TOP_DIR)), --top-dir $(FINAL_TOP_DIR))
-TOP_SCAN_CHECK ?= scan-shift-rtu_top
 
 .PHONY: checks test-checks
-checks: scan-shift-rtu_lane $(TOP_SCAN_CHECK) reset-sim layout-figures clock-tree flat-timing edge-overhang
+checks: scan-shift-rtu_lane scan-shift-rtu_top reset-sim layout-figures clock-tree flat-timing edge-overhang
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -22,7 +21,6 @@ checks: scan-shift-rtu_lane $(TOP_SCAN_CHECK) reset-sim layout-figures clock-tre
 scan_dir = $(CHECKS_DIR)/scan/$(1)
 
 .PHONY: scan-shift scan-shift-rtu_lane scan-shift-rtu_top test-scan-shift
-.PHONY: scan-shift-rtu_top-eco test-scan-held-release
 scan-shift: scan-shift-rtu_lane scan-shift-rtu_top
 
 scan-shift-rtu_lane:
@@ -31,10 +29,15 @@ scan-shift-rtu_lane:
 	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_lane)/files.f,scan_shift_tb,1)"
 
 # Column chains run through the south and the north tile, each as its netlist.
+# The top holds its handshake outputs low while the chains shift, and each
+# follows its register once scan_en falls.
+SCAN_HELD = res_valid,iss_ready,opd_ready,opd_replay
+
 scan-shift-rtu_top:
 	$(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,rtu_top) \
-	  --netlist $(BUILD)/rtu_top/$(CHECK_STAGE).v --chains $(BUILD)/rtu_top/scan_chains.txt \
+	  --netlist $(FINAL_TOP_DIR)/$(CHECK_STAGE).v --chains $(FINAL_TOP_DIR)/scan_chains.txt \
 	  --tile-netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
+	  --held-low $(SCAN_HELD) \
 	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_top)/files.f,scan_shift_tb,1)"
 
 # The tile's chain 1 cut in the middle must fail, and only that chain.
@@ -50,35 +53,6 @@ test-scan-shift:
 	@grep -q "^chain 0: .* as expected" $(call scan_dir,broken)/check.log
 	@echo "scan shift: the cut chain fails as it should"
 
-# The ECO's top holds its handshake outputs low while the chains shift, and
-# each follows its register once scan_en falls.
-SCAN_HELD = res_valid,iss_ready,opd_ready,opd_replay
-
-scan-shift-rtu_top-eco:
-	$(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,rtu_top_eco) \
-	  --netlist $(ECO_DIR)/$(CHECK_STAGE).v --chains $(ECO_DIR)/scan_chains.txt \
-	  --tile-netlist $(BUILD)/rtu_lane/$(CHECK_STAGE).v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
-	  --held-low $(SCAN_HELD) \
-	  --simulate "$(call sim_netlist,$(call scan_dir,rtu_top_eco)/files.f,scan_shift_tb,1)"
-
-# Release 1.2's final top drives the four outputs from their registers alone,
-# so each must fail while shifting, follow its register and leave every chain
-# intact.
-test-scan-held-release:
-	@mkdir -p $(call scan_dir,held_release)
-	@! $(PYTHON) scripts/scan_shift.py --level rtu_top --out $(call scan_dir,held_release) \
-	  --netlist $(BUILD)/rtu_top/6_final.v --chains $(BUILD)/rtu_top/scan_chains.txt \
-	  --tile-netlist $(BUILD)/rtu_lane/6_final.v --tile-chains $(BUILD)/rtu_lane/scan_chains.txt \
-	  --held-low $(SCAN_HELD) \
-	  --simulate "$(call sim_netlist,$(call scan_dir,held_release)/files.f,scan_shift_tb,1)" \
-	  > $(call scan_dir,held_release)/check.log
-	@for port in $$(echo $(SCAN_HELD) | tr , ' '); do \
-	  grep -q "^held $$port: FAIL shift not 0 .*; capture follows " $(call scan_dir,held_release)/check.log || exit 1; \
-	done
-	@! grep -q "bits wrong" $(call scan_dir,held_release)/check.log
-	@grep -q "^scan shift: FAIL: rtu_top: .* not held low while shifting" $(call scan_dir,held_release)/check.log
-	@echo "scan shift: release 1.2's handshake outputs fail to hold low as they should"
-
 # Simulator command of the small held-output cases in tests/checks
 SCAN_CASE_SIMULATE = $(call sim_netlist,{files},scan_shift_tb,1)
 
@@ -91,9 +65,8 @@ reset_bench = $(if $(filter rtu_top,$(1)),top_reset_tb,lane_reset_tb)
 .PHONY: reset-sim reset-sim-rtu_lane reset-sim-rtu_top test-reset-sim
 reset-sim: reset-sim-rtu_lane reset-sim-rtu_top
 
-# RESET_REPLACE_<level> lists RTL=COPY pairs, such as the ECO's patched top.
 reset-sim-rtu_lane reset-sim-rtu_top: reset-sim-%:
-	$(PYTHON) scripts/reset_sim.py --level $* --out $(call reset_dir,$*)$(foreach pair,$(RESET_REPLACE_$*), --replace $(pair)) \
+	$(PYTHON) scripts/reset_sim.py --level $* --out $(call reset_dir,$*) \
 	  --simulate "$(call sim_run,$(call reset_dir,$*)/files.f,$(call reset_bench,$*),1)"
 
 # The tile's schedule token and its ring toggle, each without its reset,
@@ -201,22 +174,62 @@ test-lane-counts:
 	@echo "lane counts: the short columns fail as they should"
 
 # ------------------------------------------------------------------------------
+# Top bench on the RTL alone
+# ------------------------------------------------------------------------------
+# core_reset_word shows the capture of the lane disable word a late copy of
+# each held bit, forced into the top. The sign-off's bench may not reach into
+# the design and a netlist has no such name, so the run has a bench copy of
+# its own (Makefile) and runs on the RTL alone.
+bench_dir   = $(CHECKS_DIR)/bench/$(1)
+RELEASE_1_3 := 6768830
+RING_FILES  := rtl/rtu_top_ring.sv rtl/rtu_lane_ring.sv rtl/rtu_lane_config.sv
+KIT_MODELS  := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+.PHONY: test-bench-rtl test-core-reset-word test-bench-release
+test-bench-rtl: test-core-reset-word test-bench-release
+
+test-core-reset-word: $(RTL_BENCH)
+	@mkdir -p $(call bench_dir,rtl)
+	@printf '%s\n' $(RTL_rtu_top) $(KIT_MODELS) $(RTL_BENCH) > $(call bench_dir,rtl)/files.f
+	-$(call sim_run,$(call bench_dir,rtl)/files.f,rtu_top_tb,1) +test=core_reset_word \
+	  > $(call bench_dir,rtl)/core_reset_word.log 2>&1
+	@grep -E "^(BENCH|part) " $(call bench_dir,rtl)/core_reset_word.log
+	@grep -q "^BENCH PASS" $(call bench_dir,rtl)/core_reset_word.log
+
+# Release 1.3's ring segments and lane vector capture in place of the current
+# ones must fail each of the three new parts, the first two on their defects.
+test-bench-release: $(RTL_BENCH)
+	@mkdir -p $(call bench_dir,release)
+	@for file in $(RING_FILES); do \
+	  git show $(RELEASE_1_3):$$file > $(call bench_dir,release)/$$(basename $$file) || exit 1; \
+	done
+	@for file in $(RTL_rtu_top) $(KIT_MODELS) $(RTL_BENCH); do \
+	  case " $(RING_FILES) " in *" $$file "*) echo $(call bench_dir,release)/$$(basename $$file);; *) echo $$file;; esac; \
+	done > $(call bench_dir,release)/files.f
+	@for test in ring_update_reset ring_reset_capture core_reset_word; do \
+	  echo "$(call sim_run,$(call bench_dir,release)/files.f,rtu_top_tb,1) +test=$$test"; \
+	  $(call sim_run,$(call bench_dir,release)/files.f,rtu_top_tb,1) +test=$$test \
+	    > $(call bench_dir,release)/$$test.log 2>&1; \
+	  grep -q "^BENCH FAIL" $(call bench_dir,release)/$$test.log || { echo "$$test passed on release 1.3"; exit 1; }; \
+	done
+	@grep -q "mask 00000007, expected reg 255 mask 00003fff" $(call bench_dir,release)/ring_update_reset.log
+	@grep -q "capture 1 ring cycles after a ring reset: lane 0 invalid reads 0" $(call bench_dir,release)/ring_reset_capture.log
+	@echo "bench: release 1.3's ring crossings fail the three runs as they should"
+
+# ------------------------------------------------------------------------------
 # Lockstep with release 1.0
 # ------------------------------------------------------------------------------
-# Every run of the top's bench with release 1.0 beside the current top, their
-# outputs compared in four states at each core clock edge.
+# Every run of the locked bench with release 1.0 beside the current top, their
+# outputs compared in four states at each core clock edge. The tests added
+# since release 1.0 are left out, because they show where release 1.0 is wrong.
 lockstep_dir = $(CHECKS_DIR)/lockstep/$(1)
+LOCKSTEP_TESTS = workload masks corners disable flag_clears reset_domains ring_resets 'random +seed=1' \
+                 slab_infinite stream_gaps
 
-.PHONY: lockstep test-lockstep lockstep-eco
+.PHONY: lockstep test-lockstep
 lockstep:
-	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,rtl) \
-	  --simulate "$(call sim_run,{files},rtu_top_tb,1)"
-
-# The ECO's patched copy of the RTL in place of rtl/. The design's runs hold
-# scan_en low, so the ECO's top must match release 1.0 in every one of them.
-lockstep-eco: $(RTL_rtu_top_eco)
-	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,eco) \
-	  $(foreach file,$(RTL_rtu_top),--replace $(file)=$(ECO_DIR)/$(file)) \
+	$(PYTHON) scripts/lockstep.py --out $(call lockstep_dir,rtl) --tests $(LOCKSTEP_TESTS) \
 	  --simulate "$(call sim_run,{files},rtu_top_tb,1)"
 
 # The expansion column from before a29db61 selects with an if on the route, so

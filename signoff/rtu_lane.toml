@@ -14,10 +14,19 @@ design  = "designs/rtu_lane.json"
 [vars]
 stage = "6_final"
 
+# The layout is release 1.3's tile with an ECO, and synth is the tile's RTL
+# as it is now, synthesized apart for the proof of the final netlist.
 [files]
-synth = "build/rtu_lane/1_synth.v"
+synth = "build/rtu_lane_rtl/1_synth.v"
 def   = "build/rtu_lane/$stage.def"
 gds   = "build/rtu_lane/6_final.gds"
+
+# The ECO starts from the recovered routed database of release 1.3's tile,
+# before its fill. Its four gates are replaced on their own sites, so no cell
+# moves, and the ports, pins, outline and clock tree stay as they are.
+[frozen]
+start = "build/rtu_lane/5_4_vt.def"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ============================================================================
 # Power
@@ -111,3 +120,7 @@ reason = "sticky flag levels reach the ring through rtu_sync"
 scheme = "qualified"
 from   = ["ring.clear_held"]
 reason = "the held clear bits are read by the core only on a change of the synchronized update toggle, two core cycles after they settle"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
