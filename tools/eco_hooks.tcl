@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco_hooks.tcl : laypnr commands of the ECO stages
 # ----------------------------------------------------------------------------
-#
-# Kept apart from pnr_hooks.tcl, which the released layouts are built with.
 
 # ============================================================================
 # Edit session on a routed database
