@@ -174,13 +174,16 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/$(EQUIV_STAGE).v
 	  BLACKBOXES="$(BLACKBOXES_$*)" \
 	  $(EQUIV_RUN) $<
 
-# The top's RTL against release 1.0's, unit by unit
-RELEASE_1_0 := f44da61
+# The networks built by column against release 1.0's, unit by unit. The ring
+# crossings and the scan gates have changed since, so the units are named and
+# the rest of the top is not compared.
+RELEASE_1_0   := f44da61
+RELEASE_UNITS := rtu_operand_pins rtu_compaction rtu_result_path
 
 .PHONY: equiv-release
 equiv-release:
 	$(call synth_env,rtu_top) LIB_FILES="$(LIB_SLOW)" BLACKBOXES="$(BLACKBOXES_rtu_top)" \
-	  $(EQUIV_RELEASE_RUN) --units $(RELEASE_1_0)
+	  $(EQUIV_RELEASE_RUN) --units $(RELEASE_1_0) $(RELEASE_UNITS)
 
 # ============================================================================
 # Sign-off

@@ -218,6 +218,26 @@ test-bench-release: $(RTL_BENCH)
 	@echo "bench: release 1.3's ring crossings fail the three runs as they should"
 
 # ------------------------------------------------------------------------------
+# Spread of the disable word
+# ------------------------------------------------------------------------------
+# The sixteen held disable bits of one ring edge must reach the first stage of
+# their synchronizer within one core period, on the final top at SS and FF.
+# A limit of 300 ps must fail on the release layouts.
+.PHONY: disable-spread test-disable-spread
+disable-spread:
+	@mkdir -p $(CHECKS_DIR)
+	$(call stage_env,rtu_top) BUILD_DIR=$(FINAL_TOP_DIR) $(PNR_RUN) scripts/disable_spread.tcl \
+	  > $(CHECKS_DIR)/disable_spread.log 2>&1 || { tail -20 $(CHECKS_DIR)/disable_spread.log; exit 1; }
+	@grep -E "^disable spread.*(window|PASS)" $(CHECKS_DIR)/disable_spread.log
+
+test-disable-spread:
+	@mkdir -p $(CHECKS_DIR)
+	@! $(call stage_env,rtu_top) BUILD_DIR=$(FINAL_TOP_DIR) SPREAD_LIMIT=300 $(PNR_RUN) scripts/disable_spread.tcl \
+	  > $(CHECKS_DIR)/disable_spread_300.log 2>&1
+	@grep -q "window reaches the limit" $(CHECKS_DIR)/disable_spread_300.log
+	@echo "disable spread: a limit of 300 ps fails as it should"
+
+# ------------------------------------------------------------------------------
 # Lockstep with release 1.0
 # ------------------------------------------------------------------------------
 # Every run of the locked bench with release 1.0 beside the current top, their
