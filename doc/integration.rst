@@ -130,12 +130,12 @@ VDD    7.6 + 21.6 i            16.4 + 21.6 j           19 × 9 = 171
 =====  ======================  ======================  ====================
 
 Here i runs from 0 to 18 and j from 0 to 8. With these points the worst
-static drop of the top was 0.872% against 1.5% in release 1.2 (0.853% in
-release 1.1), on the grid with its M6 and M7 straps. That figure takes the
+static drop of the top was 0.872% against 1.5% in release 1.4, as in release
+1.2 (0.853% in release 1.1), on the grid with its M6 and M7 straps. That figure takes the
 tiles' power from their Liberty views, so it is an estimate. A chip grid
 that feeds fewer points must be checked again by the chip's own analysis.
 The tile's share of the drop, 0.194% against 0.5%, was measured with the
-tile fed at the top's vias (release 1.2).
+tile fed at the top's vias (release 1.4).
 
 
 3. Clocks
@@ -154,10 +154,10 @@ with the 5% derates, on extracted wires.
 
 ===================================  =======  ==============
 Figure                               Limit    release build
-                                              of release 1.2
+                                              of release 1.4
 ===================================  =======  ==============
-Insertion, pin to the latest flop    595 ps   500.1 ps
-Skew across all tiles and the top    100 ps   91.4 ps
+Insertion, pin to the latest flop    595 ps   521.3 ps
+Skew across all tiles and the top    100 ps   87.9 ps
 ===================================  =======  ==============
 
 The balancing counts a tile's registers at 158 ps behind its clock pin,
@@ -168,30 +168,30 @@ their mean late arrival in a flat run of both levels at SS.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the ``core_clk`` pin. The block's registers are those of
-both levels, 40,675 in all, of which the tiles hold 32,912. The shader clock
+both levels, 40,703 in all, of which the tiles hold 32,912. The shader clock
 spine must therefore treat the ``core_clk`` pin as a sink whose own
 insertion is that mean arrival, so that the spine's edge at the block's
 registers meets the edge of the neighbouring logic. The timing models carry
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``
-(247.1 ps and 311.9 ps at FF for a sharp rising edge in release 1.2), which
+(262.5 ps and 324.9 ps at FF for a sharp rising edge in release 1.4), which
 a clock tree builder may read as the macro's pin delay. They are not the
 mean, so the spine's balance point must be set from the figures below.
 ``make handoff`` prints the mean over both levels and the mean over the
-top's own registers at each corner in its log. On the layouts of release 1.2
+top's own registers at each corner in its log. On the layouts of release 1.4
 they were as follows.
 
 ======  ======================  ======================
 Corner  Both levels, late and   Top's own registers,
         early                   late and early
 ======  ======================  ======================
-SS      441.2 ps, 377.7 ps      443.7 ps, 380.6 ps
-TT      341.0 ps, 292.8 ps      351.0 ps, 302.1 ps
-FF      283.3 ps, 243.9 ps      297.7 ps, 256.8 ps
+SS      468.4 ps, 402.0 ps      477.5 ps, 411.2 ps
+TT      361.7 ps, 311.4 ps      376.5 ps, 325.2 ps
+FF      300.0 ps, 258.8 ps      317.9 ps, 275.2 ps
 ======  ======================  ======================
 
-The tree is balanced at SS, where the two means lie within 3 ps. At FF the
+The tree is balanced at SS, where the two means lie within 9.2 ps. At FF the
 tiles' registers stand earlier behind their pins, and the mean over both
-levels lies 12.9 ps before the top's own. The block's own sign-off times the
+levels lies 16.4 ps before the top's own. The block's own sign-off times the
 tiles by their views and counts its budgets from the top's own registers, so
 the flow repairs the hold of the input ports from the mean over both levels,
 which the flat timing of both levels uses too (``runs/port_reference.rst``).
@@ -203,9 +203,9 @@ balances.
 
 ``ring_clk`` is asynchronous to ``core_clk`` and is distributed by a plain
 tree, and its ports have budgets of 4.5 ns (section 4). The clock tree check
-reports its tree without a limit. On the release build of release 1.2 it
-reached 193 flops, 17 in the top and 11 in each tile, between 222.4 ps and
-283.2 ps at SS with the 5% derates.
+reports its tree without a limit. On the release build of release 1.4 it
+reached 194 flops, 18 in the top and 11 in each tile, between 225.5 ps and
+274.3 ps at SS with the 5% derates.
 
 
 4. Port Budgets
@@ -254,10 +254,10 @@ the chip times its own.
 The time left inside the block in ``func`` after the setup uncertainty is
 554.6 ps for the operand port, 449.6 ps for the issue port, 607.6 ps for the
 result port and 679.6 ps for the core scan ports. The worst setup slack of
-the block was +18.1 ps and the worst hold slack +12.1 ps in its sign-off
-run, and +4.2 ps and +12.3 ps in the flat timing of both levels (release
-build of release 1.2; release 1.1: +16.6, +11.8, +4.2 and +5.8 ps). The
-issue and operand inputs held +16.6 ps of flat hold.
+the block was +18.2 ps and the worst hold slack +12.2 ps in its sign-off
+run, and +4.2 ps and +14.0 ps in the flat timing of both levels (release
+build of release 1.4; release 1.2: +18.1, +12.1, +4.2 and +12.3 ps). The
+worst flat hold was that of an operand input, ``opd_data`` bit 162.
 The registers of the data ports stand at their pins (specification, section
 7.1), so the ``res_data`` outputs and ``opd_data`` inputs are no longer the
 worst paths.
@@ -318,22 +318,21 @@ gate is open. The chains, their ports and their lengths are listed below.
 | 3c + 2          | ``ring_clk`` | south, then north tile of   | 22          | north edge above  |
 |                 |              | column c                    |             | column c, M7      |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
-| 24 to 28        | ``core_clk`` | the top's own flops         | 1,552 or    | east edge, M6     |
-|                 |              |                             | 1,553       |                   |
+| 24 to 28        | ``core_clk`` | the top's own flops         | 1,558 or    | east edge, M6     |
+|                 |              |                             | 1,559       |                   |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
-| 29              | ``ring_clk`` | the top's own flops         | 17          | east edge, M6     |
+| 29              | ``ring_clk`` | the top's own flops         | 18          | east edge, M6     |
 +-----------------+--------------+-----------------------------+-------------+-------------------+
 
 The chains were counted by the project's scan shift check on the final
-netlists of the release build of release 1.2, which passed on every chain.
+netlists of the release build of release 1.4, which passed on every chain.
 The longest chain holds 2,058 flops, so a full load takes 2,058 cycles,
 20.6 us at 100 MHz. Chain n enters at ``scan_in[n]`` and leaves at
 ``scan_out[n]``.
 
-From release 1.3 the write strobe and the ready outputs are held at 0 while
-``scan_en`` is 1, so the register-file banks and the warp scheduler see no
-scan data on them. The outputs in each phase of a scan test are listed
-below.
+The write strobe and the ready outputs are held at 0 while ``scan_en`` is 1,
+so the register-file banks and the warp scheduler see no scan data on them.
+The outputs in each phase of a scan test are listed below.
 
 ===============================================  ==========================  ==========================
 Outputs                                          Shift (``scan_en`` 1)       Capture (``scan_en`` 0)
@@ -347,8 +346,8 @@ Outputs                                          Shift (``scan_en`` 1)       Cap
 
 The hold is a gate between each output's register and its pin, with no
 register of its own, so the outputs follow their registers again as soon as
-``scan_en`` falls. In release 1.2 all four follow their registers in shift
-as well.
+``scan_en`` falls. In release 1.2 and earlier all four follow their
+registers in shift as well.
 
 
 7. Views
@@ -414,8 +413,8 @@ top's shift and functional models at SS differ in six tables, by at most
 
 The threshold mix is counted on the final netlists, taps and fill left out
 and the tiles counted in their own level. After Vt recovery in the release
-build of release 1.2 the tile held 4.9% SLVT and 89.3% RVT cells and the top
-4.9% SLVT and 92.2% RVT, against at most 32% SLVT and at least 30% RVT.
+build of release 1.4 the tile held 4.9% SLVT and 89.3% RVT cells and the top
+5.3% SLVT and 91.3% RVT, against at most 32% SLVT and at least 30% RVT.
 
 ``make check-handoff`` holds the views of each level against each other and
 fails on any missing file, section or line that it cannot read. Its checks
@@ -460,19 +459,23 @@ one pin of the tile's LEF and sees the check fail on the names alone.
 8. Open Items
 =============
 
-Release 1.3 (commit 6768830) ended its release run in SIGNOFF PASS at the
-tile and at the top's ECO, ``rtu_top-eco``, with no open item
-(``runs/release_1_3.rst``), and the project's own checks passed on the same
-layouts. Its views, written by ``make handoff-eco`` into
-``build/handoff_eco``, are the ones to integrate. It is release 1.2's layout
-with six cells added, which hold ``res_valid``, ``iss_ready``,
-``opd_ready`` and ``opd_replay`` at 0 in scan shift (section 6). Its pins,
-outline, clock tree and the placement of every other cell are release
-1.2's, and the figures that this datasheet gives for release 1.2 were
-measured again on it with the same values (flat timing, clock insertion and
-skew, Vt mix, IR drop, power), except the top's cell count of 77,578 and
-cell area of 9,568.6 um². No shape of its GDS or abstract reaches past the
-die outline.
+Release 1.4 (commit 6fb3246) ended its release run in SIGNOFF PASS at
+both levels with no open item (``runs/release_1_4.rst``), and the project's
+own checks and the hand-off check passed on the same layouts. Its views,
+written by ``make handoff`` into ``build/handoff``, are the ones to
+integrate. Its tile is release 1.3's layout with four gates changed on their
+own sites, so the tile's pins and outline are release 1.3's, and its
+abstract differs by one edge shape that is now an obstruction rather than
+part of a pin. Its top is a new layout on the same outline, floorplan and
+pins. The figures that this datasheet gives for release 1.4 were measured on
+its release build, and the others name their release. No shape of its GDS
+or abstract reaches past the die outline.
+
+Release 1.3 (commit 6768830) is signed off at the tile and at the top's ECO
+(``runs/release_1_3.rst``). It loses a ring update followed by a ring reset
+in the next ring cycle at the top, reads the lane flags as 0 in a capture
+one or two ring cycles after a ring reset, and samples the lane disable word
+without a synchronizer at a core reset exit (``runs/ring_crossings.rst``).
 
 Release 1.2 (commit 868d7f7) is signed off at both levels
 (``runs/release_1_2.rst``). Its outputs follow their registers in scan
@@ -489,10 +492,10 @@ at both levels (``runs/release_1_0.rst``).
 The items below remain open for the chip's integration.
 
 - The block's own sign-off counts the input ports' hold budgets from the
-  top's own registers, which stand 12.9 ps after the mean over both levels
+  top's own registers, which stand 16.4 ps after the mean over both levels
   at FF (section 3.2). The chip must balance its spine to the mean over both
-  levels. The ring ports keep the top's own reference, and ``ring_in`` held
-  +12.3 ps of hold in the flat timing of both levels against +19.7 ps by the
-  views.
+  levels. In the flat timing of both levels the worst input, ``opd_data``
+  bit 162, held +14.0 ps of hold, and ``ring_in``, which keeps the top's
+  own reference, +39.1 ps.
 - The IR drop of the top takes the tiles' power from their Liberty views
   (section 2.2), so it is an estimate.

@@ -146,9 +146,11 @@ flag of a disabled lane is cleared by the ring as in an enabled one.
 
 Every signal between ``core_clk`` and ``ring_clk`` crosses in one of the
 ways below. The bound of 1,000 ps is shorter than one core period, so a held
-bit has settled before the first edge that can sample it, and the sixteen
-disable bits of one ring edge reach their synchronizer within one core
-period, so at most one of its samples mixes two words.
+bit has settled before the first edge that can sample it. The sixteen
+disable bits of one ring edge must also reach their synchronizer within one
+core period, so that at most one of its samples mixes two words. The bound
+alone does not give that, because the ring tree's skew adds to it, so
+``make disable-spread`` measures the window on the final top at SS and FF.
 
 ======================  ================  ========================  ==========
 Signal                  Direction         Structure                 Bound

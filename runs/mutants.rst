@@ -203,3 +203,18 @@ caught, and the same four survivors in the tiles with the same numbers as in
 release 1.1 (4, 17, 110 and 111). Each of the four gates removed by hand was
 caught by the copy's new ``+test=scan_hold`` (``runs/eco_scan_hold.rst``,
 section 6), which the locked testbench has no run for.
+
+6. Release 1.4
+==============
+
+In the recording run of release 1.4's release build (943346b) the top's
+mutant check drew the same four survivors in the tiles with the same
+numbers (4, 17, 110 and 111), and set aside 100 and 102 by its own rule
+without a proof. Five of its mutants fell in the files that the ring
+crossing mends changed, and the bench caught each of them: 15 in
+``rtu_lane_ring.sv`` (``masks``), 21 in ``rtu_lane_config.sv``
+(``reset_domains``), 25 and 91 in ``rtu_top_ring.sv`` (``reset_domains``)
+and 27 on the scan gate of ``res_valid`` (``masks``). None fell in
+``update_held``, ``disable_sync`` or the comparison of its samples, which
+the new bench parts of ``runs/ring_crossings.rst`` exercise. The tile's draw
+is unchanged (8, 99 and 102).

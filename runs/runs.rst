@@ -109,6 +109,19 @@ fill.
 | release build    | 3f2d226 | rtu_top  | ECO, GDS   | +15.0    | 0         | +13.9| −        | 0   | 58,254    |
 | of release 1.3   |         |          |            |          |           |      |          |     |           |
 +------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| ring-new-tile    | 57f2e58,| rtu_lane | GDS        | +15.0    | 0         | +22.9| 0        | 0   | 1,825     |
+|                  | changed | rtu_top  | global     | −217.1   | −26,982   | +7.2 | 1,376    | −   | 58,515    |
+|                  |         |          | route      |          |           |      | edges    |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| ring-release-    | 57f2e58,| rtu_top  | GDS        | +15.0    | 0         | +11.8| 341 edges| 0   | 58,394    |
+| tile             | changed |          |            |          |           |      |          |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| ring-cts-buffer  | 57f2e58,| rtu_top  | global     | −160.2   | −7,426    | −2.9 | 314 edges| −   | 57,956    |
+|                  | changed |          | route      |          |           |      |          |     |           |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
+| release build    | 943346b | rtu_lane | ECO, GDS   | +15.0    | 0         | +22.5| 0        | 0   | 1,821     |
+| of release 1.4   |         | rtu_top  | ECO, GDS   | +15.0    | 0         | +8.6 | 482 edges| 0   | 58,304    |
++------------------+---------+----------+------------+----------+-----------+------+----------+-----+-----------+
 
 The records below give the cause and the fix of each decisive run:
 
@@ -159,3 +172,8 @@ The records below give the cause and the fix of each decisive run:
   port buffer check, and the cause of the opens of the attempt on top-rebuild
 - release_1_3.rst: the release build and release run of release 1.3, the
   tile and the top's ECO
+- ring_crossings.rst: the three ring crossing mends of release 1.4, their
+  tests, ring-new-tile, ring-release-tile, ring-cts-buffer and the ECO stages
+  of both levels. These three runs ran from the working tree on 57f2e58
+  before the mends were committed
+- release_1_4.rst: the release build and release run of release 1.4
