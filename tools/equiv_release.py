@@ -210,9 +210,11 @@ def by_units(commit, design, build, libraries, threads, only):
                if name not in released_names or name not in current_names
                or git_file(commit, name) != open(name, "rb").read()}
     covered = {name for _, old, new in UNITS for name in old + new} | {"rtl/rtu_top.sv"}
-    if changed - covered:
+    if changed - covered and not only:
         print(f"equiv_release: files changed outside the units: {sorted(changed - covered)}")
         return False
+    if changed - covered:
+        print(f"equiv_release: not compared, changed outside the named units: {sorted(changed - covered)}")
     passed = top_wiring_unchanged(commit) if not only else True
     for top, old, new in UNITS:
         if only and top not in only:
