@@ -217,4 +217,5 @@ crossing mends changed, and the bench caught each of them: 15 in
 and 27 on the scan gate of ``res_valid`` (``masks``). None fell in
 ``update_held``, ``disable_sync`` or the comparison of its samples, which
 the new bench parts of ``runs/ring_crossings.rst`` exercise. The tile's draw
-is unchanged (8, 99 and 102).
+is unchanged (8, 99 and 102). ``make mutant-equiv`` on the
+RTL of 6fb3246 proved the tile's 8 and the top's 16 (now 17) again.

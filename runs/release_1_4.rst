@@ -148,9 +148,24 @@ These ran on a copy of the recording run's build folder at 943346b, where
 ``scripts/disable_spread.tcl`` was run from the working tree before its
 commit (a65cae9).
 
-5. Not Run
-==========
+5. Equivalence with Release 1.0 and of the Survivors
+====================================================
 
-No drc draw beyond the sign-off's own ran on release 1.4's GDS, so 688 of
-the top's 861 windows were not checked on it. ``make equiv-release`` and
-``make mutant-equiv`` were not run for this release.
+``make equiv-release`` in the clone of the release build, after the release
+run, proved the three units of the networks by column equal to release
+1.0's (``rtu_operand_pins``, ``rtu_compaction``, ``rtu_result_path``) in
+139 s. The ring crossing files changed since release 1.0 are listed by the
+script and not compared (``tools/equiv_release.py`` from 5cf43ef). ``make
+mutant-equiv`` proved the tile's survivor 8 (synthesis 12 s, proof 7 s) and
+the top's 16, now 17 (19 s, 33 s), equal to the RTL again.
+
+6. Extra DRC Draw
+=================
+
+One more draw on the release build's GDS, ``signoff run
+signoff/rtu_top.toml --only drc --seed 31``, passed in 1,347 s with no marker
+beyond the rules that stock blocks break too. With the release run's draw it
+covered 233 of the top's 861 windows (``runs/drc_windows_release_1_4.txt``,
+written by ``scripts/drc_windows.py``). The other 628 windows were not
+checked on release 1.4's GDS, and the windows were not matched to the new
+registers or to the buffer of the top's ECO.
