@@ -419,8 +419,8 @@ leaves as it is. A capture made 4
 or more ``ring_clk`` cycles after a flag was set, or after an update that
 cleared it, reads the new level.
 
-Either clock may stop while the other runs. The ring takes at most one update
-while ``core_clk`` is stopped.
+Either clock may stop while the other runs. While ``core_clk`` is stopped, the
+ring takes at most one update, or ring resets with no update.
 
 7.4 Lane disable
 ----------------
@@ -523,9 +523,10 @@ resource, or states that their order is free.
 | Result beats of two queries        | Never in one cycle. The top delays a pass      |
 |                                    | start instead.                                 |
 +------------------------------------+------------------------------------------------+
-| Ring reset while an update is      | The core acts on the update with its written   |
-| being synchronized                 | bits, or on the reset bits (all lanes enabled, |
-|                                    | nothing cleared).                              |
+| Ring reset in the ring cycle after | Out of reset, the core acts on the update with |
+| an update                          | its written bits. In a core reset, the         |
+|                                    | capture that ends it takes the bits held then  |
+|                                    | (section 10.1).                                |
 +------------------------------------+------------------------------------------------+
 | Ring update while the core is in   | Takes effect through the capture that follows  |
 | reset                              | the core reset (section 10.1).                 |
@@ -586,8 +587,8 @@ update toggle only when the bit is 1. The toggle's fall from 1 to 0 that a
 reset makes is therefore no update: the applied vector stays in force and no
 flag is cleared, whatever the number of updates before the reset. A tile's
 toggle falls together with its held clear bits, so its edge clears nothing.
-An update followed by a ring reset in the next ring cycle is acted on with
-its written bits in every segment.
+With the core out of reset, an update followed by a ring reset in the next
+ring cycle is acted on with its written bits in every segment.
 The ring then holds 0 in every disable bit, which the core does not apply
 until the next update: a ring master writes the vector that it wants with
 the first update after a ring reset. An update command may come in the first
